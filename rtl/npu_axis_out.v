@@ -1,0 +1,98 @@
+// Output stream
+
+module npu_axis_out (
+  input             clk,
+  input             rst_n,
+  input             scan_en,
+  input             push,
+  input      [63:0] push_data,
+  input             push_last,
+  input             push_user,
+  input             credit_take,
+  input      [2:0]  credit_count,
+  output reg [4:0]  credits,
+  output            idle,
+  output     [63:0] m_axis_tdata,
+  output            m_axis_tvalid,
+  input             m_axis_tready,
+  output            m_axis_tlast,
+  output            m_axis_tuser
+);
+
+  // sixteen-pixel FIFO
+  reg  [65:0] storage [0:15];
+  reg  [3:0]  write_pointer;
+  reg  [3:0]  read_pointer;
+  reg  [4:0]  count;
+  wire        storage_clk;
+
+  npu_clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (push | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (storage_clk)
+  );
+
+  always @(posedge storage_clk) begin
+    if (push) begin
+      storage[write_pointer] <= {push_user, push_last, push_data};
+    end
+  end
+
+  // port registers
+  reg  [65:0] port_q;
+  reg         port_valid;
+  wire        port_free = !port_valid || m_axis_tready;
+  wire        pop = (count != 5'd0) && port_free;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      count <= 5'd0;
+      port_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count <= count + {4'd0, push} - {4'd0, pop};
+      if (pop) begin
+        port_valid <= 1'b1;
+      end else if (m_axis_tready) begin
+        port_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (pop) begin
+      port_q <= storage[read_pointer];
+    end
+  end
+
+  // Credits count the free FIFO entries that no started group has claimed,
+  // so a group starts only when all its pixels will fit.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 5'd16;
+    end else begin
+      credits <= credits - (credit_take ? {2'd0, credit_count} : 5'd0) + {4'd0, pop};
+    end
+  end
+
+  assign idle = credits == 5'd16 && !port_valid;
+
+  // The reset register gates the valid output, so that no beat is offered
+  // from the edge at which the engine enters reset.
+  assign m_axis_tvalid = port_valid && rst_n;
+  assign m_axis_tdata = port_q[63:0];
+  assign m_axis_tlast = port_q[64];
+  assign m_axis_tuser = port_q[65];
+
+  // check that no pixel arrives without its credit
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 5'd16));
+
+endmodule
