@@ -292,7 +292,6 @@ module bael_npu #(
   wire         slot_first;
   wire         slot_last;
   wire         slot_layer;
-  wire [2:0]   slot_channel;
   wire [2:0]   slot_lanes;
 
   npu_fetch u_fetch (
@@ -357,7 +356,6 @@ module bael_npu #(
     .slot_first           (slot_first),
     .slot_last            (slot_last),
     .slot_layer           (slot_layer),
-    .slot_channel         (slot_channel),
     .slot_lanes           (slot_lanes)
   );
 
@@ -446,7 +444,7 @@ module bael_npu #(
   );
 
   // MAC array
-  wire [LANES*192-1:0] accumulators;
+  wire [LANES*384-1:0] accumulators;
   wire [LANES-1:0]     lane_done;
 
   npu_mac_array #(
@@ -462,7 +460,6 @@ module bael_npu #(
     .slot_first   (slot_first),
     .slot_last    (slot_last),
     .slot_layer   (slot_layer),
-    .slot_channel (slot_channel),
     .slot_lanes   (slot_lanes),
     .bias         (bias),
     .accumulators (accumulators),

@@ -39,18 +39,22 @@ module npu_axis_out (
     end
   end
 
-  // port registers
-  reg  [65:0] port_q;
-  reg         port_valid;
-  wire        port_free = !port_valid || m_axis_tready;
-  wire        pop = (count != 5'd0) && port_free;
+  // Two port registers in turn, so that the ready input reaches only the
+  // port's own state and never the FIFO pointers or the credits.
+  reg  [65:0] port_q [0:1];
+  reg         port_head;
+  reg  [1:0]  port_count;
+  wire        taken = (port_count != 2'd0) && m_axis_tready;
+  wire        pop = (count != 5'd0) && (port_count != 2'd2);
+  wire        port_tail = port_head ^ (port_count != 2'd0);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       count <= 5'd0;
-      port_valid <= 1'b0;
+      port_head <= 1'b0;
+      port_count <= 2'd0;
     end else begin
       if (push) begin
         write_pointer <= write_pointer + 4'd1;
@@ -59,17 +63,16 @@ module npu_axis_out (
         read_pointer <= read_pointer + 4'd1;
       end
       count <= count + {4'd0, push} - {4'd0, pop};
-      if (pop) begin
-        port_valid <= 1'b1;
-      end else if (m_axis_tready) begin
-        port_valid <= 1'b0;
+      if (taken) begin
+        port_head <= ~port_head;
       end
+      port_count <= port_count + {1'b0, pop} - {1'b0, taken};
     end
   end
 
   always @(posedge clk) begin
     if (pop) begin
-      port_q <= storage[read_pointer];
+      port_q[port_tail] <= storage[read_pointer];
     end
   end
 
@@ -83,14 +86,16 @@ module npu_axis_out (
     end
   end
 
-  assign idle = credits == 5'd16 && !port_valid;
+  assign idle = credits == 5'd16 && port_count == 2'd0;
 
   // The reset register gates the valid output, so that no beat is offered
   // from the edge at which the engine enters reset.
-  assign m_axis_tvalid = port_valid && rst_n;
-  assign m_axis_tdata = port_q[63:0];
-  assign m_axis_tlast = port_q[64];
-  assign m_axis_tuser = port_q[65];
+  wire [65:0] port_word = port_q[port_head];
+
+  assign m_axis_tvalid = (port_count != 2'd0) && rst_n;
+  assign m_axis_tdata = port_word[63:0];
+  assign m_axis_tlast = port_word[64];
+  assign m_axis_tuser = port_word[65];
 
   // check that no pixel arrives without its credit
   assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 5'd16));

@@ -62,7 +62,6 @@ module npu_fetch (
   output reg         slot_first,
   output reg         slot_last,
   output reg         slot_layer,
-  output reg [2:0]   slot_channel,
   output reg [2:0]   slot_lanes
 );
 
@@ -244,7 +243,6 @@ module npu_fetch (
   reg  [2:0] first_pipe;
   reg  [2:0] last_pipe;
   reg  [2:0] layer_pipe;
-  reg  [8:0] channel_pipe;
   reg  [8:0] lanes_pipe;
 
   always @(posedge clk) begin
@@ -286,9 +284,11 @@ module npu_fetch (
     first_pipe <= {first_pipe[1:0], issue_first};
     last_pipe <= {last_pipe[1:0], issue_last};
     layer_pipe <= {layer_pipe[1:0], issue_layer};
-    channel_pipe <= {channel_pipe[5:0], issue_slot[2:0]};
     lanes_pipe <= {lanes_pipe[5:0], issue_lanes};
   end
+
+  // Source 7 is the column cache, which write-backs never read.
+  wire [1023:0] ram_words = {128'd0, ram_read_data};
 
   // read registers beside each macro
   reg  [63:0] read_q [0:7];
@@ -312,7 +312,7 @@ module npu_fetch (
       weight_read_q <= weight_read_data;
     end
     if (cache_read_1) begin
-      cache_read_data <= ram_read_data[cache_source_1 * 128 +: 128];
+      cache_read_data <= ram_words[cache_source_1 * 128 +: 128];
     end
   end
 
@@ -324,7 +324,6 @@ module npu_fetch (
     slot_first <= first_pipe[2];
     slot_last <= last_pipe[2];
     slot_layer <= layer_pipe[2];
-    slot_channel <= channel_pipe[8:6];
     slot_lanes <= lanes_pipe[8:6];
   end
 

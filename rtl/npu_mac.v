@@ -7,13 +7,15 @@ module npu_mac (
   input             valid,
   input             first,
   input      [22:0] bias,
-  output     [23:0] accumulator
+  output     [47:0] accumulator
 );
 
   reg [15:0] sum_q;
   reg [15:0] carry_q;
   reg [15:0] product_q;
-  reg [23:0] accumulator_q;
+  reg [22:0] bias_q;
+  reg [23:0] accumulator_sum;
+  reg [23:0] accumulator_carry;
 
   wire [15:0] multiplicand = {{8{weight[7]}}, weight};
 
@@ -50,20 +52,26 @@ module npu_mac (
     carry_q <= carry_c;
   end
 
-  // resolve the product
+  // resolve the product, and take the bias of the group's layer
   always @(posedge clk) begin
     product_q <= sum_q + carry_q;
+    bias_q <= bias;
   end
 
-  // accumulate, or load the bias with the first product
-  wire [23:0] addend = first ? {bias[22], bias} : accumulator_q;
+  // The accumulator stays in carry-save form, so that its loop is one
+  // full-adder row and the first and valid selects. The requantizer adds the
+  // two rows. The first product of a group loads the bias beside it.
+  wire [23:0] extended = {{8{product_q[15]}}, product_q};
+  wire [23:0] next_sum = accumulator_sum ^ accumulator_carry ^ extended;
+  wire [23:0] next_carry = ((accumulator_sum & accumulator_carry) | (accumulator_sum & extended) | (accumulator_carry & extended)) << 1;
 
   always @(posedge clk) begin
     if (valid) begin
-      accumulator_q <= addend + {{8{product_q[15]}}, product_q};
+      accumulator_sum <= first ? {bias_q[22], bias_q} : next_sum;
+      accumulator_carry <= first ? extended : next_carry;
     end
   end
 
-  assign accumulator = accumulator_q;
+  assign accumulator = {accumulator_carry, accumulator_sum};
 
 endmodule

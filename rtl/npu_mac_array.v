@@ -13,10 +13,9 @@ module npu_mac_array #(
   input                     slot_first,
   input                     slot_last,
   input                     slot_layer,
-  input      [2:0]          slot_channel,
   input      [2:0]          slot_lanes,
   input      [367:0]        bias,
-  output     [LANES*192-1:0] accumulators,
+  output     [LANES*384-1:0] accumulators,
   output     [LANES-1:0]    lane_done
 );
 
@@ -27,7 +26,6 @@ module npu_mac_array #(
 
       // stage 4: weight chain and lane pixel
       reg  [63:0] weight_q;
-      reg  [2:0]  channel_q;
       reg  [2:0]  lanes_q;
       reg         valid_q;
       reg         first_q;
@@ -38,7 +36,6 @@ module npu_mac_array #(
       if (lane == 0) begin : g_head
         always @(posedge clk) begin
           weight_q <= weight;
-          channel_q <= slot_channel;
           lanes_q <= slot_lanes;
           first_q <= slot_first;
           last_q <= slot_last;
@@ -55,7 +52,6 @@ module npu_mac_array #(
       end else begin : g_link
         always @(posedge clk) begin
           weight_q <= g_lane[lane - 1].weight_q;
-          channel_q <= g_lane[lane - 1].channel_q;
           lanes_q <= g_lane[lane - 1].lanes_q;
           first_q <= g_lane[lane - 1].first_q;
           last_q <= g_lane[lane - 1].last_q;
@@ -71,15 +67,18 @@ module npu_mac_array #(
         end
       end
 
+      // The lane pixel arrives in the slot of input channel 0 and shifts one
+      // byte a cycle, so that the current channel's byte is always the lowest.
       always @(posedge clk) begin
         if (sample_valid && sample_lane == lane) begin
           pixel_q <= sample;
+        end else begin
+          pixel_q <= {8'd0, pixel_q[63:8]};
         end
       end
 
-      // select this channel's byte and recode it once for the lane
-      wire [7:0] operand = pixel_q[8 * channel_q +: 8];
-      wire [8:0] padded = {operand, 1'b0};
+      // recode the current byte once for the lane
+      wire [8:0] padded = {pixel_q[7:0], 1'b0};
       wire [11:0] booth;
 
       genvar digit;
@@ -118,13 +117,11 @@ module npu_mac_array #(
       (* keep *) reg [2:0] valid_6;
       (* keep *) reg [2:0] first_6;
       reg        last_6;
-      reg        layer_6;
       reg        done_q;
 
       always @(posedge clk) begin
         first_6 <= {3{first_5}};
         last_6 <= last_5;
-        layer_6 <= layer_5;
       end
 
       always @(posedge clk) begin
@@ -142,7 +139,7 @@ module npu_mac_array #(
       // eight output channels
       for (channel = 0; channel < 8; channel = channel + 1) begin : g_channel
         localparam COPY = (channel * 3) / 8;
-        wire [22:0] channel_bias = layer_6 ? bias[(8 + channel) * 23 +: 23] : bias[channel * 23 +: 23];
+        wire [22:0] channel_bias = layer_5 ? bias[(8 + channel) * 23 +: 23] : bias[channel * 23 +: 23];
 
         npu_mac u_mac (
           .clk         (clk),
@@ -151,7 +148,7 @@ module npu_mac_array #(
           .valid       (valid_6[COPY]),
           .first       (first_6[COPY]),
           .bias        (channel_bias),
-          .accumulator (accumulators[(lane * 8 + channel) * 24 +: 24])
+          .accumulator (accumulators[(lane * 8 + channel) * 48 +: 48])
         );
       end
     end

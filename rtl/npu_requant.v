@@ -6,7 +6,7 @@ module npu_requant #(
   input                       clk,
   input                       rst_n,
   input                       scan_en,
-  input      [LANES*192-1:0]  accumulators,
+  input      [LANES*384-1:0]  accumulators,
   input      [LANES-1:0]      lane_done,
   input                       group_push,
   input                       group_layer,
@@ -60,14 +60,14 @@ module npu_requant #(
     end
   end
 
-  // hold each lane's sums while the next group accumulates
-  wire [LANES*192-1:0] held_sums;
+  // hold each lane's carry-save sums while the next group accumulates
+  wire [8*384-1:0] held_sums;
 
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_hold
       wire hold_clk;
-      reg [191:0] hold_q;
+      reg [383:0] hold_q;
 
       npu_clock_gate u_gate (
         .clk         (clk),
@@ -78,11 +78,18 @@ module npu_requant #(
 
       always @(posedge hold_clk) begin
         if (lane_done[lane]) begin
-          hold_q <= accumulators[lane * 192 +: 192];
+          hold_q <= accumulators[lane * 384 +: 384];
         end
       end
 
-      assign held_sums[lane * 192 +: 192] = hold_q;
+      assign held_sums[lane * 384 +: 384] = hold_q;
+    end
+  endgenerate
+
+  // Unused lanes read as zero, so that the channel select stays in range.
+  generate
+    if (LANES < 8) begin : g_unused
+      assign held_sums[8 * 384 - 1:LANES * 384] = {(8 - LANES) * 384{1'b0}};
     end
   endgenerate
 
@@ -141,7 +148,7 @@ module npu_requant #(
   end
 
   // stage 1: pick the sum and this channel's settings
-  reg        [23:0] sum_1;
+  reg        [47:0] pair_1;
   reg        [15:0] scale_1;
   reg        [4:0]  shift_1;
   reg               relu_1;
@@ -164,7 +171,7 @@ module npu_requant #(
               || (step_flags[FLAG_RIGHT] && pixel_column != 4'd0);
 
   always @(posedge datapath_clk) begin
-    sum_1 <= held_sums[24 * {step_lane, step_channel} +: 24];
+    pair_1 <= held_sums[48 * {step_lane, step_channel} +: 48];
     scale_1 <= scale[16 * setting +: 16];
     shift_1 <= shift[5 * setting +: 5];
     relu_1 <= relu_enable[step_layer];
@@ -175,7 +182,9 @@ module npu_requant #(
     first_1 <= step_flags[FLAG_FRAME] && pixel_index == 8'd0;
   end
 
-  // stage 2: rectify
+  // stage 2: add the carry-save rows and rectify
+  wire [23:0] sum_1 = pair_1[23:0] + pair_1[47:24];
+
   reg signed [23:0] value_2;
   reg        [15:0] scale_2;
   reg        [4:0]  shift_2;
@@ -242,7 +251,7 @@ module npu_requant #(
   wire signed [39:0] shifted_4 = product_4 >>> shift_4;
   wire        [39:0] below_mask = (40'd1 << shift_4) - 40'd1;
   wire        [39:0] half_mask = below_mask >> 1;
-  wire               round_4 = (shift_4 != 5'd0) && product_4[{1'b0, shift_4} - 6'd1];
+  wire               round_4 = (shift_4 != 5'd0) && product_4[{1'b0, shift_4 - 5'd1}];
   wire               sticky_4 = |(product_4 & half_mask);
 
   reg signed [39:0] shifted_5;
