@@ -1,0 +1,974 @@
+Bael-NPU specification
+======================
+
+Bael-NPU runs the first two 3x3 convolution layers of the camera's denoising
+network on one vertical stripe of a 3840 by 2160 frame. Eight engines stand
+side by side, each on a stripe 480 pixels wide, and together they carry the
+frame at 24 frames per second. Both layers have eight input and eight output
+channels of signed 8-bit data. The engine is one flat hard block,
+``bael_npu``, in ASAP7, with its core clock at 1.125 GHz (889 ps).
+
+What you see at the ports and registers is defined in *Bael-NPU interface*,
+which this specification cites by section and does not repeat. If the two
+ever seem to disagree, the interface document decides.
+
+Function
+--------
+
+The stripe is cut into tiles of 16 by 16 pixels, which arrive in raster
+order, one tile row after another. The engine takes each tile through layer 1
+and then layer 2 before it starts work on the next tile, so the layer-1
+results never leave the block. A 3x3 layer needs a halo of neighbouring
+pixels around the tile. The part of the halo above and to the left was seen
+with earlier tiles, and the engine keeps it in row and column caches instead
+of fetching or recomputing it. The input stream therefore carries only the
+256 new pixels of each tile, and the output stream returns 256 layer-2 pixels
+a tile.
+
+The halo below and to the right belongs to tiles that have not arrived yet,
+so each layer's results lie one pixel up and left of its input. The output
+tile stands two pixels up and left of the input tile, as defined in
+*Bael-NPU interface*, section Stripe geometry.
+
+The engine is built from the units below, each one module under
+``bael_npu``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Unit
+     - Function
+   * - ``npu_axis_in``
+     - Input skid buffer, beat and tile counting, pairing of two pixels into
+       one word, writes into the free tile buffer
+   * - ``npu_tile_sched``
+     - Tile, layer, group and slot counters, group start, write-back
+       ordering
+   * - ``npu_fetch``
+     - Sample and weight addresses, memory port arbitration, read and
+       transport registers
+   * - ``npu_mac_array``, ``npu_mac``
+     - ``LANES`` by 8 multiply-accumulate units, lane registers, weight
+       chain, per-lane control bits
+   * - ``npu_requant``
+     - Holding registers, carry-save resolution and the requantizer
+   * - ``npu_writeback``
+     - Layer-1 results into the result buffer, cache write-back jobs
+   * - ``npu_axis_out``
+     - Output FIFO, credits, two port registers
+   * - ``npu_apb``, ``npu_regs``
+     - APB3 slave on ``apb_clk``, request handshake, configuration registers
+       on ``core_clk``
+   * - ``npu_sram_256x128``, ``npu_sram_256x64``, ``npu_rf_128x64``,
+       ``npu_clock_gate``, ``npu_sync``, ``npu_reset_sync``
+     - Wrappers of the memory macros, the clock gate cell and the
+       synchronizers
+
+Tile window and caches
+----------------------
+
+Each layer computes its 16 by 16 results from an 18 by 18 window. The window's
+rows and columns run from -2 to 15 around the tile's own pixels, and it is
+assembled from three sources.
+
+.. list-table:: Window sources
+   :header-rows: 1
+
+   * - Window part
+     - Layer 1 reads
+     - Layer 2 reads
+   * - Rows 0 to 15, columns 0 to 15
+     - Tile buffer
+     - Result buffer
+   * - Rows -2 and -1, columns 0 to 15
+     - Layer-1 row cache
+     - Layer-2 row cache
+   * - Columns -2 and -1, rows -2 to 15
+     - Layer-1 half of the column cache
+     - Layer-2 half of the column cache
+
+Layer-1 result (r, c) of a tile is centred on input pixel (r - 1, c - 1), so
+layer 1 covers rows and columns -1 to 14 of the input tile. Layer 2 is
+centred one pixel further and covers -2 to 13.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - Instance
+     - Macro
+     - Words used
+     - Contents
+   * - ``u_tb0``, ``u_tb1``
+     - fakeram_256x128
+     - 128
+     - Layer-1 input tile, two horizontally adjacent pixels a word, used as a
+       ping-pong pair
+   * - ``u_l1r``
+     - fakeram_256x128
+     - 128
+     - Layer-1 results of the tile, which are the layer-2 input
+   * - ``u_rc1_0``, ``u_rc1_1``
+     - fakeram_256x128
+     - 256
+     - Layer-1 input rows -2 and -1 across the stripe, eight words for each of
+       up to 32 tile columns
+   * - ``u_rc2_0``, ``u_rc2_1``
+     - fakeram_256x128
+     - 256
+     - The same rows of the layer-2 input
+   * - ``u_cc``
+     - fakeregfile_128x64, one read and one write port
+     - 72
+     - Columns -2 and -1 of rows -2 to 15, one pixel a word, 36 words for
+       each layer (layer 1 from word 0, layer 2 from word 64)
+   * - ``u_wgt``
+     - fakeram_256x64
+     - 144
+     - One word for each layer, tap and input channel, holding the weights
+       of the eight output channels
+
+The 256x128 and 256x64 macros have a single port. No macro has a write mask,
+so every write is a whole word, and this is why the input stream and the
+write-back pair pixels before they write. The macro models have typical
+timing only. Sign-off therefore derates their delays by 10%, and every timing
+figure that rests on them is an estimate. The simulation model of the register
+file is the project's own, written from the macro's LEF and Liberty views,
+because the ports of the kit's model do not match the macro.
+
+Write-back jobs
+~~~~~~~~~~~~~~~
+
+After a layer has read its window, the tile's bottom rows and right columns
+replace the halo for the tiles that follow. One write-back job for each layer
+copies them in 52 steps.
+
+.. list-table:: Steps of a write-back job
+   :header-rows: 1
+
+   * - Steps
+     - Copied from
+     - Copied to
+   * - 0 to 3
+     - Row cache, rows -2 and -1 at tile columns 14 and 15
+     - Column cache, rows -2 and -1 (the corner)
+   * - 4 to 19
+     - Tile rows 14 and 15, eight words each
+     - Row cache at the tile's column, row 14 into ``_0`` and row 15 into
+       ``_1``
+   * - 20 to 51
+     - Tile columns 14 and 15 of rows 0 to 15
+     - Column cache, rows 0 to 15
+
+The corner is copied first because the row copies that follow overwrite it.
+The layer-1 job reads the tile buffer and the layer-2 job reads the result
+buffer.
+
+Zero rules
+~~~~~~~~~~
+
+The caches are never cleared. Where the halo lies outside the stripe, the
+engine uses zero instead, by these rules:
+
+* In the first tile row of a frame, samples from the row cache are not read
+  and count as zero. The corner copies of that tile row also write zero into
+  the column cache, so no word of an earlier frame reaches the next tile's
+  corner.
+* In the first tile column of the stripe, samples from the column cache are
+  not read and count as zero, whatever the edge bits.
+* The pixels of padding tiles are written into the tile buffer as zero by the
+  input stream.
+* Layer-1 results outside the frame are written as zero by the requantizer,
+  from the tile's flags, so that layer 2 and the caches see the frame's zero
+  padding.
+
+.. list-table:: Layer-1 results written as zero
+   :header-rows: 1
+
+   * - Tile
+     - Result pixels
+     - Frame position
+   * - First tile row
+     - Row 0
+     - Row -1
+   * - Padding tile row
+     - Rows 1 to 15
+     - Rows 16 x ``HEIGHT`` and below
+   * - First tile column, with ``LEFT_EDGE``
+     - Column 0
+     - Column -1
+   * - Last tile column, with ``RIGHT_EDGE``
+     - Columns 1 to 15
+     - Columns 16 x (``WIDTH`` - 1) and beyond
+
+Padding tiles
+~~~~~~~~~~~~~
+
+The last tile row of every frame carries no frame pixels. The stripe DMA
+sends it so that the last two output rows of the frame are produced, and the
+engine treats it as padding. ``HEIGHT`` counts the frame's tile rows without
+it, so a frame of 2160 rows has ``HEIGHT`` = 135 and 136 tile rows are sent.
+
+The rightmost stripe of the frame receives a padding tile column on its right
+for the same reason, with ``RIGHT_EDGE`` set. ``RIGHT_EDGE`` zeroes the input
+of that column and the layer-1 results from its first pixel on. Without the
+padding column, the frame's last two output columns, which fall in the output
+tile of the column past the edge, would never be produced. The settings of
+each stripe are listed in *Bael-NPU interface*, section Stripe geometry.
+
+Lane schedule and read path
+---------------------------
+
+The MAC array computes a group of ``LANES`` output pixels at a time, each for
+all eight output channels. Lane l of group g computes tile pixel
+p = g x ``LANES`` + l in raster order. A group takes 72 slots, one a cycle.
+It walks the taps k = 3 x ky + kx row first, and within each tap the input
+channels c = 0 to 7, so slot s = 8k + c. A layer takes ceil(256 / ``LANES``)
+groups. At five lanes the last group holds one pixel and at six lanes four,
+and its idle lanes are masked.
+
+The weight word of slot s is read in every slot, at the slot number in
+layer 1 and at the slot number plus 72 in layer 2. It reaches lane 0 and then
+passes from lane to lane through one register a lane, so lane l uses it l
+cycles after lane 0. Lane l's pixel for tap k is read once, in slot 8k + l,
+which in the lane's own time is the slot of input channel 0. The pixel stays
+in the lane's pixel register for the eight slots of the tap and shifts down by
+one byte a cycle, so the byte of the current input channel is always the
+lowest and needs no select. Lane l therefore runs lane 0's instruction stream
+l cycles later, with the right byte under every weight. At most one sample is
+read in a cycle, in ``LANES`` of every eight slots.
+
+Each lane carries its own control bits down the chain with the weight (valid,
+first, last, layer and the group's lane count). A lane is active when its
+valid bit is set and its index is below the lane count. The active bit is
+registered in stage 5. Stage 6 registers the valid and first bits in three
+copies, one for channels 0 to 2, one for 3 to 5 and one for 6 and 7, and
+synthesis keeps the copies. The last bit becomes the lane's done bit.
+
+.. list-table:: Read path, in cycles after the address register
+   :header-rows: 1
+   :widths: 8 37 55
+
+   * - Cycle
+     - Register
+     - Work
+   * - 0
+     - Address register of the macro, in ``npu_fetch``
+     - Source and address from the slot's pixel and tap
+   * - 1
+     - Macro
+     - Read
+   * - 2
+     - Read register beside the macro
+     - 64-bit pixel selected from the 128-bit word
+   * - 3
+     - Transport register at the array edge
+     - Sources merged, zero forced where the zero rules apply
+   * - 4
+     - Lane pixel register
+     - Lowest byte Booth-recoded once for the lane
+   * - 5
+     - Partial-product registers in each MAC
+     - Four partial products and their negate bits in carry-save form
+   * - 6
+     - Product register
+     - 16-bit product resolved
+   * - 7
+     - Accumulator, two rows
+     - Product added in carry-save form, or bias and product loaded
+
+The scheduler's slot registers come one cycle before cycle 0. The weight
+takes the same path, with lane l's weight register at cycle 4 + l. A sample
+that the zero rules make zero is not read from its macro, and its transport
+register loads zero.
+
+MAC
+---
+
+Each MAC multiplies its lane's sample byte by its output channel's weight.
+The sample byte is recoded once a lane into four radix-4 Booth digits, each
+selecting zero, one or two times the weight with a sign. Every MAC selects
+its four partial products from these digits, and stage 5 adds them with the
+negate bits into carry-save form. Stage 6 resolves the 16-bit product and
+registers the bias of the group's layer beside it.
+
+The accumulator is kept in carry-save form, as a sum row and a carry row of 24
+bits each, so that its loop holds a single full-adder row. When its lane's
+valid bit is set, it computes ::
+
+    if first:  sum <= bias,  carry <= product
+    else:      sum, carry <= full-adder row of (sum, carry, product)
+
+with bias and product sign-extended to 24 bits, and it holds otherwise. The
+two rows add up, modulo 2**24, to the running total, and the requantizer
+resolves them.
+
+The bias is a 23-bit signed value, sign-extended to 24 bits. A product is at
+most 128 x 128 = 16,384 in magnitude, so 72 products reach at most 1,179,648.
+With the largest bias of 4,194,303 the sum reaches 5,373,951, and with the
+most negative bias and 72 products of -128 x 127 it reaches -5,364,736. Both
+lie inside the 24-bit range of -8,388,608 to 8,388,607, so the resolved
+total never wraps. A 24-bit bias would not fit, because 0x7FFFFF plus 72
+products of -128 x -128 wraps to a negative sum.
+
+The accumulator holds by its enable, not by a clock gate, so the accumulator
+loop and the stall that holds it are timed on one clock branch. A stall is
+always a bubble between groups, carried down the pipeline as valid = 0, and
+no combinational stall signal reaches the array.
+
+In the cycle after a lane has added its last product, its done bit is set. At
+the next edge the lane's eight accumulators move to its holding register
+(8 x 2 x 24 bits), and at the same edge the accumulators load the bias and the
+first product of the next group. Lanes finish one cycle apart, so the holding
+registers load one lane a cycle.
+
+Requantizer
+-----------
+
+The requantizer works through one channel a cycle. When lane 0 of a group is
+done, it takes the group's descriptor (layer, first pixel, lane count and tile
+flags) from a four-entry queue that the scheduler fills when the group starts.
+It then steps through the ``LANES`` x 8 totals lane by lane, so a group drains
+in at most 48 of the next group's 72 cycles.
+
+.. list-table:: Requantizer stages
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 1
+     - Carry-save pair selected from the holding registers, the channel's
+       scale, shift and ReLU enable looked up, outside-frame and frame-start
+       flags computed
+   * - 2
+     - Sum and carry rows added, then ReLU, which sets a negative total to
+       zero when enabled
+   * - 3
+     - Two products of the 24-bit value, by the scale's low and high bytes
+   * - 4
+     - Exact 40-bit product
+   * - 5
+     - Arithmetic shift right, with the round bit (the first bit shifted out)
+       and the sticky bit (any bit below it)
+   * - 6
+     - Rounding, saturation to -128..127, zero for layer-1 results outside
+       the frame, byte collected into the pixel
+
+The shift rounds to nearest, and an exact half goes to the even neighbour,
+which gives a rounding error of zero mean (A. Marganitz, "Untersuchungen zur
+Implementierung digitaler Filter auf FPGAs", section 3). In hardware the
+shifted value is incremented when the round bit is set and either the sticky
+bit or the lowest bit of the shifted value is set. With a shift of 0 nothing
+is rounded. The exact arithmetic is given in *Bael-NPU interface*, section
+Convolution.
+
+When channel 7 of a pixel leaves stage 6, its eight bytes are registered as
+one 64-bit pixel together with its index in the tile. Layer-1 pixels go to the
+write-back and layer-2 pixels to the output FIFO.
+
+Scheduler
+---------
+
+Group start
+~~~~~~~~~~~
+
+A group starts only when everything it reads is in place and its results have
+room. The next group may start in the cycle after the previous group's last
+slot, so a tile runs without gaps when nothing waits.
+
+.. list-table:: Group start
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group
+     - Starts when
+   * - First group of a tile (layer 1)
+     - ``RUN`` is set, the tile's buffer is full, and the previous tile's
+       layer-1 write-back has finished
+   * - Further layer-1 groups
+     - At once
+   * - Layer-2 group
+     - The previous tile's layer-2 write-back has finished, every result row
+       that the group reads is in the result buffer, and the output FIFO has
+       a credit for each of the group's pixels
+
+A layer-2 group whose last pixel lies in tile row r reads result rows up to
+r, so it waits until r + 1 rows have been written.
+
+Once started, a group runs its 72 slots without a bubble. A bubble inside a
+tap would shift the lanes' read slots against their pixels, and the lanes
+after it would multiply the previous tap's pixel. The scheduler therefore
+asserts that every slot of a group follows the one before in the next cycle,
+and the engine stalls only between groups.
+
+Write-back order
+~~~~~~~~~~~~~~~~
+
+Each layer's write-back job starts eight cycles after the address of that
+layer's last sample read was registered, which is one cycle after its data
+reached the accumulators. Every read of the rows and columns that the job
+overwrites is then done.
+
+* The layer-1 job runs while the same tile computes layer 2. When it ends,
+  the tile's buffer returns to the input stream.
+* The layer-2 job runs as soon as layer 2 has read its window. That is the
+  start of the next tile's layer 1 when that tile is ready, and an idle
+  engine otherwise. It never waits for a next tile.
+* Only one job runs at a time, which the scheduler asserts. A tile is
+  finished when both of its jobs are.
+
+While a job runs, layer-1 results wait in a four-word queue and are not
+written into the result buffer. This keeps the next tile's results from
+overwriting the rows and columns that the layer-2 job still has to copy.
+
+Port ownership
+~~~~~~~~~~~~~~
+
+Each memory port has one owner in each phase of a tile, assigned by layer, so
+a write-back never meets a sample read.
+
+.. list-table:: Port owners
+   :header-rows: 1
+
+   * - Port
+     - While a tile computes layer 1
+     - While a tile computes layer 2
+   * - Tile buffer of the tile
+     - Samples
+     - Layer-1 write-back reads
+   * - Other tile buffer
+     - Input stream
+     - Input stream
+   * - Result buffer
+     - Layer-2 write-back of the previous tile, then this tile's results
+     - Samples, and this tile's last layer-1 results in slots without a
+       sample
+   * - Layer-1 row caches
+     - Samples
+     - Layer-1 write-back
+   * - Layer-2 row caches
+     - Layer-2 write-back of the previous tile
+     - Samples
+   * - Column cache, read port
+     - Samples, layer-1 half
+     - Samples, layer-2 half
+   * - Column cache, write port
+     - Layer-2 write-back of the previous tile
+     - Layer-1 write-back
+   * - Weight memory
+     - A read in every slot
+     - A read in every slot
+
+The column cache's two ports work on different halves in every phase, so one
+address is never read and written in the same cycle. The weight memory is
+written only while the engine is idle, and the fetch unit asserts that no
+weight write meets a running group.
+
+The fetch unit loads one address register for each 256x128 port and gives
+the port to one user a cycle, in the order sample read, write-back read,
+write-back write, result write, input write. Only the result write ever
+yields, in layer-2 slots that read a sample and in cycles in which the
+write-back reads the result buffer. The fetch unit asserts that no two users
+meet on a port.
+
+Output credits
+~~~~~~~~~~~~~~
+
+The output FIFO holds 16 pixels and starts with 16 credits. A layer-2 group
+takes one credit for each of its pixels when it starts, and each pixel that
+moves from the FIFO to a port register returns one. A group therefore
+starts only when its pixels and those of every group in flight will fit, and
+backpressure on ``m_axis_tready`` holds the engine between groups without
+losing data.
+
+``STATUS.BUSY`` is set while ``RUN`` is set, a tile is in progress, a
+write-back is pending or running, a group is in the requantizer, or a pixel
+has not yet left the output port.
+
+Streams
+-------
+
+A two-entry skid buffer takes the input beats, so ``s_axis_tready`` comes
+straight from a register. The engine counts beats, tile columns and tile rows
+itself. Outside a frame it takes and drops beats until one with
+``s_axis_tuser`` high, which becomes pixel 0 of tile 0 and latches
+``GEOMETRY`` for the frame. Each even beat waits in a pairing register, and
+each odd beat writes the pair as one word of the free tile buffer, so a tile
+fills 128 words. The first beat of a tile stays in the skid buffer until a
+tile buffer is free. Note that the skid buffer can therefore hold up to two
+beats of a tile that has no buffer yet. After the 256th beat, the tile's
+buffer, column and flags (first row, first column, padding row, left edge,
+right edge, frame start) pass to the scheduler.
+
+Layer-2 pixels enter the output FIFO with their markers (``m_axis_tlast`` on
+pixel 255, ``m_axis_tuser`` on pixel 0 of a frame's first tile). They leave
+through two port registers used in turn, so ``m_axis_tready`` reaches only the
+state of the port and never the FIFO pointers or the credits.
+
+Stop and restart
+~~~~~~~~~~~~~~~~
+
+Clearing ``RUN`` abandons the frame. The input stops at once. The skid buffer
+and every tile buffer that holds a tile not yet started are emptied, a partly
+received tile included, and the input position returns to the start of a
+frame. A tile whose layer 1 has started still runs through both layers, its
+256 pixels are delivered, and both of its write-backs finish.
+
+After you set ``RUN`` again, the engine drops beats until a frame start, so
+the stripe DMA must restart at a frame start. The caches need no clearing,
+because the first tile row and column of the new frame read them as zero. A
+core reset abandons the frame in the same way and also drops the tile in
+progress. The outcomes at the ports are given in *Bael-NPU interface*,
+sections Run and stop and Resets.
+
+Registers
+---------
+
+The register map, field layout, reset values and refused accesses are given
+in *Bael-NPU interface*, section Registers. This section describes how an
+access reaches the registers.
+
+The APB slave runs on ``apb_clk``. For each access it raises a request to the
+core and holds the address, direction and write data stable until the answer
+returns. The core sees the request through a two-flop synchronizer, captures
+the access, carries it out in the next cycle and raises its acknowledge with
+the read data and the error bit. The APB side sees the acknowledge through its
+own two-flop synchronizer, ends the access with ``apb_pready`` and lowers the
+request. The core lowers the acknowledge once it sees the request low, which
+completes the four-phase handshake.
+
+The core's captured address, direction and data, and its read-data and error
+registers, have no reset and load only on a request. An access answered just
+before a core reset therefore ends normally with the value read before the
+reset.
+
+The APB side also synchronizes the core's reset. While it sees the core in
+reset, a new access ends at once with ``apb_pslverr``, and an access still
+waiting for its answer is abandoned in the same way.
+
+After a core reset the engine takes a request only after it has seen the
+request line low. A request that was refused or abandoned while the core was
+in reset can still read high for a few cycles after the reset ends, and it is
+not carried out. The request synchronizer is not reset, so that it shows the
+level of the line at all times. If the reset cleared it, the request that is
+still high would appear afterwards as a new one.
+
+The bias registers hold 23-bit signed values. A write whose bits 31:22 are not
+all equal is refused with ``apb_pslverr`` and has no effect, and a read
+returns the bias sign-extended to 32 bits. A bias that does not fit therefore
+fails visibly instead of wrapping in the accumulator.
+
+A weight word is staged in ``WDATA_LO`` and ``WDATA_HI``. In the cycle after a
+``WDATA_HI`` write, the word is written into the weight memory at ``WADDR``,
+and ``WADDR`` steps on. Configuration writes are refused while ``BUSY`` is
+set, so weight writes reach the memory only while no group runs.
+
+Resets
+------
+
+Each clock domain has its own reset, synchronized to its clock by two
+flip-flops on assertion as well as on release. No register in the block has
+an asynchronous reset, because the kit has no scan flip-flop with one. Logic
+and ports therefore enter and leave reset on a clock edge.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - Reset
+     - Synchronizer
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - ``u_core_reset``, on ``core_clk``
+     - The engine's control state and every configuration register. Both
+       streams are abandoned, with the tile in progress.
+     - The contents of every memory, the core's access capture and answer
+       registers, and the request synchronizer. The APB side runs on.
+   * - ``apb_rst_n``
+     - ``u_apb_reset``, on ``apb_clk``
+     - The APB slave's request, ready, error and read-data registers
+     - The engine and its registers, which run on
+
+The synchronized reset falls at the second rising edge of its clock after the
+reset input falls. ``s_axis_tready`` and ``m_axis_tvalid`` are their
+registers ANDed with the synchronized core reset, and ``apb_pready`` is its
+register ANDed with the synchronized APB reset. A port thus closes at the
+edge at which its domain enters reset, and a transfer taken at that edge is
+the last. The registers behind the port clear at the following edge. The
+gating is an ordinary timed path from the synchronizer's second flip-flop to
+the port, within the port's output budget, and needs no maximum-delay
+exception. Every clock gate's enable includes its domain's synchronized
+reset, so the registers behind the gates also see clock edges in reset.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+*Bael-NPU interface*, section Resets, requires each reset to stay low for at
+least three cycles of ``apb_clk`` and three of ``core_clk``. The length
+follows from what each reset must clear:
+
+* Two edges of a domain's own clock carry the low level through its
+  synchronizer, and a third clears the registers, so each reset needs three
+  cycles of its own clock.
+* A core reset must also be seen by the APB side, which samples the
+  synchronized core reset on ``apb_clk``. Only then is a waiting access
+  abandoned and its request lowered. If the APB side missed the reset, the
+  request would stay high, the core would never see it low, and no later
+  access would be taken. Three ``apb_clk`` cycles give that synchronizer at
+  least two edges inside the pulse.
+* An APB reset has nothing to clear in the core, and three ``apb_clk``
+  cycles exceed three ``core_clk`` cycles, so one length serves both resets.
+
+In test mode (``test_mode`` high) the reset inputs bypass the synchronizers
+and act on the registers directly.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Functional mode
+     - Shift mode
+     - Serves
+   * - ``core_clk``
+     - 889 ps
+     - 10 ns
+     - The engine, both streams, the memories and the configuration registers
+   * - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - The APB slave
+
+The two clocks are asynchronous. Three signals cross between them, each
+through a two-flop synchronizer: the request into the core, and the
+acknowledge and the synchronized core reset into the APB side. The address,
+data and answer buses that go with them are held stable while their
+handshake signal is high, so they are captured only after they have settled.
+The constraints bound each crossing wire to one core period and check no hold
+on it. The clock uncertainties and the port budgets are the sign-off limits of
+the block and are not repeated here.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the north edge and runs down the centre of the strip.
+The macros get their clock early. Their clock pins see each edge at least
+45 ps before the register leaves at the FF corner, which is about 80 ps at
+SS. The macros need 50 ps of input hold, and the early clock, together with
+the launching register's clock-to-output delay, covers it with the 8 ps hold
+uncertainty. The advance is stated at FF because clock-tree delay shrinks at
+the fast corner. An advance of 50 ps at SS is only about 29 ps at FF, which
+leaves the 1,184 macro inputs between -1 and +6 ps of hold slack.
+
+The early clock costs the macro input paths the same amount of setup time.
+The longest of them, from a fetch address register to the farthest row
+cache, needs about 300 ps, which leaves ample margin in the 889 ps cycle. The
+read paths out of the macros gain the same amount.
+
+Clock gates
+~~~~~~~~~~~
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Gate
+     - Registers
+     - Open when
+   * - ``u_regs.u_gate_setup``
+     - ``GEOMETRY``, ``RELU``, ``WADDR``, ``WDATA_LO``, ``WDATA_HI``
+     - One of them is written, or a weight word is stored
+   * - ``u_regs.u_gate_tables``
+     - Bias, scale and shift of the 16 output channels
+     - A ``BIAS`` or ``QUANT`` register is written
+   * - ``u_requant.g_hold[l].u_gate``
+     - Holding register of lane l (384 bits)
+     - Lane l is done
+   * - ``u_requant.u_datapath_gate``
+     - Requantizer stages 1 to 6
+     - A group drains or the stages still hold one
+   * - ``u_axis_in.u_pair_gate``
+     - Input pairing register
+     - An even beat is taken
+   * - ``u_axis_out.u_storage_gate``
+     - Output FIFO storage (16 x 66 bits)
+     - A pixel is pushed
+
+Every gate is also open during reset. Each is an ICG cell behind the
+``npu_clock_gate`` wrapper, with its test enable on ``scan_en``. The MAC array
+is not gated. Its accumulators hold by their enable, so the accumulator loop
+and its stall share one ungated clock branch, and no gate's insertion delay or
+enable timing enters the loop.
+
+Modes and scan
+--------------
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``apb_clk``
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 889 ps
+     - 10 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+The block has full scan. Every flip-flop except those of the synchronizers is
+a scan flip-flop on one of eight chains. Chain 0 holds the APB domain alone,
+and chains 1 to 7 hold the core domain. The synchronizer flip-flops
+(``sync_meta`` and ``sync_q`` in ``npu_sync`` and ``npu_reset_sync``) stay off
+the chains. The flip-flops are swapped for scan flip-flops after the
+floorplan, and the chains are stitched by location after a first global
+placement, so ``scan_out`` is 0 in the RTL. In test mode the reset inputs
+bypass the reset synchronizers, which gives the tester direct control of
+reset. Synchronous resets are used throughout because ASAP7 has no scan
+flip-flop with an asynchronous reset.
+
+The layout's constraints leave ``scan_en`` free, and only the sign-off modes
+hold it by case analysis. With ``scan_en`` held at 1, an ASAP7 clock gate
+passes no edge in the timer, and the registers behind the gates would get no
+shift-mode hold repair. ``scan_en`` changes only while the clocks stand still,
+so its tree is bounded to one core period and its hold is not checked.
+
+Floorplan
+---------
+
+The block is a rectangle 3.5 times as tall as it is wide, placed between
+sibling engines to the east and west. Placement starts at 53% utilization,
+counting standard cells and macros over the core area, which gives a core of
+about 101 by 352 um (see Sizes and margins).
+
+The macros stand in two columns against the west and east core edges. Each
+macro has all its pins on one edge, and that edge faces the central channel,
+so the west column is mirrored and the east column is not. The arrangement
+follows the data flow from the input at the north edge, through the tile
+buffers and the MAC array at mid-height, to the output at the south edge.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Position
+     - West column (mirrored)
+     - East column
+   * - North end
+     - ``u_rc1_0``
+     - ``u_rc1_1``
+   * - Middle
+     - ``u_tb0``, ``u_tb1``
+     - ``u_wgt``, ``u_cc``, ``u_l1r``
+   * - South end
+     - ``u_rc2_0``
+     - ``u_rc2_1``
+
+* The tile buffers, the result buffer and the weight memory are read in
+  nearly every slot and feed the array, so they take the middle slots, level
+  with the MAC array. The tile buffers are in the west column, on the side of
+  the input stream's pins.
+* The column cache is read by both layers and sits in the middle with them.
+* The row caches are read for only two of the 18 window rows, and otherwise
+  only by the write-backs, so they take the ends. The layer-1 pair is at the
+  north end, where the input enters, and the layer-2 pair at the south end,
+  towards the output. Each pair is split across the two columns.
+
+A placement region holds the MAC array compact at mid-height in the central
+channel. The scheduler and the fetch unit sit beside it and the requantizer
+south of it. The input path runs from the north pins to the tile buffers, and
+the output FIFO sits at the south pins.
+
+The west column carries four 256x128 macros, 4 x 84 = 336 um tall, and the
+east column 3 x 84 + 42 + 33.6 = 327.6 um. Macros in a column either abut or
+stand at least 14 um apart, because narrower rows between them get no tap
+cells. If the core comes out shorter than about 345 um, the fourth macro of
+the west column moves to the south end of the channel, against its column.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 20 25 45 10
+
+   * - Edge
+     - Interface
+     - Ports
+     - Count
+   * - North, west part
+     - Input stream
+     - ``s_axis_*``
+     - 68
+   * - North, middle
+     - Clocks, resets, test
+     - ``core_clk``, ``apb_clk``, ``core_rst_n``, ``apb_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+     - 14
+   * - North, east part
+     - Control
+     - ``apb_*``
+     - 81
+   * - South
+     - Output stream
+     - ``m_axis_*``
+     - 68
+   * - South
+     - Scan outputs
+     - ``scan_out[7:0]``
+     - 8
+
+No signal pin is on the east or west edge. The north edge carries 163 pins and
+the south edge 76, well within the routing tracks of a 101 um edge.
+
+Power grid and layers
+---------------------
+
+.. list-table:: Metal layers
+   :header-rows: 1
+
+   * - Layers
+     - Power
+     - Signals
+   * - M1, M2
+     - Standard-cell rails
+     - Yes
+   * - M3, M4
+     - None
+     - Yes
+   * - M5, M6
+     - Straps over the cells, and each macro's own straps
+     - Yes
+   * - M7
+     - Straps that step up to the top grid
+     - Yes
+   * - M8, M9
+     - Straps, with the block's supply pins on M9
+     - No
+
+Signals route on M1 to M7 only, and M8 and M9 carry power alone. Static IR
+drop must stay within 3% of the supply on each rail. The analysis takes the
+macros' power as 2.5 mW for each 256x128, 1.5 mW for the 256x64 and 1.2 mW
+for the 128x64, 20.2 mW in all.
+
+Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in timing
+repair, after the clock tree, and the project's own check keeps them at 25%
+of the cells or fewer. The accumulator loop is the path most likely to need
+them.
+
+The block has one level. Flat timing across a hierarchy therefore does not
+apply, and the full 3% IR-drop limit belongs to this level.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A 480-pixel stripe is 30 tiles wide. The stripe DMA adds one tile column on
+each inner side of a stripe, and the rightmost stripe receives a padding
+column on its right, so an engine handles at most 32 tile columns. A frame of
+2160 rows is 135 tile rows plus the padding row, 136 in all. A frame
+therefore has at most 32 x 136 = 4,352 tiles, and 24 frames a second make
+104,448 tiles a second. At 1.125 GHz that leaves 10,771 cycles a tile.
+
+One output pixel of one layer needs 9 taps x 8 input channels x 8 output
+channels = 576 products. The array makes ``LANES`` x 8 products a cycle, so a
+group takes 72 cycles and a tile takes 2 x ceil(256 / ``LANES``) x 72 cycles.
+At four lanes that is 9,216 cycles, so a frame takes 40.1 M of its 46.9 M
+cycles (86%). The figure of 72 / ``LANES`` cycles a pixel holds only where
+``LANES`` divides 256, because the last group of a layer is partly masked
+otherwise. Input and output each need 256 beats a tile and never limit the
+rate.
+
+Memory sizes
+~~~~~~~~~~~~
+
+The row cache keeps two rows of up to 32 x 16 = 512 pixels for each layer.
+At two pixels a 128-bit word that is 256 words a row, so one 256x128 macro
+serves each row of each layer, four in all. The column cache keeps two
+columns of 18 rows, 36 pixels for each layer, in 72 of its 128 words. The
+weight memory holds 2 layers x 9 taps x 8 input channels = 144 words of eight
+8-bit weights. A tile buffer holds 256 pixels in 128 words.
+
+Core area
+~~~~~~~~~
+
+The estimate before synthesis is about 8,000 um2 of standard cells at four
+lanes. The macros take 7 x 16.72 x 84 + 16.72 x 42 + 8.36 x 33.6 = 10,815 um2.
+At 53% utilization the core is (8,000 + 10,815) / 0.53 = 35,500 um2, which at
+3.5 to 1 is about 101 by 352 um. Both macro columns fit that height (336 and
+327.6 um), and the central channel is about 101 - 2 x 16.72 = 67.6 um wide
+before halos. The cell area is recomputed from the first synthesis, and the
+outline follows it.
+
+Accumulator loop
+~~~~~~~~~~~~~~~~
+
+The accumulator loop runs from the two accumulator rows through one full-adder
+row, the first select that loads the bias and product instead, and the hold
+select of the enable, back to the rows. The carry propagation of the total is
+outside the loop, in stage 2 of the requantizer. In the same cycle a copy of
+the first bit and a copy of the valid bit each drive the selects of up to 144
+register bits (three channels of two 24-bit rows), which is why they are
+registered in three copies.
+
+.. list-table:: Accumulator loop budget at SS
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 889
+   * - Setup uncertainty
+     - -27
+   * - Left for the loop, setup included
+     - 862
+   * - Nominal delay that fits under the 5% late derate
+     - about 820
+
+The loop's own cells take a small part of that: a clock-to-output delay, one
+full adder, two selects and a setup time. The rest covers the wires and the
+fanout of the select copies, which depend on how closely placement keeps each
+lane's control registers to its accumulators. The project's loop report
+measures the loop's worst slack and the SLVT share of its cells at SS in both
+modes, and the block is accepted only with that slack non-negative.
+
+Size by lane count
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis is made at four, five and six lanes. ``LANES`` is then set
+to the count whose placed cell count is nearest 48,000. Placement adds hold
+buffers at the macro pins (about 1,200), the clock trees and roughly 15% of
+repair to the synthesized count. The locked ceiling is 96,000 cells.
+
+The cell columns of this table are filled in from the first synthesis.
+
+.. list-table:: Size by lane count
+   :header-rows: 1
+
+   * - ``LANES``
+     - Synthesized cells
+     - Estimated placed cells
+     - Tile cycles
+   * - 4
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+     - 9,216
+   * - 5
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+     - 7,488
+   * - 6
+     - to be measured at the first synthesis
+     - to be measured at the first synthesis
+     - 6,192
+
+Chosen ``LANES``: set at the first synthesis.
