@@ -1,0 +1,179 @@
+Bael-NPU design review
+======================
+
+The specification was reviewed before design work by working concrete cases
+through it. The first review looked for faults in ordinary operation (O), in
+limits, errors and mode changes (L), and in budgets (B). A second review of
+the corrected specification settled five further cases (R1 to R5). Every
+finding below is fixed in the specification. Where a later fix replaced an
+earlier one, the row says so. The covering runs are testbench runs, named by
+their ``+test=`` argument, and flow or sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A core reset in mid-traffic does not reach registers behind a closed
+       clock gate. ``RUN``, the geometry and the FIFO state keep old values,
+       so the engine restarts in mid-frame and stale pixels leave first.
+     - High
+     - Every clock gate's enable includes its domain's synchronized reset.
+       Each reset lasts at least three cycles of the slowest clock it must
+       clear.
+     - ``+test=core_reset`` on RTL, and on the netlist from a random start
+       state
+   * - L2
+     - At the frame's top and left edges, layer-1 results at row or column -1
+       are computed from zero input plus bias. After ReLU they are not zero,
+       so layer-2 outputs at frame row and column 0 are wrong. The last two
+       rows and columns of a stripe are never produced.
+     - High
+     - Every pixel and layer-1 result outside the frame is zero, forced from
+       the geometry registers. Each stripe gets one tile column of overlap on
+       each inner side and a padding tile row at the bottom, completed by R1.
+     - ``+test=borders``, ``+test=wide``
+   * - L3
+     - Clearing ``RUN`` in mid-tile lets a bias write land between two groups
+       of one tile, and a width change in mid-stripe makes the column counter
+       miss its end. A layer-2 write-back that waits for a next tile keeps
+       ``BUSY`` from ever clearing.
+     - Medium
+     - Configuration writes other than ``CTRL`` and ``STATUS`` are refused
+       while ``BUSY`` is set. ``GEOMETRY`` is taken at each frame start. The
+       layer-2 write-back never waits for a next tile. What a stop discards
+       is settled by R2.
+     - ``+test=stop``, ``+test=registers``
+   * - L4
+     - A core reset just after the acknowledge has crossed clears the
+       read-data register, so the APB read ends without error but returns 0.
+     - Medium
+     - The core's captured access and answer registers have no reset and load
+       only on a request. An access answered before a core reset ends with
+       the value read before it.
+     - ``+test=reset_handshake``
+   * - L5
+     - With ``scan_en`` held at 1 by case analysis, an ASAP7 clock gate passes
+       no edge in the layout's timing. Registers behind gates then get no
+       shift-mode hold repair and fail first at sign-off.
+     - Medium
+     - The layout's constraints leave ``scan_en`` free. Only the sign-off
+       modes hold it by case analysis.
+     - Sign-off run, shift mode, hold at FF
+   * - O1
+     - In the first tile row, a tile's corner comes from the column cache,
+       which the tile before it filled from row-cache words of the previous
+       frame.
+     - Medium
+     - The row cache reads as zero in the first tile row, and the corner
+       copies of that row write zero. The column cache reads as zero in the
+       first tile column only.
+     - ``+test=workload`` (two frames back to back with different content),
+       ``+test=stalls``
+   * - O2
+     - A bubble inside the first ``LANES`` slots of a tap shifts a lane's read
+       slot against its pixel, so the lanes after the bubble multiply the
+       previous tap's pixel.
+     - Medium
+     - A group starts only when everything it needs is there, and then runs
+       its 72 slots without a bubble. The scheduler asserts this.
+     - Scheduler assertion in every run, ``+test=stalls`` (input gaps and
+       output backpressure)
+   * - O3
+     - A 24-bit bias of 0x7FFFFF plus 72 products of -128 x -128 wraps the
+       24-bit accumulator, so ReLU gives 0 where 127 is due.
+     - Medium
+     - The bias is 23 bits signed and sign-extended. The worst sum, 5,373,951
+       in magnitude, fits 24 bits.
+     - ``+test=extremes``
+   * - O4
+     - At five and six lanes the last group of a layer is partly masked, so a
+       tile takes 7,488 or 6,192 cycles, not 72 / ``LANES`` x 512. A fixed
+       limit of 9,216 would hide stray bubbles.
+     - Medium
+     - The specification gives 2 x ceil(256 / ``LANES``) x 72 cycles a tile,
+       and the throughput limit is tightened to it once ``LANES`` is set.
+     - ``+test=workload``, figure ``tile_cycles``
+   * - B1
+     - The reset synchronizer asserts at once, but ``s_axis_tready`` and
+       ``m_axis_tvalid`` clear only at the next edge, so each port completes
+       one transfer while in reset.
+     - High
+     - Replaced by R4. Ports and logic enter reset at the same edge, with the
+       ports gated by the registered reset.
+     - ``+test=core_reset``
+   * - B2
+     - An eight-wide requantizer is about 12,000 cells, not 5,000, and a MAC
+       about 500. An outline of 97 x 340 um is then too small, and the rule
+       for arranging the macros picks the wrong column.
+     - Medium
+     - The requantizer works one channel a cycle from per-lane holding
+       registers. The estimate is redone (34,000 cells at four lanes, 4,600 a
+       lane) and the outline becomes about 101 x 352 um, recomputed from the
+       first synthesis. A cell ceiling of 72,000 was not adopted, because
+       synthesis settings alone move the count by half, so the locked ceiling
+       stays at twice 48,000.
+     - First synthesis at four, five and six lanes, floorplan run
+   * - B3
+     - An early macro clock of 50 ps at SS shrinks to about 29 ps at FF. The
+       macros' 50 ps input hold then leaves -1 to +6 ps at the 1,184 macro
+       inputs.
+     - Medium
+     - The macro clock is early by at least 45 ps at FF (about 80 ps at SS).
+       The longest macro input path, about 300 ps, affords it.
+     - Sign-off run, hold at FF on the macro pins
+   * - R1
+     - The rightmost stripe has no tile column past the frame's right edge,
+       so the frame's last two output columns are never produced. Whether
+       ``HEIGHT`` counts the padding row is left open, which moves the bottom
+       zeroing by one tile row.
+     - High
+     - The rightmost stripe receives a padding tile column on its right, and
+       ``RIGHT_EDGE`` zeroes its input and the layer-1 results from that
+       column on. The last tile row is always padding, and ``HEIGHT`` counts
+       the frame's tile rows without it (135 for 2160 rows).
+     - ``+test=borders``, ``+test=wide``
+   * - R2
+     - A stop leaves a tile buffered but not started. After ``RUN`` is set
+       again the DMA restarts at a frame start, but the engine computes the
+       old tile first, so every later tile is one position off and reads the
+       wrong cache columns.
+     - Medium
+     - A stop or a core reset abandons the frame and empties the input
+       buffers, a partly received tile included. A tile whose layer 1 has
+       started finishes. After ``RUN`` is set, the engine drops beats until a
+       frame start.
+     - ``+test=stop``, ``+test=malformed``, ``+test=core_reset``
+   * - R3
+     - The register list gives a 24-bit bias while the accumulator allows 23
+       bits, so a write of 0x00400000 silently becomes -4,194,304.
+     - Medium
+     - The bias registers hold 23 bits signed. A write whose bits 31:22 are
+       not all equal is refused with ``apb_pslverr``.
+     - ``+test=registers``, ``+test=extremes``
+   * - R4
+     - With the reset asserted asynchronously, ``s_axis_tready`` falls at any
+       point of the cycle, on a path bounded only by a maximum delay. The DMA
+       and the engine can then sample it on opposite sides of one edge and
+       disagree on whether the last beat was taken.
+     - High
+     - Each domain's reset is synchronized on assertion as well as release.
+       Ports and logic enter reset on a clock edge, and the port gating by the
+       registered reset is an ordinary timed path, not a maximum delay.
+     - ``+test=core_reset`` (reset at several points of the cycle with both
+       streams busy), sign-off timing of the port paths
+   * - R5
+     - A core reset falls while a request crosses. The APB side ends the
+       access with ``apb_pslverr``, but the request still reads high in the
+       core's synchronizer when the reset ends, so the core carries out the
+       refused write.
+     - Medium
+     - After a core reset the engine takes a request only after it has seen
+       the request line low. The request synchronizer is not reset, so it
+       always shows the level of the line.
+     - ``+test=reset_handshake``, ``+test=core_reset``
