@@ -118,8 +118,9 @@ rising edge of their clock.
      - core, APB
      - Scan chain outputs, low until the chains are stitched in the layout
 
-Every output is driven by a register, or by a register ANDed with the
-registered reset of its own domain.
+Every output comes from registers of its own clock with no more than a select
+or the AND with its domain's registered reset behind them, so no input reaches
+an output in the same cycle.
 
 Convolution
 -----------
@@ -196,7 +197,8 @@ frame of 2160 rows has ``H`` = 135, and 136 tile rows are sent.
 Input stream
 ------------
 
-The engine accepts beats while ``RUN`` is set and a tile buffer is free. After
+The engine accepts beats while ``RUN`` is set and a tile buffer is free, and
+it can take up to two beats of a tile ahead of a free buffer. After
 ``RUN`` is set, and after the last beat of each frame, it accepts and drops
 beats until one with ``s_axis_tuser`` high, which is then pixel 0 of tile 0.
 The engine counts the beats itself:
@@ -366,9 +368,12 @@ still held by the bus is carried out as a new access.
      - Ends with ``apb_pslverr``, no effect. After that window every access
        is served.
    * - Core reset asserted while an access waits for the engine
-     - If the engine answered first, the access ends normally (a read returns
-       the value read before the reset, a write took effect and was then
-       reset). Otherwise it ends with ``apb_pslverr``.
+     - If the APB side sees the engine's answer before it sees the reset, the
+       access ends normally: a read returns the value read before the reset.
+       A write's effect is then reset with every register, and a ``WDATA_HI``
+       write answered in the last two engine cycles before the reset may not
+       reach the weight memory. Otherwise the access ends with
+       ``apb_pslverr``.
    * - APB reset asserted during an access
      - The access is held until the APB side leaves reset and is then carried
        out again. A write to ``WDATA_HI`` can therefore store a word twice

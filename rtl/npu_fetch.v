@@ -194,6 +194,10 @@ module npu_fetch (
     end
   end
 
+  // check that the column cache never reads and writes one word at once
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(column_read && column_write && address[6:0] == cache_write_address[6:0]));
+
   // read one weight word a slot, or take a configuration write while idle
   wire [7:0] slot_address = issue_layer ? {1'b0, issue_slot} + 8'd72 : {1'b0, issue_slot};
 

@@ -112,24 +112,24 @@ module npu_mac_array #(
         end
       end
 
-      // One valid and first copy serves about 64 accumulator bits, to keep
-      // the stall fanout inside the accumulator cycle short.
-      (* keep *) reg [2:0] valid_6;
-      (* keep *) reg [2:0] first_6;
+      // Each MAC gets its own valid and first copy (48 accumulator bits), to
+      // keep the stall fanout inside the accumulator cycle short.
+      (* keep *) reg [7:0] valid_6;
+      (* keep *) reg [7:0] first_6;
       reg        last_6;
       reg        done_q;
 
       always @(posedge clk) begin
-        first_6 <= {3{first_5}};
+        first_6 <= {8{first_5}};
         last_6 <= last_5;
       end
 
       always @(posedge clk) begin
         if (!rst_n) begin
-          valid_6 <= 3'b000;
+          valid_6 <= 8'd0;
           done_q <= 1'b0;
         end else begin
-          valid_6 <= {3{valid_5}};
+          valid_6 <= {8{valid_5}};
           done_q <= valid_6[0] && last_6;
         end
       end
@@ -138,15 +138,14 @@ module npu_mac_array #(
 
       // eight output channels
       for (channel = 0; channel < 8; channel = channel + 1) begin : g_channel
-        localparam COPY = (channel * 3) / 8;
         wire [22:0] channel_bias = layer_5 ? bias[(8 + channel) * 23 +: 23] : bias[channel * 23 +: 23];
 
         npu_mac u_mac (
           .clk         (clk),
           .weight      (weight_q[8 * channel +: 8]),
           .booth       (booth),
-          .valid       (valid_6[COPY]),
-          .first       (first_6[COPY]),
+          .valid       (valid_6[channel]),
+          .first       (first_6[channel]),
           .bias        (channel_bias),
           .accumulator (accumulators[(lane * 8 + channel) * 48 +: 48])
         );
