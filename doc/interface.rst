@@ -340,11 +340,12 @@ Resets
 ------
 
 Each domain has its own reset, which is synchronized to its clock on both
-edges. A domain enters reset at the second rising edge of its clock after its
-reset input falls, and leaves reset at the second rising edge after it rises.
-Hold each reset low for at least 3 cycles of ``apb_clk`` (30 ns) and at least
-3 cycles of ``core_clk``. In test mode (``test_mode`` high) both reset inputs
-act directly.
+edges. A domain enters reset at the third rising edge of its clock after its
+reset input falls, and leaves reset at the third rising edge after it rises.
+Hold each reset low for at least 3 cycles of ``apb_clk`` plus 3 cycles of
+``core_clk`` (33 ns at the nominal clocks), so that the other domain's side
+of the register access path sees it too. In test mode (``test_mode`` high)
+both reset inputs act directly.
 
 A core reset clears the engine and every register to its reset value. It
 abandons the frame in both streams: ``s_axis_tready`` and ``m_axis_tvalid``
@@ -363,17 +364,22 @@ still held by the bus is carried out as a new access.
 
    * - Case
      - Outcome
-   * - Access starts while the engine is in reset, or within 5 cycles of
-       ``apb_clk`` after ``core_rst_n`` rises
-     - Ends with ``apb_pslverr``, no effect. After that window every access
-       is served.
+   * - Access starts while the engine is in reset
+     - Ends with ``apb_pslverr``, no effect.
+   * - Access starts within 5 cycles of ``apb_clk`` after ``core_rst_n``
+       rises
+     - Ends with ``apb_pslverr`` and no effect, or is served, depending on
+       the phase of the two clocks. An access in the first or second cycle is
+       always refused. From the sixth cycle on every access is served.
    * - Core reset asserted while an access waits for the engine
      - If the APB side sees the engine's answer before it sees the reset, the
        access ends normally: a read returns the value read before the reset.
        A write's effect is then reset with every register, and a ``WDATA_HI``
        write answered in the last two engine cycles before the reset may not
        reach the weight memory. Otherwise the access ends with
-       ``apb_pslverr``.
+       ``apb_pslverr``, and a ``WDATA_HI`` write answered less than one
+       ``apb_clk`` cycle before the reset may still have stored its word,
+       since no reset clears the weight memory.
    * - APB reset asserted during an access
      - The access is held until the APB side leaves reset and is then carried
        out again. A write to ``WDATA_HI`` can therefore store a word twice

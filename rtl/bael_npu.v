@@ -36,20 +36,24 @@ module bael_npu #(
 
   // reset synchronizers
   wire core_reset_n;
+  wire core_port_reset_n;
   wire apb_reset_n;
+  wire apb_port_reset_n;
 
   npu_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (core_reset_n)
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (core_reset_n),
+    .port_rst_n (core_port_reset_n)
   );
 
   npu_reset_sync u_apb_reset (
-    .clk       (apb_clk),
-    .rst_n_in  (apb_rst_n),
-    .test_mode (test_mode),
-    .rst_n     (apb_reset_n)
+    .clk        (apb_clk),
+    .rst_n_in   (apb_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (apb_reset_n),
+    .port_rst_n (apb_port_reset_n)
   );
 
   // register access across the two clocks
@@ -79,7 +83,8 @@ module bael_npu #(
     .acknowledge       (acknowledge),
     .acknowledge_data  (acknowledge_data),
     .acknowledge_error (acknowledge_error),
-    .core_rst_n        (core_reset_n)
+    .core_rst_n        (core_reset_n),
+    .port_rst_n        (apb_port_reset_n)
   );
 
   wire         busy;
@@ -142,6 +147,7 @@ module bael_npu #(
   npu_axis_in u_axis_in (
     .clk                (core_clk),
     .rst_n              (core_reset_n),
+    .port_rst_n         (core_port_reset_n),
     .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
@@ -534,6 +540,7 @@ module bael_npu #(
   npu_axis_out u_axis_out (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .port_rst_n    (core_port_reset_n),
     .scan_en       (scan_en),
     .push          (result_valid && result_layer),
     .push_data     (result_pixel),

@@ -18,7 +18,8 @@ module npu_apb (
   input         acknowledge,
   input  [31:0] acknowledge_data,
   input         acknowledge_error,
-  input         core_rst_n
+  input         core_rst_n,
+  input         port_rst_n
 );
 
   // Synchronize the answer and the core reset
@@ -46,9 +47,9 @@ module npu_apb (
   reg [31:0] read_data_q;
 
   // Decode the access step
-  // An access is taken on apb_psel alone, so that one still held by the bus after an APB reset starts again.
-  // The cycle after apb_pready still shows the access that has just ended, so it is skipped.
-  wire access_new = apb_psel & ~ready_q & ~request_q;
+  // An access is taken in its access phase, so that one still held by the bus after an APB reset starts again.
+  // The cycle with apb_pready still shows the access that is just ending, so it is skipped.
+  wire access_new = apb_psel & apb_penable & ~ready_q & ~request_q;
   wire issue = access_new & core_running & ~acknowledge_seen;
   wire refused = access_new & ~core_running;
   wire answered = request_q & acknowledge_seen;
@@ -91,7 +92,7 @@ module npu_apb (
       read_data_q <= 32'd0;
     end
 
-  assign apb_pready = ready_q & rst_n;
+  assign apb_pready = ready_q & port_rst_n;
   assign apb_pslverr = error_q;
   assign apb_prdata = read_data_q;
 

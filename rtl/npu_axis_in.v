@@ -3,6 +3,7 @@
 module npu_axis_in (
   input              clk,
   input              rst_n,
+  input              port_rst_n,
   input              scan_en,
   input      [63:0]  s_axis_tdata,
   input              s_axis_tvalid,
@@ -62,7 +63,7 @@ module npu_axis_in (
     end
   end
 
-  assign s_axis_tready = ready_q && rst_n;
+  assign s_axis_tready = ready_q && port_rst_n;
 
   // frame and tile position
   reg        in_frame;

@@ -3,6 +3,7 @@
 module npu_axis_out (
   input             clk,
   input             rst_n,
+  input             port_rst_n,
   input             scan_en,
   input             push,
   input      [63:0] push_data,
@@ -92,7 +93,7 @@ module npu_axis_out (
   // from the edge at which the engine enters reset.
   wire [65:0] port_word = port_q[port_head];
 
-  assign m_axis_tvalid = (port_count != 2'd0) && rst_n;
+  assign m_axis_tvalid = (port_count != 2'd0) && port_rst_n;
   assign m_axis_tdata = port_word[63:0];
   assign m_axis_tlast = port_word[64];
   assign m_axis_tuser = port_word[65];

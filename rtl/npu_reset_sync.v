@@ -4,11 +4,14 @@ module npu_reset_sync (
   input  clk,
   input  rst_n_in,
   input  test_mode,
-  output rst_n
+  output rst_n,
+  output port_rst_n
 );
 
   reg sync_meta;
   reg sync_q;
+  reg logic_q;
+  reg port_q;
 
   // Sample the raw reset on both edges, because the kit's scan flops have no asynchronous reset
   always @(posedge clk) begin
@@ -16,7 +19,15 @@ module npu_reset_sync (
     sync_q <= sync_meta;
   end
 
+  // The logic and the port gating take the reset at the same edge from two
+  // registers, so that the port copy keeps a short path to the pins.
+  always @(posedge clk) begin
+    logic_q <= sync_q;
+    port_q <= sync_q;
+  end
+
   // Bypass the chain in test mode
-  assign rst_n = test_mode ? rst_n_in : sync_q;
+  assign rst_n = test_mode ? rst_n_in : logic_q;
+  assign port_rst_n = test_mode ? rst_n_in : port_q;
 
 endmodule
