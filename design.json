@@ -26,7 +26,25 @@
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "bael_npu_tb", "files": ["tb/bael_npu_tb.sv"], "inc": ["tb"], "data": ["tests/cases"],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=stalls +seed=3 +case=small",
+      "+test=registers +seed=4",
+      "+test=malformed +seed=5",
+      "+test=borders +seed=6",
+      "+test=wide +seed=7",
+      "+test=stop +seed=8",
+      "+test=core_reset +seed=9",
+      "+test=apb_reset +seed=10",
+      "+test=reset_handshake +seed=11",
+      "+test=extremes +seed=12"
+    ],
+    "timescale": "1ns/1ps"
+  },
   "spec": "doc/specification.rst",
   "model": "model/bael_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
