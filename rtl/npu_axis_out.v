@@ -99,6 +99,6 @@ module npu_axis_out (
   assign m_axis_tuser = port_word[65];
 
   // check that no pixel arrives without its credit
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 5'd16));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 5'd16));
 
 endmodule

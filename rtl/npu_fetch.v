@@ -144,7 +144,7 @@ module npu_fetch (
       // check that one user at most owns the port in a cycle
       wire [2:0] users = {2'd0, sample_hit[ram]} + {2'd0, cache_read_hit[ram]} + {2'd0, cache_write_hit[ram]}
                        + {2'd0, result_hit[ram]} + {2'd0, fill_hit[ram]};
-      assert property (@(posedge clk) disable iff (!rst_n) users <= 3'd1);
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1) users <= 3'd1);
     end
   endgenerate
 
@@ -195,7 +195,7 @@ module npu_fetch (
   end
 
   // check that the column cache never reads and writes one word at once
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(column_read && column_write && address[6:0] == cache_write_address[6:0]));
 
   // read one weight word a slot, or take a configuration write while idle
@@ -222,7 +222,7 @@ module npu_fetch (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid && weight_write));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(issue_valid && weight_write));
 
   // carry the sample and slot through the macro read
   reg        sample_valid_0;

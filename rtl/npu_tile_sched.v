@@ -279,14 +279,14 @@ module npu_tile_sched #(
              || layer1_pending || layer2_pending || !output_idle || requant_busy;
 
   // check that no bubble falls inside a group
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (issue_valid && issue_slot != 7'd71) |=> (issue_valid && issue_slot == $past(issue_slot) + 7'd1));
 
   // check that write-backs never overlap
-  assert property (@(posedge clk) disable iff (!rst_n) !(layer_end && trigger_pending));
-  assert property (@(posedge clk) disable iff (!rst_n) !(job_start && job_busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(layer_end && trigger_pending));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(job_start && job_busy));
 
   // check that the input stream fills only a free buffer
-  assert property (@(posedge clk) disable iff (!rst_n) !(tile_filled && !buffer_free[tile_filled_buffer]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tile_filled && !buffer_free[tile_filled_buffer]));
 
 endmodule
