@@ -1,0 +1,347 @@
+Bael-NPU verification
+=====================
+
+Bael-NPU is verified at its ports against *Bael-NPU interface*. A reference
+model written from that document computes every output pixel of a frame, and
+a self-checking testbench drives the engine with the model's cases and
+compares each output beat with the model's. The testbench never looks inside
+the design, so the same runs serve the RTL and the netlists, and the engine's
+lane count does not matter to them.
+
+Reference model
+---------------
+
+``model/bael_model.py`` uses the Python standard library only. It computes
+both layers over a whole stripe as *Bael-NPU interface*, section Stripe
+geometry, defines them: the stripe pixels ``S`` with padding tiles read as
+zero, the layer-1 results ``R1`` with the rows and columns outside the frame
+forced to zero, and ``O``, cut into output tiles two pixels up and left of the
+input tiles. The requantizer follows section Convolution, with exact halves
+rounded to the even neighbour.
+
+Run its self-test with::
+
+    python3 model/bael_model.py --self-test
+
+The self-test checks the requantizer on 28 products with known results, exact
+halves of both signs and saturation among them. It then cuts a frame of 48 by
+32 pixels into a whole-frame stripe and into a left, a middle and a right
+stripe of one tile column each, as the SoC cuts a 4K frame. Each stripe's
+output must equal a plain zero-padded two-layer network on the pixels the
+write DMA keeps, and must equal a tile walk that computes tile by tile
+through row and column caches with the zero rules of the first tile row and
+column. A run takes about 3 s.
+
+The self-test has been seen to fail on a wrong rounding rule. With
+``--round-half-up`` the model rounds exact halves up, and the self-test then
+reports nine wrong products (for example ``5 >> 1`` gives 3 where 2 is due)
+and exits with status 1.
+
+Cases
+-----
+
+The model writes the testbench's cases, from fixed seeds, with::
+
+    python3 model/bael_model.py --out tests/cases
+
+The output is the same on every run and every Python version, because the
+model uses its own random generator. ``tests/cases/README.rst`` gives the file
+formats and what each case holds. The folder is about 1 MB.
+
+Testbench
+---------
+
+``tb/bael_npu_tb.sv`` instantiates ``bael_npu`` once, as ``dut``, with its
+default parameters. It holds ``test_mode``, ``scan_en`` and ``scan_in`` at 0.
+It is made of these processes:
+
+* Clocks. ``core_clk`` takes its period from ``+period_ns``, which the
+  sign-off command appends to every run. ``apb_clk`` runs at 10 ns and starts
+  at an odd offset in picoseconds that changes with ``+seed``, so that each
+  run meets the clock crossing at another phase.
+* The stream process sends the queued input beats, with random gaps when a
+  run asks for them, and holds each beat until it is taken. It drives
+  ``m_axis_tready`` always high, in random stalls, or held low from a given
+  beat on, and compares every output beat with the next expected one.
+* The APB master carries out queued register accesses in order. Each access
+  is either checked (served, refused, or read back under a mask) or returned
+  to the test unchecked.
+* The loader reads a case's files and builds the frame's input beats and
+  expected output. Padding tiles get random pixels.
+* One process for each test, started by ``+test``.
+
+The following checks are active in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Fails when
+   * - Output data
+     - an output beat differs from the model in data, ``m_axis_tuser`` or
+       ``m_axis_tlast``, arrives when none is expected, or an expected beat
+       does not arrive within 40,000 cycles
+   * - Core reset
+     - ``s_axis_tready`` or ``m_axis_tvalid`` is high at the third rising
+       ``core_clk`` edge after ``core_rst_n`` falls or later, until ``RUN``
+       is written again, and from power-up until ``RUN`` is first set
+   * - APB reset
+     - ``apb_pready`` is not low from the third rising ``apb_clk`` edge after
+       ``apb_rst_n`` falls up to the second edge after it rises
+   * - Stop
+     - an input beat is taken after a write that clears ``RUN`` has ended
+   * - Unknown values
+     - ``s_axis_tready``, ``m_axis_tvalid`` or ``apb_pready`` is unknown
+       after the first reset, or ``apb_pslverr`` at the end of an access
+       (four-state simulation only)
+   * - APB
+     - an access is not answered in 400 ``apb_clk`` cycles
+   * - Watchdog
+     - a run is still going after 3 ms of simulated time
+
+The first failure ends the run with a line ``BENCH FAIL`` and ``$fatal``. With
+``+keep_going`` the run goes on and ends with ``BENCH FAIL`` and the number of
+failed checks. A run that passes every check prints ``BENCH PASS`` last.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - the test to run, from the table of runs below
+   * - ``+seed=N``
+     - seed of the random stalls, padding pixels and ``apb_clk`` offset
+   * - ``+case=NAME``
+     - the case of the ``stalls`` test, ``mixed`` by default
+   * - ``+cases=DIR``
+     - folder of the cases, ``tests/cases`` by default
+   * - ``+period_ns=T``
+     - ``core_clk`` period, 0.889 by default
+   * - ``+watchdog_us=N``
+     - watchdog in simulated microseconds, 3000 by default
+   * - ``+keep_going``
+     - report every failure instead of stopping at the first
+
+Running the testbench
+---------------------
+
+The sign-off command builds and runs the testbench from ``design.json``,
+whose ``bench`` entry lists the twelve runs::
+
+    signoff run signoff/bael_npu.toml --only design,bench
+
+To build and run it yourself with Verilator, from the repository root::
+
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module bael_npu_tb \
+      -Mdir build/bench/obj -o bench tb/bael_npu_tb.sv rtl/*.v tb/models/*.v
+    build/bench/obj/bench +test=workload +seed=1 +period_ns=0.889
+
+``make bench-4state`` runs all twelve runs in the four-state simulator. The
+commands are in ``tools/bench.mk``.
+
+Runs
+----
+
+The times are Verilator run times on one core, measured on the RTL at five
+lanes (build time not included). Together the twelve runs take about 7 s,
+and the sign-off command measured 8.5 s with its own overhead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 14 12
+
+   * - Run
+     - Covers
+     - Findings
+     - Time (s)
+   * - ``+test=workload +seed=1``
+     - Two frames of ``mixed`` and ``mixed_b`` back to back with no stall,
+       first tile row checked at every seam after a frame of other content.
+       Prints ``FIGURE tile_cycles``, the mean period of tiles 2 to 8 of the
+       first frame, and fails unless it lies within 1% above 9,216, 7,488 or
+       6,192 cycles. Activity run for power.
+     - O1, O4
+     - 0.5
+   * - ``+test=stalls +seed=2``
+     - The same two frames with random input gaps (engine starved) and
+       random output stalls (FIFO full). Fails if the stalls held back too
+       little.
+     - O1, O2
+     - 0.7
+   * - ``+test=stalls +seed=3 +case=small``
+     - ``small`` and ``small_b`` (left edge, both ReLUs) under shorter,
+       denser stalls.
+     - O2
+     - 0.3
+   * - ``+test=registers +seed=4``
+     - Reset values, read-back with unused bits masked, ``WADDR`` increment,
+       unmapped, aliased and misaligned addresses, refused ``GEOMETRY`` and
+       ``BIAS`` values, every configuration write refused while ``BUSY`` with
+       no effect (the frame that follows proves the weights unchanged),
+       ``STATUS.FRAME`` during a frame, ``LAST_ERROR`` and write-1-to-clear.
+     - L3, R3
+     - 0.3
+   * - ``+test=malformed +seed=5``
+     - Beats before the first ``s_axis_tuser`` and between frames dropped
+       without error, ``s_axis_tlast`` early, missing and late,
+       ``s_axis_tuser`` inside the frame. Each error bit is read and cleared
+       on its own, and the output is unchanged.
+     - R2
+     - 0.3
+   * - ``+test=borders +seed=6``
+     - ``edges`` (3 by 2 tiles, both edge bits, large biases), then width 1
+       and one tile row with each combination of edge bits.
+     - L2, R1
+     - 0.7
+   * - ``+test=wide +seed=7``
+     - Width 32 with ``RIGHT_EDGE``.
+     - L2, R1
+     - 1.4
+   * - ``+test=stop +seed=8``
+     - ``RUN`` cleared before input, in the middle of tile 0's input, in
+       layer 1 of tile 4, in layer 2 of tile 1 and while tile 2 drains from
+       the output FIFO. Each time the tiles up to the stopped one arrive
+       complete and no later tile does, ``BUSY`` stays set until the stopped
+       tile has left and then falls, and a ``BIAS`` write in the stop is
+       refused. ``RUN`` is also set again before ``BUSY`` falls, and the
+       resumed frame is checked whole.
+     - L3, O1, R2
+     - 0.5
+   * - ``+test=core_reset +seed=9``
+     - Core reset in tile 0's input at 20% and 70% of the cycle, with both
+       streams moving at 45% and 90%, and in layer 1 at 5%, three of them at
+       the minimum length of 30 ns. After each, a write in the first APB cycle is refused, every
+       register reads its reset value, and the streams stay idle while the
+       testbench offers beats and takes output. The weights are written once
+       only, so the last frame pair also shows that a core reset keeps them.
+     - L1, B1, R2, R4, R5
+     - 0.4
+   * - ``+test=apb_reset +seed=10``
+     - APB resets of minimum length and of 250 ns while frames run: a read
+       and a stop request held over the reset and then carried out, an
+       access in the first cycle after the reset, a ``WDATA_HI`` write held
+       over the reset (``WADDR`` may advance by one or two), and both resets
+       together at minimum length.
+     - L1
+     - 0.3
+   * - ``+test=reset_handshake +seed=11``
+     - A minimum-length core reset started at 81 points, about one core
+       cycle apart, from before the start of a ``GEOMETRY`` read to after its
+       end, and the same for a ``RELU`` write. A read either is refused or
+       returns the value from before the reset, an access started in reset is
+       refused, and a write never takes effect after the reset.
+     - L4, R5
+     - 0.3
+   * - ``+test=extremes +seed=12``
+     - ``extreme_relu`` and ``extreme_plain`` (biases of plus and minus
+       2^22-1, all weights and pixels -128), then ``round1`` and ``round2``
+       (exact halves of both signs, shifts of 0 to 31, scales of 1 to 65535,
+       saturation) in each layer.
+     - O3, R3
+     - 0.5
+
+Review findings
+---------------
+
+Every finding of *Bael-NPU design review* is covered as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Finding
+     - Coverage
+   * - L1
+     - ``core_reset`` and ``apb_reset``. The run from a random start state is
+       the sign-off gate-level simulation, not this testbench.
+   * - L2, R1
+     - ``borders`` and ``wide``, checked against the model's forced zeros.
+   * - L3
+     - ``stop`` and ``registers``.
+   * - L4, R5
+     - ``reset_handshake``, and the first access after each reset in
+       ``core_reset``.
+   * - L5
+     - A layout check (hold in shift mode). The testbench has none.
+   * - O1
+     - ``workload``, ``stalls`` and ``stop``. Back-to-back frames alone may
+       not show the fault, because the padding tile row at a frame's end
+       normally leaves zeros in the caches. ``stop`` therefore also resumes
+       after frames stopped with their first tile row complete.
+   * - O2
+     - The scheduler's own assertion, checked in every run, and the stalls
+       that force bubbles between groups.
+   * - O3
+     - ``extremes``. A wrapped accumulator would give -128 or 0 where the
+       model gives 127.
+   * - O4
+     - ``workload`` and its figure.
+   * - B1, R4
+     - ``core_reset``.
+   * - B2
+     - A synthesis and floorplan matter. The testbench has none.
+   * - B3
+     - A layout check (hold at FF on the macro pins). The testbench has none.
+   * - R2, R3
+     - ``stop``, ``malformed``, ``core_reset``, ``registers`` and
+       ``extremes``.
+
+Reading of the contract
+-----------------------
+
+Where *Bael-NPU interface* leaves a choice, the testbench checks only what
+the document fixes:
+
+* A stop keeps a tile whose layer 1 has started. The testbench counts a
+  tile as started when the tile before it has left the output stream, and
+  as not started while the tile before it is still in layer 2, because the
+  engine takes one tile through both layers before the next.
+* An access that starts in the first ``apb_clk`` cycle after ``core_rst_n``
+  rises must be refused, and one that starts six or more cycles after it must
+  be served. Accesses in between are not checked, because "within 5 cycles"
+  can be read as the window's length or as its bound.
+* For an access in the first cycle after both resets end together, the table
+  gives refusal (core reset) and normal service (APB reset). Either outcome
+  is accepted, and a served write must then take effect.
+* ``STATUS.FRAME`` is checked only in the middle of a frame (set) and after
+  a stop (clear).
+* The checks on ports in reset start at the first reset that falls after
+  power-up, since the contract counts edges from a falling reset.
+
+Not covered
+-----------
+
+* Layout findings L5 and B3, and the size finding B2.
+* Runs from a random start state or from all ones, which the sign-off
+  gate-level simulation makes on the netlists.
+* ``test_mode`` and ``scan_en`` high. Scan shift is simulated by its own
+  script.
+* A write of 1 to an error bit in the same engine cycle in which the error
+  recurs, which the testbench cannot place to the cycle.
+* Whether a ``WDATA_HI`` write met by a core reset stored its word. Only
+  the register outcome of reads and writes is checked across a core reset.
+* ``WADDR`` wrapping from 255 to 0, and weight addresses 144 to 255 beyond
+  one store.
+* Heights above 2 tile rows, and every ``HEIGHT`` value beyond the range
+  checks of ``registers``.
+* An APB reset at every cycle of an access. Three points are covered.
+
+Open failures
+-------------
+
+Two runs fail on the RTL and stand in ``tb/pending``:
+
+* ``core_reset``. ``s_axis_tready`` and ``m_axis_tvalid`` are still high at
+  the third rising ``core_clk`` edge after ``core_rst_n`` falls, one edge
+  after the core enters reset, so one more beat is transferred on a busy
+  stream (finding B1).
+* ``apb_reset``. ``apb_pready`` is high at the third rising ``apb_clk``
+  edge after ``apb_rst_n`` falls, so an access ends while the APB side is in
+  reset. After such a ``WDATA_HI`` write, ``WDATA_HI`` reads 0.
+
+In the four-state simulator every run passes its own checks apart from these
+two, but assertions in the RTL fail at the first two ``core_clk`` edges,
+before reset has acted, so ``make bench-4state`` fails.
