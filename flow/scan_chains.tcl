@@ -1,0 +1,155 @@
+# Scan chain stitching
+
+# Trace a clock pin back to its port
+# Buffers, inverters and the clock gates' CLK inputs are passed through.
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "INPUT"} {
+        return [$term getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set inputs {}
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          lappend inputs $candidate
+        }
+      }
+      if {[llength $inputs] != 1} {
+        return ""
+      }
+      set next [lindex $inputs 0]
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# Sort the scan flops by clock into the APB and the core domain
+proc scan_domains {} {
+  set domains [dict create apb {} core {}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set source [clock_source [$inst findITerm CLK]]
+    if {$source eq $::scan_apb_clock} {
+      dict lappend domains apb $inst
+    } elseif {$source eq $::scan_core_clock} {
+      dict lappend domains core $inst
+    } else {
+      error "scan: [$inst getName] is clocked from '$source'"
+    }
+  }
+  return $domains
+}
+
+# Drive a scan output from the last flop
+# A port buffer that serves the port alone is kept and moved to the chain,
+# and any other driver is cut off.
+proc connect_scan_out {term net} {
+  set old [$term getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver ne "" && $loads == 0} {
+      set inst [$driver getInst]
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] == 1} {
+        [lindex $inputs 0] disconnect
+        [lindex $inputs 0] connect $net
+        return
+      }
+    }
+    $term disconnect
+    if {$driver ne "" && $loads == 0} {
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $old
+    }
+  }
+  $term connect $net
+}
+
+# Stitch one chain from its scan input to its scan output
+# SDFH has only QN, so every flop passes the inverse of its scan input on.
+proc stitch_chain {index flops} {
+  set block [ord::get_db_block]
+  if {[llength $flops] == 0} {
+    error "scan: chain $index is empty"
+  }
+  set in_term [$block findBTerm "scan_in\[$index\]"]
+  set out_term [$block findBTerm "scan_out\[$index\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL"} {
+    error "scan: no scan port for chain $index"
+  }
+  set net [$in_term getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$index"]
+    $in_term connect $net
+  }
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $qn connect $net
+    }
+  }
+  connect_scan_out $out_term $net
+}
+
+# Cut a list into parts of equal length, in order
+proc split_equal {items parts} {
+  set count [llength $items]
+  set result {}
+  for {set index 0} {$index < $parts} {incr index} {
+    set first [expr {$index * $count / $parts}]
+    set last [expr {($index + 1) * $count / $parts - 1}]
+    lappend result [lrange $items $first $last]
+  }
+  return $result
+}
+
+# Stitch the APB chain and the core chains
+proc stitch_all {apb core_chains} {
+  stitch_chain 0 $apb
+  set index 1
+  foreach flops $core_chains {
+    stitch_chain $index $flops
+    incr index
+  }
+}

@@ -1,0 +1,105 @@
+# Bael-NPU flow settings
+
+# Platform
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform_dir $::env(PLATFORM_DIR)
+} else {
+  set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set site asap7sc7p5t
+set row_height 0.270
+
+# Corners
+set corners {ss ff}
+set corner_tag(ss) SS
+set corner_tag(ff) FF
+
+# Cells kept out of every step
+# DFFHQx4 has no scan twin, the design has no falling-edge flop, and the
+# fractional drives are barred as in the platform to ease routing.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL*}
+
+# SLVT stays barred until timing repair after the clock tree
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_max_share 0.25
+
+# Wire estimates
+set clock_wire_layer M5
+set top_supply_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Floorplan outline
+# The margin and the width step are whole multiples of the site (0.054 um),
+# the rows (0.27 um) and the M4 and M5 track pitch (0.048 um). Macros stand
+# on the M4 pitch, so that their pins lie on tracks.
+set core_utilization 0.53
+set aspect_ratio 3.5
+set core_margin 2.16
+set core_width_step 0.432
+set macro_y_step 0.048
+
+# Macro columns from north to south
+# Each column is split into a north, a middle and a south group. The middle
+# group is centred on the core's mid-height.
+set macro_column(west) {north {u_rc1_0} middle {u_tb0 u_tb1} south {u_rc2_0}}
+set macro_column(east) {north {u_rc1_1} middle {u_wgt u_cc u_l1r} south {u_rc2_1}}
+set macro_min_gap 14.0
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+
+# Placement regions in the channel
+# Each region spans the channel and holds its unit at the given density. Its
+# side is the middle of the core, the north or south end, or directly above
+# or below the region before it.
+set placement_regions {
+  mac_array {u_mac_array.*} 0.45 middle
+}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+# The north edge over the channel is shared from west to east by the input
+# stream, which feeds the tile buffers in the west column, by the clocks,
+# resets and test ports, and by APB.
+set pin_north_split {0.42 0.58}
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_corner_keepout 2.16
+set pins_north_west {s_axis_tdata* s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser}
+set pins_north_middle {core_clk core_rst_n apb_clk apb_rst_n test_mode scan_en scan_in*}
+set pins_north_east {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}
+set pins_south {m_axis_tdata* m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser scan_out*}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Power grid
+set grid_rail_width 0.018
+set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set grid_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+set grid_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set grid_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
+set grid_macro_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.7}
+set grid_macro_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set grid_cut_pitch_m6_m7 0.078
+set grid_cut_pitch_m8_m9 0.114
+set supply_pin_layer M9
+
+# Scan
+set scan_chains 8
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude {sync_meta sync_q}
+set scan_apb_clock apb_clk
+set scan_core_clock core_clk
+set scan_band 1.08
+
+# Placement
+set place_density 0.60
+set place_seed 1

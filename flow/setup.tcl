@@ -1,0 +1,123 @@
+# Stage setup
+
+source [file join [file dirname [info script]] settings.tcl]
+
+proc flow_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "environment variable $name is not set"
+  }
+  return $default
+}
+
+# Run a tool hook if the make include gives one
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $hook]} {
+    puts "flow: hook $name"
+    uplevel #0 [list source $hook]
+  }
+}
+
+# Write the stage database and its DEF
+proc write_stage {} {
+  set out [flow_env FLOW_OUT]
+  file mkdir [file dirname $out]
+  write_db $out
+  write_def [file rootname $out].def
+  puts "flow: wrote $out"
+}
+
+# Let cells placed inside a region join its group
+# The legalizer treats a region as a fence, so buffers and logic that global
+# placement or repair left inside it would otherwise be pushed out.
+proc adopt_region_cells {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    set group [lindex $groups 0]
+    set adopted 0
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr adopted
+        }
+      }
+    }
+    puts "flow: $adopted cells join region [$region getName]"
+  }
+}
+
+set threads [flow_env THREADS 8]
+set_thread_count $threads
+puts "flow: [file tail [flow_env FLOW_OUT report]], $threads threads, corner [flow_env CORNER [lindex $corners 0]]"
+
+# Liberty of one corner
+# Each session times one corner. With two loaded, every report that names no
+# corner stops the run, and the fast RVT XOR cells have arcs that the slow ones
+# lack. Setup is repaired at ss, and hold at ff is reported on its own.
+set corner [flow_env CORNER [lindex $corners 0]]
+if {[lsearch -exact $corners $corner] < 0} {
+  error "flow: unknown corner $corner"
+}
+set tag $corner_tag($corner)
+foreach vt $vt_tags {
+  foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                 OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                 SEQ_%sVT_%s_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+  }
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+run_hook corner_$corner
+
+# Netlist or stage database
+if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
+  read_db $::env(FLOW_IN)
+} else {
+  read_lef $tech_lef
+  foreach vt $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  read_verilog [flow_env NETLIST]
+  link_design bael_npu
+}
+
+read_sdc [flow_env SDC]
+run_hook constraints
+
+# Wire parasitics
+# The platform gives M8 and M9 no resistance, which stops any drop analysis,
+# so they take the values of the extraction rules.
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+foreach {layer resistance} $top_supply_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+
+# Routing layers need tracks, which the floorplan makes first
+if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+set_dont_use $dont_use
+set_dont_use $slvt_cells
