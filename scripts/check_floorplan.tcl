@@ -1,0 +1,471 @@
+# Floorplan and scan check
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/settings.tcl
+
+# Targets of the specification (Floorplan, Power and layers, Scan)
+set spec_aspect_ratio 3.5
+set spec_utilization 0.53
+set spec_chains 8
+set spec_macro_gap 14.0
+set spec_north {s_axis_* apb_* core_clk apb_clk core_rst_n apb_rst_n test_mode scan_en scan_in*}
+set spec_south {m_axis_* scan_out*}
+set limits_file [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : "$root/signoff/bael_npu.limits.toml"}]
+
+set failures 0
+proc check {name ok detail} {
+  if {$ok} {
+    puts "check: pass  $name ($detail)"
+  } else {
+    puts "check: FAIL  $name ($detail)"
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Read the views and the placed design
+foreach name {CHECK_DEF FLOORPLAN_DEF} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "check: FAIL  inputs ($name is not given or missing)"
+    exit 1
+  }
+}
+read_lef $tech_lef
+foreach vt $vt_tags {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts "check: $::env(CHECK_DEF)"
+
+# Settings against the specification
+check "settings outline" [expr {$aspect_ratio == $spec_aspect_ratio && $core_utilization == $spec_utilization}] \
+  "aspect $aspect_ratio, utilization $core_utilization"
+check "settings chains" [expr {$scan_chains == $spec_chains}] "$scan_chains chains"
+
+# Routing layers against the locked limits
+set limits [read [open $limits_file]]
+if {![regexp {top_layer *= *"(M[0-9]+)"} $limits -> top_layer]
+    || ![regexp {top_supply_layer *= *"(M[0-9]+)"} $limits -> top_supply_layer]} {
+  puts "check: FAIL  limits (no routing layers in $limits_file)"
+  exit 1
+}
+proc layer_number {name} {
+  return [string range $name 1 end]
+}
+foreach {what range} [list signal $signal_layers clock $clock_layers] {
+  lassign [split $range -] low high
+  check "settings $what layers" [expr {[layer_number $high] <= [layer_number $top_layer]}] "$range, top $top_layer"
+}
+check "settings supply pins" [expr {$supply_pin_layer eq $top_supply_layer}] "$supply_pin_layer"
+
+# Outline
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_height / $die_width}]
+check "outline" [expr {abs($ratio - $spec_aspect_ratio) <= 0.01 * $spec_aspect_ratio}] \
+  [format "%.3f x %.3f um, height over width %.3f" $die_width $die_height $ratio]
+
+# Starting utilization, from the floorplan before scan and placement
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set text [read [open $::env(FLOORPLAN_DEF)]]
+set start_area 0.0
+foreach {match master} [regexp -all -inline -line {^\s*- \S+ (\S+)} [lindex [regexp -inline {COMPONENTS.*END COMPONENTS} $text] 0]] {
+  if {[string match TAPCELL* $master]} {
+    continue
+  }
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    puts "check: FAIL  utilization (no view of $master)"
+    exit 1
+  }
+  set start_area [expr {$start_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+}
+set start [expr {$start_area / $core_area}]
+check "starting utilization" [expr {abs($start - $spec_utilization) <= 0.005}] \
+  [format "%.1f%% of %.1f um2" [expr {100 * $start}] $core_area]
+
+# Macros: columns, orientation, keep-outs and gaps
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set core_llx [um [$core xMin]]
+set core_urx [um [$core xMax]]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
+foreach side {west east} {
+  foreach {group wrappers} $macro_column($side) {
+    foreach wrapper $wrappers {
+      set inst ""
+      foreach candidate $macros {
+        if {[string match "${wrapper}?u_macro" [$candidate getName]]} {
+          set inst $candidate
+        }
+      }
+      if {$inst eq ""} {
+        check "macro $wrapper" 0 "not found"
+        continue
+      }
+      set box [$inst getBBox]
+      set pins_x 0.0
+      set pins 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+          set pin [$iterm getBBox]
+          set pins_x [expr {$pins_x + ([$pin xMin] + [$pin xMax]) / 2.0}]
+          incr pins
+        }
+      }
+      set pins_x [expr {$pins_x / $pins}]
+      set macro_middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      if {$side eq "west"} {
+        set flush [expr {[$box xMin] == [$core xMin]}]
+        set facing [expr {$pins_x > $macro_middle}]
+        set orientation MY
+      } else {
+        set flush [expr {[$box xMax] == [$core xMax]}]
+        set facing [expr {$pins_x < $macro_middle}]
+        set orientation R0
+      }
+      check "macro [$inst getName]" [expr {$flush && $facing && [$inst getOrient] eq $orientation}] \
+        "$side column, [$inst getOrient], [expr {$facing ? "pins face the channel" : "pins face the edge"}], [expr {$flush ? "flush with the core" : "off the core edge"}]"
+    }
+  }
+}
+
+# Gaps between macros in one column
+foreach first $macros {
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} {
+      continue
+    }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] <= [$b xMin] || [$b xMax] <= [$a xMin]} {
+      continue
+    }
+    set gap [um [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
+    if {$gap < 0 || ($gap > 0 && $gap < $spec_macro_gap)} {
+      check "macro gap [$first getName] [$second getName]" 0 [format "%.3f um" $gap]
+    }
+  }
+}
+
+# Keep-outs: no cell or row inside a macro halo
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+set intruders 0
+set example ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {[$cell xMax] > [$box xMin] - $halo_x && [$cell xMin] < [$box xMax] + $halo_x
+        && [$cell yMax] > [$box yMin] - $halo_y && [$cell yMin] < [$box yMax] + $halo_y} {
+      incr intruders
+      set example [$inst getName]
+    }
+  }
+}
+check "macro keep-outs" [expr {$intruders == 0}] "$intruders cells inside a halo $example"
+set rows_inside 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMax] > [$macro_box xMin] - $halo_x && [$box xMin] < [$macro_box xMax] + $halo_x
+        && [$box yMax] > [$macro_box yMin] - $halo_y && [$box yMin] < [$macro_box yMax] + $halo_y} {
+      incr rows_inside
+    }
+  }
+}
+check "row keep-outs" [expr {$rows_inside == 0}] "$rows_inside rows inside a halo"
+
+# Placement regions hold their units
+foreach {name pattern density side} $placement_regions {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    check "region $name" 0 "no region"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set outside 0
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    incr members
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMin] || [$cell xMax] > [$box xMax] || [$cell yMin] < [$box yMin] || [$cell yMax] > [$box yMax]} {
+      incr outside
+    }
+  }
+  set offset [um [expr {([$box yMin] + [$box yMax] - [$core yMin] - [$core yMax]) / 2.0}]]
+  set centred [expr {$side ne "middle" || abs($offset) <= 0.05 * [um [$core dy]]}]
+  check "region $name" [expr {$members > 0 && $outside == 0 && $centred}] \
+    [format "%d cells of %s, %d outside, centre %.1f um from mid-height" $members $pattern $outside $offset]
+}
+
+# Pins by edge and layer
+set misplaced {}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  set net [$term getNet]
+  if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}} {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $top_supply_layer} {
+          lappend misplaced "$name on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  set edge ""
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[layer_number $layer] > [layer_number $top_layer]} {
+        lappend misplaced "$name on $layer"
+      }
+      set distance [dict create \
+        north [expr {abs([$die yMax] - [$box yMax])}] south [expr {abs([$box yMin] - [$die yMin])}] \
+        east [expr {abs([$die xMax] - [$box xMax])}] west [expr {abs([$box xMin] - [$die xMin])}]]
+      set edge inside
+      foreach side {north south east west} {
+        if {[dict get $distance $side] == 0} {
+          set edge $side
+        }
+      }
+    }
+  }
+  set wanted ""
+  foreach pattern $spec_north {
+    if {[string match $pattern $name]} {
+      set wanted north
+    }
+  }
+  foreach pattern $spec_south {
+    if {[string match $pattern $name]} {
+      set wanted south
+    }
+  }
+  if {$edge ne $wanted} {
+    lappend misplaced "$name $edge, not $wanted"
+  }
+}
+check "pins" [expr {[llength $misplaced] == 0}] \
+  "[llength [$block getBTerms]] ports, [llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+# Wires above the top signal layer carry supply only
+set stray 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    incr stray
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      set layer [$shape getTechLayer]
+      if {$layer ne "NULL" && [layer_number [$layer getName]] > [layer_number $top_layer]} {
+        incr stray
+      }
+    }
+  }
+}
+check "routing layers" [expr {$stray == 0}] "$stray signal shapes above $top_layer or special"
+
+# Scan chains
+proc is_synchronizer {name} {
+  foreach stage $::scan_exclude {
+    if {[regexp "(^|\[./\])${stage}(\\\$|\\\[|\$)" $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Follow a net through buffers and inverters to its loads
+proc reached {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getBTerms] {
+      if {[$term getIoType] eq "OUTPUT"} {
+        lappend found [list port $term]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend found [list pin $iterm]
+        continue
+      }
+      set outputs {}
+      set inputs 0
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend outputs $other
+        } elseif {[$other isInputSignal]} {
+          incr inputs
+        }
+      }
+      if {$inputs == 1 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+        lappend pending [[lindex $outputs 0] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_port {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq "NULL"} {
+      foreach candidate [$driver getITerms] {
+        if {[$candidate isInputSignal]} {
+          set next $candidate
+        }
+      }
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+set chained [dict create]
+set lengths {}
+for {set index 0} {$index < $spec_chains} {incr index} {
+  set in_term [$block findBTerm "scan_in\[$index\]"]
+  set out_term [$block findBTerm "scan_out\[$index\]"]
+  if {$in_term eq "NULL" || $out_term eq "NULL" || [$in_term getNet] eq "NULL"} {
+    check "chain $index" 0 "no scan ports"
+    continue
+  }
+  set net [$in_term getNet]
+  set flops {}
+  set problem ""
+  while {$problem eq ""} {
+    set scan_inputs {}
+    set ends 0
+    foreach item [reached $net] {
+      lassign $item kind object
+      if {$kind eq "port" && $object eq $out_term} {
+        incr ends
+      } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+        lappend scan_inputs [$object getInst]
+      }
+    }
+    if {$ends > 0 && [llength $scan_inputs] == 0} {
+      break
+    }
+    if {[llength $scan_inputs] != 1 || $ends > 0} {
+      set problem "[llength $scan_inputs] scan inputs after [llength $flops] flops"
+      break
+    }
+    set inst [lindex $scan_inputs 0]
+    if {[dict exists $chained $inst]} {
+      set problem "[$inst getName] is chained twice"
+      break
+    }
+    dict set chained $inst $index
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set problem "[$inst getName] drives nothing"
+    }
+  }
+  set clocks [dict create]
+  foreach inst $flops {
+    dict incr clocks [clock_port $inst]
+  }
+  set wanted [expr {$index == 0 ? $scan_apb_clock : $scan_core_clock}]
+  set last [lindex $flops end]
+  if {$problem eq "" && [dict keys $clocks] ne [list $wanted]} {
+    set problem "clocks [dict keys $clocks]"
+  }
+  if {$problem eq "" && ($last eq "" || [is_synchronizer [$last getName]])} {
+    set problem "ends on [expr {$last eq "" ? "its scan input" : [$last getName]}]"
+  }
+  check "chain $index" [expr {$problem eq ""}] \
+    "[llength $flops] flops on $wanted[expr {$problem eq "" ? "" : ", $problem"}]"
+  if {$index > 0} {
+    lappend lengths [llength $flops]
+  }
+}
+if {[llength $lengths] > 0} {
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  check "chain balance" [expr {$spread <= 1}] "core chains differ by $spread flops"
+}
+
+# Every flop but the synchronizers is chained
+set plain {}
+set loose {}
+set synchronizers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[is_synchronizer $name]} {
+    incr synchronizers
+    if {[dict exists $chained $inst]} {
+      lappend loose "$name in a chain"
+    }
+  } elseif {![string match SDFH* [$master getName]]} {
+    lappend plain $name
+  } elseif {![dict exists $chained $inst]} {
+    lappend loose $name
+  }
+}
+check "scan flops" [expr {[llength $plain] == 0 && [llength $loose] == 0}] \
+  "[dict size $chained] chained, $synchronizers synchronizer stages, [llength $plain] without scan [lrange $plain 0 2], [llength $loose] unchained [lrange $loose 0 2]"
+
+if {$failures > 0} {
+  puts "check: $failures checks failed"
+  exit 1
+}
+puts "check: all passed"
