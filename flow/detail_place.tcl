@@ -6,7 +6,13 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+# Repair setup on the placement, with SLVT still barred
+# The placed paths that miss are mostly long nets of high fanout, which
+# buffering closes here, so that the report shows the paths that logic sets.
+repair_timing -setup
+
 run_hook detail_place
+global_connect
 adopt_region_cells
 detailed_placement
 check_placement

@@ -21,40 +21,6 @@ foreach inst [$block getInsts] {
 }
 set cell_count [expr {[llength [$block getInsts]] - [llength $macros]}]
 
-# Derive the outline
-# The die is aspect_ratio times as tall as wide and the core sits core_margin
-# inside it, so (w - 2m)(a w - 2m) = A gives the die width w.
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set a $aspect_ratio
-set m $core_margin
-set b [expr {-2.0 * $m * (1.0 + $a)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set die_width_exact [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {round(($die_width_exact - 2.0 * $m) / $core_width_step) * $core_width_step}]
-set die_width [expr {$core_width + 2.0 * $m}]
-set core_height [expr {round(($a * $die_width - 2.0 * $m) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $m}]
-set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-
-puts "floorplan: outline derivation"
-puts [format "  standard cells        %8d cells %10.1f um2" $cell_count $cell_area]
-puts [format "  macros                %8d       %10.1f um2" [llength $macros] $macro_area]
-puts [format "  core at %.0f%%                        %10.1f um2" [expr {100 * $core_utilization}] $core_target]
-puts [format "  die width from (w - 2*%.2f)(%.1f w - 2*%.2f) = %.1f: %.3f um" $m $a $m $core_target $die_width_exact]
-puts [format "  core %.3f x %.3f um (width in steps of %.3f, height in rows of %.3f)" $core_width $core_height $core_width_step $row_height]
-puts [format "  die  %.3f x %.3f um, height over width %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
-puts [format "  utilization after snapping %.1f%%" [expr {100 * $utilization}]]
-
-set core_llx $m
-set core_lly $m
-set core_urx [expr {$m + $core_width}]
-set core_ury [expr {$m + $core_height}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_llx $core_lly $core_urx $core_ury]
-source $platform_dir/openRoad/make_tracks.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-
 # Find each macro by its wrapper instance
 proc find_macro {wrapper} {
   foreach inst $::macros {
@@ -69,6 +35,65 @@ proc macro_size {inst} {
   set master [$inst getMaster]
   return [list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]]
 }
+
+# Derive the outline
+# The die is aspect_ratio times as tall as wide and the core sits core_margin
+# inside it, so (w - 2m)(a w - 2m) = A gives the die width w.
+set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
+set a $aspect_ratio
+set m $core_margin
+set b [expr {-2.0 * $m * (1.0 + $a)}]
+set c [expr {4.0 * $m * $m - $core_target}]
+set die_width_exact [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set core_width [expr {round(($die_width_exact - 2.0 * $m) / $core_width_step) * $core_width_step}]
+set die_width [expr {$core_width + 2.0 * $m}]
+set core_height [expr {round(($a * $die_width - 2.0 * $m) / $row_height) * $row_height}]
+
+# Raise the core to the tallest macro column
+# Below that height a column's last macro would have to stand in the channel
+# against the pins of its neighbour, so the core grows and the utilization
+# falls short of the target instead.
+set column_height 0.0
+set raised ""
+foreach side {west east} {
+  set height 0.0
+  foreach {group wrappers} $macro_column($side) {
+    foreach wrapper $wrappers {
+      set height [expr {$height + [lindex [macro_size [find_macro $wrapper]] 1]}]
+    }
+  }
+  set column_height [expr {max($column_height, $height)}]
+}
+if {$core_height < $column_height} {
+  set core_height [expr {ceil($column_height / $row_height) * $row_height}]
+  set core_width [expr {ceil((($core_height + 2.0 * $m) / $a - 2.0 * $m) / $core_width_step) * $core_width_step}]
+  set die_width [expr {$core_width + 2.0 * $m}]
+  set raised [format "  core raised to the %.3f um macro column" $column_height]
+}
+set die_height [expr {$core_height + 2.0 * $m}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+puts "floorplan: outline derivation"
+puts [format "  standard cells        %8d cells %10.1f um2" $cell_count $cell_area]
+puts [format "  macros                %8d       %10.1f um2" [llength $macros] $macro_area]
+puts [format "  core at %.0f%%                        %10.1f um2" [expr {100 * $core_utilization}] $core_target]
+puts [format "  die width from (w - 2*%.2f)(%.1f w - 2*%.2f) = %.1f: %.3f um" $m $a $m $core_target $die_width_exact]
+if {$raised ne ""} {
+  puts $raised
+}
+puts [format "  core %.3f x %.3f um (width in steps of %.3f, height in rows of %.3f)" $core_width $core_height $core_width_step $row_height]
+puts [format "  die  %.3f x %.3f um, height over width %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
+puts [format "  utilization after snapping %.1f%%" [expr {100 * $utilization}]]
+
+set core_llx $m
+set core_lly $m
+set core_urx [expr {$m + $core_width}]
+set core_ury [expr {$m + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 proc snap_down {value step} {
   return [expr {floor($value / $step + 1e-6) * $step}]
@@ -97,9 +122,6 @@ foreach side {west east} {
   set north_bottom [snap_down [expr {$core_ury - $group_height(north)}] $macro_y_step]
   set gap_north [expr {$north_bottom - $middle_bottom - $group_height(middle)}]
   set gap_south [expr {$middle_bottom - $core_lly - $group_height(south)}]
-  if {$total > $core_height} {
-    error "floorplan: the $side column needs [format %.1f $total] um of [format %.1f $core_height]"
-  }
   if {$gap_north >= $macro_min_gap && $gap_south >= $macro_min_gap} {
     set start(north) $north_bottom
     set start(middle) $middle_bottom
