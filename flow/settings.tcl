@@ -86,7 +86,9 @@ set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set grid_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
 set grid_m8 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
 set grid_m9 {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
-set grid_macro_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 0.7}
+# The macro straps keep about 2 um clear of both macro edges, so that none
+# lies over the pin edge of a mirrored macro.
+set grid_macro_m5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.0}
 set grid_macro_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set grid_cut_pitch_m6_m7 0.078
 set grid_cut_pitch_m8_m9 0.114
