@@ -18,16 +18,16 @@ estimate_parasitics -placement
 
 # Hold, for information before the tree
 puts "report: hold at $corner"
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -digits 1 > $reports/hold_paths_$corner.rpt
 summary_line "hold worst slack at %s         %8.1f ps (ideal clocks, before the tree)" $corner [sta::worst_slack -min]
 
 # Setup, limits, cells and routing at the slow corner
 if {$corner eq "ss"} {
   puts "report: setup at ss"
-  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $reports/setup_paths.rpt
-  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
     -format end -digits 1 > $reports/setup_endpoints.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
   summary_line "core clock period          %8.1f ps" [get_property [get_clocks core_clk] period]
