@@ -181,7 +181,8 @@ and the sign-off command measured 8.5 s with its own overhead.
        unmapped, aliased and misaligned addresses, refused ``GEOMETRY`` and
        ``BIAS`` values, every configuration write refused while ``BUSY`` with
        no effect (the frame that follows proves the weights unchanged),
-       ``STATUS.FRAME`` during a frame, ``LAST_ERROR`` and write-1-to-clear.
+       ``STATUS.FRAME`` during a frame, ``LAST_ERROR`` and write-1-to-clear,
+       and every register back at its reset value after a core reset.
      - L3, R3
      - 0.3
    * - ``+test=malformed +seed=5``
@@ -213,9 +214,9 @@ and the sign-off command measured 8.5 s with its own overhead.
    * - ``+test=core_reset +seed=9``
      - Core reset in tile 0's input at 20% and 70% of the cycle, with both
        streams moving at 45% and 90%, and in layer 1 at 5%, three of them at
-       the minimum length of 30 ns. After each, a write in the first APB cycle is refused, every
-       register reads its reset value, and the streams stay idle while the
-       testbench offers beats and takes output. The weights are written once
+       the minimum length of 30 ns. After each, a write in the first APB
+       cycle is refused, every register reads its reset value, and the
+       streams stay idle while the testbench offers beats and takes output. The weights are written once
        only, so the last frame pair also shows that a core reset keeps them.
      - L1, B1, R2, R4, R5
      - 0.4
@@ -342,6 +343,5 @@ Two runs fail on the RTL and stand in ``tb/pending``:
   edge after ``apb_rst_n`` falls, so an access ends while the APB side is in
   reset. After such a ``WDATA_HI`` write, ``WDATA_HI`` reads 0.
 
-In the four-state simulator every run passes its own checks apart from these
-two, but assertions in the RTL fail at the first two ``core_clk`` edges,
-before reset has acted, so ``make bench-4state`` fails.
+In the four-state simulator (``make bench-4state``) the same two runs fail
+for the same reasons, and the other ten pass.

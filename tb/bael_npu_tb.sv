@@ -500,7 +500,7 @@ module bael_npu_tb;
   endfunction
 
   task automatic load_config(input string name, input bit weights);
-    $display("bench: configure %s%s (%s)", name, weights ? " with weights" : "", now());
+    $display("bench: configure %s%s", name, weights ? " with weights" : "");
     read_config(name);
     for (int i = 0; i < config_count; i++) begin
       reg_write(config_words[i][43:32], config_words[i][31:0]);
@@ -987,6 +987,13 @@ module bael_npu_tb;
     wait_not_busy();
     reg_expect(STATUS, 32'd0);
     flush_input();
+
+    $display("bench: every register cleared by a core reset");
+    reg_write(STATUS, LAST_ERROR);
+    reg_sync();
+    core_reset_pulse(30000 + test_random(20000));
+    wait_apb(8);
+    expect_reset_values();
   endtask
 
   task automatic test_malformed();
@@ -1207,10 +1214,7 @@ module bael_npu_tb;
     flush_input();
     send_garbage(64);
     wait_apb(8);
-    reg_expect(RELU, 32'd0);
-    reg_expect(GEOMETRY, GEOMETRY_RESET);
-    reg_expect(CTRL, 32'd0);
-    reg_expect(STATUS, 32'd0);
+    expect_reset_values();
     wait_core(200);
   endtask
 
