@@ -1,7 +1,7 @@
 // Bael-NPU convolution tile engine
 
 module bael_npu #(
-  parameter LANES = 5
+  parameter LANES = 4
 ) (
   input         core_clk,
   input         core_rst_n,
