@@ -133,7 +133,7 @@ module bael_npu_tb;
     end
   endtask
 
-  // Stream state shared by the test and the stream process
+  // Stream state of the test and the stream process
   typedef struct packed {
     logic user;
     logic last;
