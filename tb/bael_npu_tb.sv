@@ -813,7 +813,7 @@ module bael_npu_tb;
     end else begin
       mean = real'(tile_end_cycle[8] - tile_end_cycle[2]) / 6.0;
       figure = int'($ceil(mean));
-      $display("bench: tile periods from %0d to %0d cycles, mean %.2f",
+      $display("bench: first and last tile periods %0d and %0d cycles, mean %.2f",
                tile_end_cycle[3] - tile_end_cycle[2], tile_end_cycle[8] - tile_end_cycle[7], mean);
       $display("FIGURE tile_cycles %0d", figure);
       matched = 1'b0;
