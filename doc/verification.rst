@@ -145,12 +145,11 @@ commands are in ``tools/bench.mk``.
 Runs
 ----
 
-The times are Verilator run times on one core, measured on the RTL at five
-lanes (build time not included). Together the twelve runs take about 7 s,
-and the sign-off command measured 8.5 s with its own overhead. The runs were
-also made on a copy of the RTL with ``LANES`` set to 4 and to 6, where every
-run that passes at five lanes passes too, and ``tile_cycles`` reads 9,216 and
-6,192.
+The times are Verilator run times on one core, without the build. Together
+the twelve runs take about 7 s, and the sign-off command measured 8.5 s with
+its own overhead. The runs were made at four, five and six lanes (the last
+on a copy of the RTL with another ``LANES`` default). Each run gave the same
+verdict at every lane count, and ``tile_cycles`` read 9,216, 7,488 and 6,192.
 
 .. list-table::
    :header-rows: 1
