@@ -3,7 +3,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 source $root/flow/settings.tcl
 
-# Targets of the specification (Floorplan, Power and layers, Scan)
+# Targets of the Bael-NPU specification (Floorplan, Modes and scan)
 set spec_aspect_ratio 3.5
 set spec_utilization 0.53
 set spec_chains 8
