@@ -63,9 +63,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Pins
-# The north edge over the channel is shared from west to east by the input
-# stream, which feeds the tile buffers in the west column, by the clocks,
-# resets and test ports, and by APB.
+# The north edge over the channel is divided from west to east among the
+# input stream, which feeds the tile buffers in the west column, the clocks,
+# resets and test ports, and APB.
 set pin_north_split {0.42 0.58}
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
