@@ -177,10 +177,11 @@ module bael_npu_tb;
     expect_t expected;
     core_cycle = core_cycle + 1;
 
-    // Track the core reset: the engine is in reset from the second edge
+    // Track the core reset: the engine enters reset at the third edge, so
+    // the streams must be quiet from the fourth on
     if (core_rst_n == 1'b0 && reset_checks) begin
       core_reset_edges = core_reset_edges + 1;
-      if (core_reset_edges >= 3) begin
+      if (core_reset_edges >= 4) begin
         streams_quiet = 1'b1;
       end
     end else begin
@@ -288,7 +289,7 @@ module bael_npu_tb;
         apb_reset_edges = 0;
       end
     end
-    if (apb_reset_edges >= 3 && apb_pready !== 1'b0) begin
+    if (apb_reset_edges >= 4 && apb_pready !== 1'b0) begin
       fail($sformatf("apb_pready %b while the APB side is in reset (apb_rst_n %b, %0d edges low, %0d edges since release)",
                      apb_pready, apb_rst_n, apb_reset_edges, apb_release_edges));
     end
@@ -1321,6 +1322,7 @@ module bael_npu_tb;
       reg_write(WDATA_LO, weight_words[i][31:0]);
       reg_write(WDATA_HI, weight_words[i][63:32]);
     end
+    reg_sync();
 
     $display("bench: both resets together at minimum length");
     fork
