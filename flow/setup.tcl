@@ -14,7 +14,7 @@ proc flow_env {name {default ""}} {
 
 # Run a tool hook if the make include gives one
 proc run_hook {name} {
-  if {![info exists ::env(FLOW_HOOKS)]} {
+  if {![info exists ::env(FLOW_HOOKS)] || $::env(FLOW_HOOKS) eq ""} {
     return
   }
   set hook [file join $::env(FLOW_HOOKS) $name.tcl]
