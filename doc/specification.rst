@@ -785,15 +785,22 @@ buffers and the MAC array at mid-height, to the output at the south edge.
   towards the output. Each pair is split across the two columns.
 
 A placement region holds the MAC array compact at mid-height in the central
-channel. The scheduler and the fetch unit sit beside it and the requantizer
-south of it. The input path runs from the north pins to the tile buffers, and
-the output FIFO sits at the south pins.
+channel. The other units have no region and are placed around it by the
+placer, which puts the scheduler and the fetch unit south of the array and
+most of the requantizer north of it. Regions that held the requantizer south
+of the array and the output FIFO at the south pins made setup 300 to 480 ps
+worse, because the scheduler's path to the FIFO credits then crosses the die.
+The input path runs from the north pins to the tile buffers.
 
 The west column carries four 256x128 macros, 4 x 84 = 336 um tall, and the
 east column 3 x 84 + 42 + 33.6 = 327.6 um. Macros in a column either abut or
 stand at least 14 um apart, because narrower rows between them get no tap
-cells. If the core comes out shorter than about 345 um, the fourth macro of
-the west column moves to the south end of the channel, against its column.
+cells. Both columns abut, flush with the core's east and west edges. The core
+at 53% utilization is 345.06 um tall, so the west column fits with 9 um to
+spare. Should a smaller netlist give a core shorter than 336 um, the flow
+raises the core to the column height rather than moving a macro into the
+channel, where it would cover the pins of its neighbour, and the utilization
+check then reports the lower utilization.
 
 .. list-table:: Pins
    :header-rows: 1
