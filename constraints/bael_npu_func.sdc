@@ -1,0 +1,27 @@
+# Bael-NPU functional mode
+
+# Core clock
+create_clock -name core_clk -period 889 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# APB clock
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 300 [get_clocks apb_clk]
+set_clock_uncertainty -hold 8 [get_clocks apb_clk]
+
+# Test inputs
+# Hold test mode and scan enable off, as in operation.
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable is 0 in operation, so shift paths are not timed here.
+set_case_analysis 0 [get_ports scan_en]
+
+# Ports and crossings
+source [file join [file dirname [info script]] bael_npu_interfaces.sdc]
+
+# Resets
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
+# The reset inputs are asynchronous and reach only the first flop of their synchronizer, so their wire is bounded to one core period and hold is not checked.
+set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
