@@ -1,0 +1,4 @@
+# Global placement stage checks
+
+# Also fail on a macro or cell placed illegally
+check_run {placement power_grid clocked timed}

@@ -1,0 +1,3 @@
+# Scan swap stage checks
+
+check_run {power_grid clocked timed}

@@ -1,0 +1,63 @@
+# Bael-NPU synthesis
+
+# Inputs from make
+set top $env(TOP)
+set lanes $env(LANES)
+set out $env(SYNTH_OUT)
+set sdc $env(SDC)
+set rtl $env(RTL_FILES)
+set_thread_count $env(THREADS)
+file mkdir $out
+puts "synthesis: $top, LANES=$lanes, $out"
+
+# Read slow-corner RVT and LVT cells, then the macros last, because the first file sets the units
+set lib_dir $env(PLATFORM_DIR)/lib/NLDM
+foreach vt {RVT LVT} {
+    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
+                   OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib
+                   SIMPLE_${vt}_SS_nldm_211120.lib.gz} {
+        read_liberty $lib_dir/asap7sc7p5t_[subst $group]
+    }
+}
+foreach macro $env(MACROS) {
+    read_liberty $lib_dir/$macro.lib
+}
+
+# Keep out cells that the layout can't use
+# Fractional drives are barred as in the platform. Scan flops and clock gates come only from the RTL and the scan swap.
+# DFFHQx4 has no scan twin, and latches, falling-edge and asynchronous flops have no place in this design.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+unset_dont_use {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L}
+
+# Keep registers as written, so that the RTL check can pair them by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Group cells under their unit, so that the floorplan finds them by name
+set_keep_hierarchy npu_axis_in npu_tile_sched npu_fetch npu_mac_array npu_requant npu_writeback npu_axis_out npu_apb npu_regs
+set_flatten_separator .
+
+# Read the design
+read_rtl -top $top -parameter LANES=$lanes {*}$rtl
+read_sdc -read_dir /opt/signoff $sdc
+
+# Build
+synthesize -stages $out/stages
+report_results > $out/results.txt
+report_estimate > $out/estimate.txt
+report_cell_usage -flat > $out/cells.txt
+write_netlist -flat -paths $out/$top.v
+
+# Count cells for the size table
+set cells [get_cells *]
+set macros [llength [get_cells -filter "is_macro == true" *]]
+set registers [llength [all_registers -cells]]
+set summary [open $out/summary.txt w]
+puts $summary "lanes $lanes"
+puts $summary "cells [expr {[llength $cells] - $macros}]"
+puts $summary "registers $registers"
+puts $summary "macros $macros"
+puts $summary "slack_ps [worst_slack -max]"
+close $summary
+puts "synthesis: [expr {[llength $cells] - $macros}] cells, $registers registers, $macros macros"
