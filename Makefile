@@ -1,0 +1,144 @@
+# Bael-NPU build
+
+include tools/tools.mk
+include tools/bench.mk
+-include model/model.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP = bael_npu
+LANES ?= $(shell sed -n 's/^ *parameter LANES *= *\([0-9]*\).*/\1/p' rtl/$(TOP).v)
+THREADS ?= 8
+CONFIG = signoff/$(TOP).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS = fakeram_256x128 fakeram_256x64 fakeregfile_128x64
+FLOW_SDC = constraints/$(TOP)_flow.sdc
+SDC_FILES = $(FLOW_SDC) constraints/$(TOP)_interfaces.sdc
+
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+EQUIV_DIR = build/equiv
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: all synth lanes floorplan place reports picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
+
+all: place
+
+# Synthesis
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(LANES) "$(SYNTHESIS_VERSION)" -- design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synth: LANES=$(LANES)"
+	@mkdir -p $(SYNTH_DIR)
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_DIR) \
+	  RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Size at each lane count
+LANE_COUNTS = 4 5 6
+lanes: $(SYNTH_DIR)/lanes.txt
+
+$(SYNTH_DIR)/lanes/%/inputs.sha: FORCE
+	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$* "$(SYNTHESIS_VERSION)" -- design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
+
+$(SYNTH_DIR)/lanes/%/summary.txt: $(SYNTH_DIR)/lanes/%/inputs.sha
+	@echo "lanes: synthesis at LANES=$*"
+	@mkdir -p $(SYNTH_DIR)/lanes/$*
+	TOP=$(TOP) LANES=$* THREADS=$(THREADS) SDC=$(FLOW_SDC) SYNTH_OUT=$(SYNTH_DIR)/lanes/$* \
+	  RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" $(SYNTHESIS) > $(SYNTH_DIR)/lanes/$*/synth.log 2>&1
+
+$(SYNTH_DIR)/lanes.txt: $(foreach count,$(LANE_COUNTS),$(SYNTH_DIR)/lanes/$(count)/summary.txt) scripts/lanes_table.sh
+	scripts/lanes_table.sh $(filter %summary.txt,$^) | tee $@
+
+# Layout stages, each from the one before
+# Each stage script reads FLOW_IN (or NETLIST for the first) and writes FLOW_OUT and its DEF.
+define flow_stage
+$(FLOW_DIR)/$(1).sha: FORCE $(2)
+	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(PNR_VERSION)" -- $(2) flow tools/hooks $(SDC_FILES)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
+	@echo "flow: $(1)"
+	@mkdir -p $(FLOW_DIR)
+	NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LANES=$(LANES) THREADS=$(THREADS) \
+	  FLOW_IN=$(if $(filter $(NETLIST),$(2)),,$(2)) FLOW_OUT=$$@ \
+	  $$(PNR_CHECKED) $(3) 2>&1 | tee $(FLOW_DIR)/$(1).log
+endef
+
+$(eval $(call flow_stage,2_floorplan,$(NETLIST),flow/floorplan.tcl))
+$(eval $(call flow_stage,3_power_grid,$(FLOW_DIR)/2_floorplan.odb,flow/power_grid.tcl))
+$(eval $(call flow_stage,4_scan_swap,$(FLOW_DIR)/3_power_grid.odb,flow/scan_swap.tcl))
+$(eval $(call flow_stage,5_global_place,$(FLOW_DIR)/4_scan_swap.odb,flow/global_place.tcl))
+$(eval $(call flow_stage,6_detail_place,$(FLOW_DIR)/5_global_place.odb,flow/detail_place.tcl))
+
+PLACED = $(FLOW_DIR)/6_detail_place
+
+floorplan: $(FLOW_DIR)/4_scan_swap.odb
+place: $(PLACED).odb
+
+# Reports and picture of the placed design
+reports: $(PLACED).odb
+	@mkdir -p $(FLOW_DIR)/reports
+	for corner in ss ff; do \
+	  FLOW_IN=$(PLACED).odb FLOW_OUT=$(FLOW_DIR)/reports/$$corner SDC=$(FLOW_SDC) THREADS=$(THREADS) CORNER=$$corner \
+	    REPORT_DIR=$(FLOW_DIR)/reports $(PNR) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/reports/report_$$corner.log; \
+	done
+
+picture: $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/place.png: $(PLACED).odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_OUT=$@ openroad -exit -no_init scripts/layout_picture.tcl
+
+# Floorplan and scan targets of the placed design, and the same check on broken copies
+check-floorplan: $(PLACED).odb
+	CHECK_DEF=$(PLACED).def FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def THREADS=$(THREADS) \
+	  $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
+	scripts/check_floorplan_fails.sh $(PLACED).def $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/check-fails \
+	  "$(PNR)" scripts/check_floorplan.tcl
+
+# Equivalence of the placed netlist with the RTL
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/inputs.sha: FORCE $(PLACED).odb
+	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(LANES) "$(EQUIVALENCE_VERSION)" -- $(PLACED).odb $(RTL_FILES) tools/equiv.sh
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) DATABASE=$(PLACED).odb STAGES=$(SYNTH_DIR)/stages \
+	  EQUIV_DIR=$(EQUIV_DIR) RTL_FILES="$(RTL_FILES)" MACROS="$(MACROS)" $(EQUIVALENCE)
+
+# Sign-off
+early: $(PLACED).odb
+	signoff run $(CONFIG) --early $(PLACED).def --out build/signoff-early
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff-mutants
+
+signoff: $(PLACED).odb
+	signoff run $(CONFIG) --out build/signoff
+
+# Test inputs from the reference model
+cases: build/cases/written
+
+build/cases/inputs.sha: FORCE
+	@scripts/stamp.sh $@ -- model/bael_model.py
+
+build/cases/written: build/cases/inputs.sha
+	python3 model/bael_model.py --out tests/cases
+	touch $@
+
+# Continuous integration
+CI_STEPS = bench mutants place equiv early check-floorplan
+ci:
+	scripts/ci_steps.sh $(CI_STEPS)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) build/signoff-early build/signoff-bench build/signoff-mutants build/signoff
+
+FORCE:

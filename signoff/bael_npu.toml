@@ -1,0 +1,67 @@
+# Bael-NPU sign-off
+
+include = "signoff/bael_npu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bael_npu.v"
+def = "build/flow/6_detail_place.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bael_npu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bael_npu_shift.sdc"]
+
+# Memories, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[sim]
+models = ["tb/models/ICGx1_ASAP7_75t_R.v"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset input enters its domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset inputs bypass their synchronizers, and the tester holds them while it shifts"
+
+# Register access handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q", "u_regs.acknowledge_q", "u_core_reset.sync_q"]
+reason = "request and acknowledge of the four-phase handshake, and the core reset into the APB side, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.address_q", "u_apb.write_q", "u_apb.data_q", "u_regs.read_data_q", "u_regs.error_q"]
+reason = "the access and its answer are held stable while the request or acknowledge is high, and are loaded only after the synchronized edge"
+
+# Scan, stitched in the layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan, and the RTL ties scan_out low"
+
+[power]
+workload = "test=workload,seed=1"
