@@ -16,6 +16,7 @@ APB_CHAIN = 0
 SYNCHRONIZER = re.compile(r"(^|[./])(sync_meta|sync_q)(\$|\[|$)")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 VT_SUFFIX = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL)$")
+PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 PASS_THROUGH = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -411,7 +412,11 @@ def trace(netlist, directions):
     off_chain = [name for name in scan_flops if name not in placed]
     if off_chain:
         raise CheckError(f"{len(off_chain)} scan flops are on no chain, first {off_chain[0]}")
-    say(f"{len(placed)} scan flops in {CHAINS} chains, every scan flop on a chain")
+    plain_flops = [name for name, (master, _) in netlist.instances.items()
+                   if PLAIN_FLOP.match(master) and not SYNCHRONIZER.search(name)]
+    if plain_flops:
+        raise CheckError(f"{len(plain_flops)} flops other than synchronizer stages have no scan input, first {plain_flops[0]}")
+    say(f"{len(placed)} scan flops in {CHAINS} chains, every scan flop on a chain, every other flop a synchronizer stage")
     return chains
 
 
