@@ -118,11 +118,9 @@ done
 
 start=$SECONDS
 failed=0
-index=0
 for design in "${designs[@]}"; do
   name=rtl
-  [ "$design" = rtl ] || name=netlist$index
-  index=$((index + 1))
+  [ "$design" = rtl ] || name=netlist_$(basename "$design" .v)
   check_design "$design" "$work/$name" || failed=1
 done
 echo "reset: done in $((SECONDS - start)) s"
