@@ -5,6 +5,8 @@ set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 simulator=${SIM_CHECKS:-$root/tools/sim_checks.sh}
+[ -f "$simulator" ] || [ ! -f "$root/$simulator" ] || simulator=$root/$simulator
+[ ! -f "$simulator" ] || simulator=$(readlink -f "$simulator")
 orders="both core_first apb_first"
 
 fail() {

@@ -424,7 +424,10 @@ def trace(netlist, directions):
 
 def simulator_command():
     command = os.environ.get("SIM_CHECKS", os.path.join(ROOT, "tools", "sim_checks.sh"))
-    if not os.path.isfile(command) and shutil.which(command) is None:
+    for candidate in (command, os.path.join(ROOT, command)):
+        if os.path.isfile(candidate):
+            return os.path.abspath(candidate)
+    if shutil.which(command) is None:
         raise CheckError(f"no simulator runner at {command}")
     return command
 
@@ -505,7 +508,7 @@ def check(netlist_path, work, simulate_chains=True):
 def run(netlist_path, work):
     try:
         check(netlist_path, work)
-    except CheckError as error:
+    except (CheckError, OSError) as error:
         print(f"scan: {error}", flush=True)
         print("SCAN SHIFT FAIL", flush=True)
         return 1
