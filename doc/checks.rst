@@ -1,0 +1,285 @@
+Bael-NPU project checks
+=======================
+
+Sign-off judges timing, layout and the testbench, but it does not trace scan
+chains, does not simulate the resets in four states and does not report the
+accumulator loop or the Vt mix. Four scripts of the project cover these. Each
+reports its progress as it runs, ends with a line that reads ``PASS`` or
+``FAIL``, and exits non-zero on a failure. A script that cannot run, because a
+file, a tool or a report line is missing or a netlist line cannot be read,
+fails in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Input
+     - Verdict line
+   * - ``scripts/scan_shift.py``
+     - Every scan chain shifts its pattern bit for bit
+     - Netlist written from the layout database
+     - ``SCAN SHIFT PASS``
+   * - ``scripts/reset_unknowns.sh``
+     - No control output is unknown after each reset
+     - RTL, and netlists if named
+     - ``RESET UNKNOWNS PASS``
+   * - ``scripts/accumulator_loop.tcl``
+     - The accumulator loop's worst setup slack at SS is not negative, in
+       both modes
+     - Layout database, with a SPEF if you have one
+     - ``ACCUMULATOR LOOP PASS``
+   * - ``scripts/vt_share.tcl``
+     - SLVT cells are at most 25% of the standard cells
+     - Layout database or netlist
+     - ``VT SHARE PASS``
+
+The tool commands stand in ``tools/checks.mk``: ``CHECK_PNR`` runs a Tcl
+script in the router, and ``SIM_CHECKS`` runs the simulator. The examples
+below write them as ``$CHECK_PNR`` and assume that you start from the
+repository root. Work files go to ``build/checks``.
+
+Netlist for the simulations
+---------------------------
+
+The simulations read a netlist that the router writes from the database, so
+that the scan chains stitched in the layout are in it::
+
+    printf 'read_db build/flow/6_detail_place.odb\nwrite_verilog build/checks/bael_npu.v\n' > build/checks/write_netlist.tcl
+    $CHECK_PNR build/checks/write_netlist.tcl
+
+Use the routed database in the same way once it exists.
+
+Scan shift
+----------
+
+Run::
+
+    scripts/scan_shift.py build/checks/bael_npu.v
+
+The script first traces each chain backwards in the netlist, from
+``scan_out[i]`` through buffers, inverters and each scan flop's ``QN`` and
+``SI`` pins, until it reaches ``scan_in[i]``. This gives the chain's length
+and whether it inverts. Because the SDFH cells have only ``QN``, every flop
+inverts, and a chain inverts when its flops and inverters add up to an odd
+number. The trace fails when:
+
+* a chain reaches any other port, a constant, an undriven net or a cell that
+  is not a buffer, an inverter or a scan flop;
+* a flop stands in two chains, or a scan flop in none;
+* a flop other than a synchronizer stage (``sync_meta``, ``sync_q``) is not
+  a scan flop, or a synchronizer stage is in a chain;
+* a flop of chain 0 is not clocked from ``apb_clk``, or a flop of chains 1 to
+  7 not from ``core_clk``. The clock is traced back through buffers,
+  inverters and clock gates.
+
+The testbench ``tb/scan_shift_tb.sv`` then holds shift mode (``test_mode``
+and ``scan_en`` high, resets off) with both clocks at 10 ns, the APB clock
+3 ns behind the core clock. Every chain is fed from its own clock, first with
+``0011`` repeated for 4 bits more than the longest chain, then with 128
+pseudo-random bits that differ from chain to chain. From the shift at which
+the first bit arrives, each output bit is compared with the input bit one
+chain length earlier, inverted where the chain inverts. An unknown output
+counts as a mismatch. The random bits catch a chain two flops longer and of
+the other polarity, which ``0011`` alone would pass.
+
+The simulation runs in four states from unknown flops, with the kit's cell
+models (specify blocks off), the project's clock gate model, and empty
+stand-ins for the memories, whose models check functional use that shift
+mode does not keep. The models that the netlist needs are written to
+``build/checks/scan_shift/cell_models.v``. LVT and SLVT cells take the RVT
+model under their own name.
+
+The check does not cover capture cycles, fault coverage, or shift timing and
+hold, which sign-off's shift mode times. It holds the resets off, so the
+reset bypass of test mode is not exercised.
+
+Reset unknowns
+--------------
+
+Run::
+
+    scripts/reset_unknowns.sh --rtl build/checks/bael_npu.v
+
+With no argument the script checks the RTL alone. The testbench
+``tb/reset_unknowns_tb.sv`` runs the functional clocks (889 ps and 10 ns)
+with both streams idle and the test inputs off. Every register starts
+unknown, and so does each reset input until its domain is first reset, so a
+domain that has not been reset keeps its assertions off and shows whatever
+leaks out of it. Each reset pulse lasts the minimum length, three APB cycles
+plus three core cycles (32.667 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Resets, each from the all-unknown start
+   * - ``both``
+     - Both together, then the core reset alone, then the APB reset alone,
+       with a ``STATUS`` read after each
+   * - ``core_first``
+     - The core reset alone while the APB side is still unknown, then the
+       APB reset, then a read
+   * - ``apb_first``
+     - The APB reset alone while the core is still unknown, then the core
+       reset, then a read
+
+From the fourth rising edge of a domain's clock after its reset falls, the
+edge after the one at which it enters reset, its control outputs are sampled
+at every falling edge until the end of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Outputs
+   * - Core
+     - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+   * - APB
+     - ``apb_pready``, ``apb_pslverr``
+
+A single unknown sample, or a read that gets no ``apb_pready`` within 50
+cycles, fails the order. The script runs the three orders on the RTL and on
+each netlist you name, which it simulates like the scan check does.
+
+The check does not cover the data outputs (``m_axis_tdata``,
+``apb_prdata``), ``scan_out``, resets in mid-traffic or from a random start
+state, which the testbench covers, or resets longer than the minimum. The
+netlist runs without delays.
+
+Accumulator loop
+----------------
+
+Run::
+
+    DATABASE=build/flow/6_detail_place.odb $CHECK_PNR scripts/accumulator_loop.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``DATABASE``
+     - ``build/flow/6_detail_place.odb``
+     - Layout database
+   * - ``SPEF``
+     - none
+     - Parasitics. Without it they are estimated from the placement.
+   * - ``FUNC_SDC``
+     - ``constraints/bael_npu_func.sdc``
+     - Functional mode
+   * - ``SHIFT_SDC``
+     - ``constraints/bael_npu_shift.sdc``
+     - Shift mode
+   * - ``REPORT_DIR``
+     - ``build/checks/accumulator_loop``
+     - Worst path and the list of cells on the loop, for each mode
+   * - ``CLOCK_TREE_BUILT``
+     - found from the database
+     - 1 propagates the clocks. The script sets it when a buffer or inverter
+       hangs on a clock port.
+
+The loop is every path that starts at an accumulator register
+(``u_mac_array.g_lane[L].g_channel[C].u_mac.accumulator_sum`` or
+``accumulator_carry``) or at a lane's valid or first copy (``valid_6[C]``,
+``first_6[C]``) and ends at an accumulator's ``D`` pin. Both modes are read
+into one session, each from its own SDC, and timed with the SS libraries of
+all three Vt. The script prints these figures for each mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+   * - ``accumulator_loop_slack_ps``
+     - Worst setup slack of the loop
+   * - ``accumulator_loop_cells``
+     - Cells with a pin both behind a loop register's output and ahead of an
+       accumulator's ``D`` pin, registers included, so every path counts and
+       not only the worst
+   * - ``accumulator_loop_slvt_cells``
+     - The SLVT cells among them
+   * - ``accumulator_loop_slvt_share_pct``
+     - Their share in percent
+
+The check passes when the slack is not negative in both modes. The share is
+reported for you to weigh, because only the whole design has a limit.
+
+The library's setup check on ``D`` does not depend on scan enable, so the
+shift figure is the same loop timed against the 10 ns shift clock. The scan
+input paths into the accumulators are left out. Hold and the FF corner are
+left to sign-off.
+
+Vt share
+--------
+
+Run::
+
+    DATABASE=build/flow/6_detail_place.odb $CHECK_PNR scripts/vt_share.tcl
+    NETLIST=build/checks/bael_npu.v $CHECK_PNR scripts/vt_share.tcl
+
+With ``NETLIST`` set, the script reads the netlist on the kit's LEF files
+(``TOP`` names the module, ``bael_npu`` by default). It counts the standard
+cells by the suffix of their master (``_R``, ``_L``, ``_SL``) and fails on a
+master with none of them. Macros, taps, fillers and decaps are counted apart
+and left out of the share, because they carry no logic. The limit is the
+specification's 25%, read from ``slvt_max_share`` in ``flow/settings.tcl``.
+The script prints ``vt_share_cells`` for each Vt and ``vt_share_slvt_pct``.
+It counts cells, not area or leakage.
+
+Failing inputs
+--------------
+
+Each check keeps inputs with a known fault, and each was seen to fail on
+them. Run them with::
+
+    scripts/scan_shift.py --self-test
+    scripts/reset_unknowns.sh --self-test
+    FUNC_SDC=tests/cases/accumulator_loop/func_500ps.sdc $CHECK_PNR scripts/accumulator_loop.tcl
+    NETLIST=tests/cases/vt_share/slvt_heavy.v $CHECK_PNR scripts/vt_share.tcl
+
+The two self-tests exit 0 only when every good case passes and every bad
+case fails. The last two commands must exit non-zero with the figure given
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Input
+     - Fault
+     - Seen
+   * - Scan shift
+     - ``tests/cases/scan_shift/enable_low.v``
+     - One flop of chain 5 has its scan enable tied low
+     - Chain 5 had 74 mismatches in 137 bits
+   * - Scan shift
+     - ``tests/cases/scan_shift/cut_chain.v``
+     - Chain 6 takes its scan input from a tie cell
+     - The trace stopped at the tie cell
+   * - Scan shift
+     - ``tests/cases/scan_shift/mixed_clocks.v``
+     - A flop of chain 0 runs on the core clock
+     - The trace named that flop
+   * - Reset unknowns
+     - ``tests/cases/reset_unknowns/unreset_tlast.v``
+     - The ``m_axis_tlast`` register has no reset
+     - ``m_axis_tlast`` unknown in all three orders
+   * - Reset unknowns
+     - ``tests/cases/reset_unknowns/apb_leak.v``
+     - ``s_axis_tready`` also depends on an APB register
+     - ``s_axis_tready`` unknown after the core reset
+   * - Accumulator loop
+     - ``tests/cases/accumulator_loop/func_500ps.sdc``
+     - Core clock cut to 500 ps
+     - ``accumulator_loop_slack_ps func -138.8``
+   * - Vt share
+     - ``tests/cases/vt_share/slvt_heavy.v``
+     - Three of five cells are SLVT
+     - ``vt_share_slvt_pct 60.00``
+
+The good cases (``good.v`` in each self-test folder, and
+``tests/cases/vt_share/slvt_light.v`` at 20%) pass. A copy of the placed
+netlist with the scan enable of one flop tied low also failed, on that
+flop's chain alone.
