@@ -286,19 +286,17 @@ def write_models(netlist, project_models, path):
 
 def build_drivers(netlist, directions):
     drivers = {}
-    loads = {}
     for name, (master, pins) in netlist.instances.items():
         outputs = directions.get(master, set())
         for pin, bits in pins.items():
+            if pin not in outputs:
+                continue
             for bit in bits:
                 net = netlist.resolve(bit)
-                if pin in outputs:
-                    if net in drivers:
-                        raise CheckError(f"net {net} has two drivers, {drivers[net][0]} and {name}")
-                    drivers[net] = (name, pin)
-                else:
-                    loads.setdefault(net, []).append((name, pin))
-    return drivers, loads
+                if net in drivers:
+                    raise CheckError(f"net {net} has two drivers, {drivers[net][0]} and {name}")
+                drivers[net] = (name, pin)
+    return drivers
 
 
 def port_bits(netlist, port):
@@ -387,7 +385,7 @@ def trace(netlist, directions):
     for port in ("scan_in", "scan_out", "scan_en", "test_mode", "core_clk", "apb_clk"):
         if port not in netlist.ports:
             raise CheckError(f"the netlist has no port {port}")
-    drivers, _ = build_drivers(netlist, directions)
+    drivers = build_drivers(netlist, directions)
     inputs = input_port_nets(netlist)
     chains = []
     placed = {}
