@@ -339,8 +339,8 @@ When you set ``RUN`` again the engine waits for the next beat with
 Resets
 ------
 
-Each domain has its own reset, which is synchronized to its clock on both
-edges. A domain enters reset at the third rising edge of its clock after its
+Each domain has its own reset, which is synchronized to its clock on
+assertion and on release. A domain enters reset at the third rising edge of its clock after its
 reset input falls, and leaves reset at the third rising edge after it rises.
 Hold each reset low for at least 3 cycles of ``apb_clk`` plus 3 cycles of
 ``core_clk`` (33 ns at the nominal clocks), so that the other domain's side

@@ -42,7 +42,8 @@ module npu_axis_out (
 
   // Two port registers in turn, so that the ready input reaches only the
   // port's own state and never the FIFO pointers or the credits.
-  reg  [65:0] port_q [0:1];
+  reg  [63:0] port_data [0:1];
+  reg  [1:0]  port_flags [0:1];
   reg         port_head;
   reg  [1:0]  port_count;
   wire        taken = (port_count != 2'd0) && m_axis_tready;
@@ -73,7 +74,18 @@ module npu_axis_out (
 
   always @(posedge clk) begin
     if (pop) begin
-      port_q[port_tail] <= storage[read_pointer];
+      port_data[port_tail] <= storage[read_pointer][63:0];
+    end
+  end
+
+  // Clear the tile and frame flags in reset, so that no control output is
+  // unknown while tvalid is low.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      port_flags[0] <= 2'b00;
+      port_flags[1] <= 2'b00;
+    end else if (pop) begin
+      port_flags[port_tail] <= storage[read_pointer][65:64];
     end
   end
 
@@ -91,12 +103,12 @@ module npu_axis_out (
 
   // The reset register gates the valid output, so that no beat is offered
   // from the edge at which the engine enters reset.
-  wire [65:0] port_word = port_q[port_head];
+  wire [1:0] port_flag = port_flags[port_head];
 
   assign m_axis_tvalid = (port_count != 2'd0) && port_rst_n;
-  assign m_axis_tdata = port_word[63:0];
-  assign m_axis_tlast = port_word[64];
-  assign m_axis_tuser = port_word[65];
+  assign m_axis_tdata = port_data[port_head];
+  assign m_axis_tlast = port_flag[0];
+  assign m_axis_tuser = port_flag[1];
 
   // check that no pixel arrives without its credit
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 5'd16));
