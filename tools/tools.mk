@@ -12,7 +12,8 @@ SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
 # Place and route (laypnr), which runs the stage scripts in flow/.
 # --no-guess stops a run at a constraint that matches nothing. A stage also
 # writes a run record, which makes it fail on the checks that tools/hooks name.
-PNR = laypnr -exit -no_init -threads $(THREADS) --no-guess
+PNR_PLAIN = laypnr -exit -no_init -threads $(THREADS)
+PNR = $(PNR_PLAIN) --no-guess
 PNR_CHECKED = $(PNR) --run-record $(basename $@).run.json
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 FLOW_HOOKS = tools/hooks
