@@ -98,7 +98,7 @@ check-floorplan: $(PLACED).odb
 	CHECK_DEF=$(PLACED).def FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def THREADS=$(THREADS) \
 	  $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
 	scripts/check_floorplan_fails.sh $(PLACED).def $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/check-fails \
-	  "$(PNR)" scripts/check_floorplan.tcl
+	  $(PNR_PLAIN) scripts/check_floorplan.tcl
 
 # Equivalence of the placed netlist with the RTL
 equiv: $(EQUIV_DIR)/passed

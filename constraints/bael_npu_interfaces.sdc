@@ -14,6 +14,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
+set_max_transition 100 [all_outputs]
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -16,6 +16,43 @@ sdc = ["constraints/bael_npu_func.sdc"]
 name = "shift"
 sdc = ["constraints/bael_npu_shift.sdc"]
 
+# Port budgets that the specification leaves to the block
+# Scan chain 0 runs on the APB clock and the other chains on the core clock.
+[[timing.port]]
+name = ["scan_in[0]", "scan_out[0]"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# The shift mode keeps the functional budgets of the streams and APB
+[[timing.port]]
+name = ["s_axis_t*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["m_axis_t*"]
+modes = ["shift"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name = ["apb_p*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# A neighbouring engine's port drives and loads every port
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 # Memories, with the project's own models
 [[macro]]
 name = "fakeram_256x128"
