@@ -85,7 +85,7 @@ reason = "in test mode the reset inputs bypass their synchronizers, and the test
 # Register access handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request_q", "u_regs.acknowledge_q", "u_core_reset.sync_q"]
+from = ["u_apb.request_q", "u_regs.acknowledge_q", "u_core_reset.logic_q"]
 reason = "request and acknowledge of the four-phase handshake, and the core reset into the APB side, each through a two-flop synchronizer"
 
 [[crossing]]
