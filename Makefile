@@ -43,6 +43,8 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 LANE_COUNTS = 4 5 6
 lanes: $(SYNTH_DIR)/lanes.txt
 
+.PRECIOUS: $(SYNTH_DIR)/lanes/%/inputs.sha $(SYNTH_DIR)/lanes/%/summary.txt
+
 $(SYNTH_DIR)/lanes/%/inputs.sha: FORCE
 	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$* "$(SYNTHESIS_VERSION)" -- design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES)
 
