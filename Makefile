@@ -4,6 +4,8 @@ include tools/tools.mk
 include tools/bench.mk
 -include model/model.mk
 
+.DEFAULT_GOAL := all
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
