@@ -795,7 +795,10 @@ The input path runs from the north pins to the tile buffers.
 The west column carries four 256x128 macros, 4 x 84 = 336 um tall, and the
 east column 3 x 84 + 42 + 33.6 = 327.6 um. Macros in a column either abut or
 stand at least 14 um apart, because narrower rows between them get no tap
-cells. Both columns abut, flush with the core's east and west edges. The core
+cells. In a column they stand 0.48 um apart, ten M4 tracks, with no row
+between them: abutted, the lowest pin of the upper macro, 0.048 um above its
+edge, cannot be reached within the M4 spacing to the macro below. Both
+columns are flush with the core's east and west edges. The core
 at 53% utilization is 345.06 um tall, so the west column fits with 9 um to
 spare. Should a smaller netlist give a core shorter than 336 um, the flow
 raises the core to the column height rather than moving a macro into the

@@ -100,8 +100,8 @@ proc snap_down {value step} {
 }
 
 # Stack the macro columns
-# A column is abutted from one start when a group would stand closer than
-# macro_min_gap to the next, because macros either abut or keep that gap.
+# A column is stacked from one start, with macro_stack_gap between macros,
+# when a group would stand closer than macro_min_gap to the next.
 set placed_macros {}
 foreach side {west east} {
   array unset group_height
@@ -112,7 +112,7 @@ foreach side {west east} {
     foreach wrapper $wrappers {
       set inst [find_macro $wrapper]
       lassign [macro_size $inst] width height
-      set group_height($group) [expr {$group_height($group) + $height}]
+      set group_height($group) [expr {$group_height($group) + $height + $macro_stack_gap}]
       set column_width($side) [expr {max($column_width($side), $width)}]
       lappend stack [list $group $inst $width $height]
     }
@@ -155,7 +155,7 @@ foreach side {west east} {
       $inst setPlacementStatus FIRM
       puts [format "floorplan:   %-18s %-18s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $orientation $x $y]
       lappend placed_macros $inst
-      set y [expr {$y + $height}]
+      set y [expr {$y + $height + $macro_stack_gap}]
     }
   }
 }

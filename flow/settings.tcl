@@ -47,6 +47,12 @@ set macro_y_step 0.048
 set macro_column(west) {north {u_rc1_0} middle {u_tb0 u_tb1} south {u_rc2_0}}
 set macro_column(east) {north {u_rc1_1} middle {u_wgt u_cc u_l1r} south {u_rc2_1}}
 set macro_min_gap 14.0
+
+# Stacked macros stand 0.48 um (ten M4 tracks) apart, because the lowest pin
+# of an upper macro lies 0.048 um above its edge and cannot be reached within
+# the M4 spacing to the obstruction of an abutted macro below. The halo keeps
+# cells out of the gap, so no short row is left without taps.
+set macro_stack_gap 0.48
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 

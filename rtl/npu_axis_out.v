@@ -40,22 +40,25 @@ module npu_axis_out (
     end
   end
 
-  // Two port registers in turn, so that the ready input reaches only the
-  // port's own state and never the FIFO pointers or the credits.
-  reg  [63:0] port_data [0:1];
-  reg  [1:0]  port_flags [0:1];
-  reg         port_head;
+  // The port register holds the word on offer and a skid register the next
+  // one, so that the ready input reaches only the port's own state and never
+  // the FIFO pointers or the credits.
+  reg  [63:0] port_data;
+  reg  [1:0]  port_flags;
+  reg  [65:0] skid_q;
   reg  [1:0]  port_count;
   wire        taken = (port_count != 2'd0) && m_axis_tready;
   wire        pop = (count != 5'd0) && (port_count != 2'd2);
-  wire        port_tail = port_head ^ (port_count != 2'd0);
+  wire [65:0] head_word = storage[read_pointer];
+  wire        load_head = (port_count == 2'd0 && pop) || (port_count == 2'd1 && pop && taken);
+  wire        load_skid = port_count == 2'd2 && taken;
+  wire        fill_skid = port_count == 2'd1 && pop && !taken;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
       count <= 5'd0;
-      port_head <= 1'b0;
       port_count <= 2'd0;
     end else begin
       if (push) begin
@@ -65,16 +68,18 @@ module npu_axis_out (
         read_pointer <= read_pointer + 4'd1;
       end
       count <= count + {4'd0, push} - {4'd0, pop};
-      if (taken) begin
-        port_head <= ~port_head;
-      end
       port_count <= port_count + {1'b0, pop} - {1'b0, taken};
     end
   end
 
   always @(posedge clk) begin
-    if (pop) begin
-      port_data[port_tail] <= storage[read_pointer][63:0];
+    if (load_head) begin
+      port_data <= head_word[63:0];
+    end else if (load_skid) begin
+      port_data <= skid_q[63:0];
+    end
+    if (fill_skid) begin
+      skid_q <= head_word;
     end
   end
 
@@ -82,10 +87,11 @@ module npu_axis_out (
   // unknown while tvalid is low.
   always @(posedge clk) begin
     if (!rst_n) begin
-      port_flags[0] <= 2'b00;
-      port_flags[1] <= 2'b00;
-    end else if (pop) begin
-      port_flags[port_tail] <= storage[read_pointer][65:64];
+      port_flags <= 2'b00;
+    end else if (load_head) begin
+      port_flags <= head_word[65:64];
+    end else if (load_skid) begin
+      port_flags <= skid_q[65:64];
     end
   end
 
@@ -103,12 +109,10 @@ module npu_axis_out (
 
   // The reset register gates the valid output, so that no beat is offered
   // from the edge at which the engine enters reset.
-  wire [1:0] port_flag = port_flags[port_head];
-
   assign m_axis_tvalid = (port_count != 2'd0) && port_rst_n;
-  assign m_axis_tdata = port_data[port_head];
-  assign m_axis_tlast = port_flag[0];
-  assign m_axis_tuser = port_flag[1];
+  assign m_axis_tdata = port_data;
+  assign m_axis_tlast = port_flags[0];
+  assign m_axis_tuser = port_flags[1];
 
   // check that no pixel arrives without its credit
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 5'd16));

@@ -8,6 +8,7 @@ set spec_aspect_ratio 3.5
 set spec_utilization 0.53
 set spec_chains 8
 set spec_macro_gap 14.0
+set spec_macro_stack_gap 0.48
 set spec_north {s_axis_* apb_* core_clk apb_clk core_rst_n apb_rst_n test_mode scan_en scan_in*}
 set spec_south {m_axis_* scan_out*}
 set limits_file [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : "$root/signoff/bael_npu.limits.toml"}]
@@ -157,7 +158,8 @@ foreach first $macros {
       continue
     }
     set gap [um [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]]
-    if {$gap < 0 || ($gap > 0 && $gap < $spec_macro_gap)} {
+    set stacked [expr {abs($gap - $spec_macro_stack_gap) < 0.001}]
+    if {$gap < 0 || (!$stacked && $gap < $spec_macro_gap)} {
       check "macro gap [$first getName] [$second getName]" 0 [format "%.3f um" $gap]
     }
   }
