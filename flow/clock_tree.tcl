@@ -1,0 +1,293 @@
+# Clock tree and timing repair
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Time both corners in one session
+# setup.tcl has read the slow corner. The fast libraries are read behind
+# them and each corner becomes a scene, so that hold repair at ff sees the
+# setup slack at ss. Both scenes take the macros' single view.
+set corner_libs(ss) {}
+set corner_libs(ff) {}
+foreach vt $vt_tags {
+  foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                 OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                 SEQ_%sVT_%s_nldm_220123.lib} {
+    foreach corner $corners {
+      lappend corner_libs($corner) $lib_dir/asap7sc7p5t_[format $group $vt $corner_tag($corner)]
+    }
+  }
+}
+run_hook scenes
+foreach lib $corner_libs(ff) {
+  read_liberty $lib
+}
+foreach corner $corners {
+  define_scene $corner -liberty [concat $corner_libs($corner) [lmap macro $macro_masters {string cat $lib_dir/$macro.lib}]]
+}
+
+# Arrival of a rising clock edge at a pin, midway between early and late
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no rising core_clk edge at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival at the registers, as the port budgets count it
+source /opt/signoff/sdc.tcl
+proc register_mean {scene} {
+  return [::clock_arrival::mean [dict get [::clock_arrival::sinks core_clk] $scene]]
+}
+
+# Take the macro clock pins off the clock net
+# The tree builder would balance the macros with the registers, which must
+# lag them instead. The macros get a clock spine of their own below.
+set clock_net [[$block findBTerm core_clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    dict lappend macro_clock_pins [$iterm getInst] $iterm
+  }
+}
+dict for {macro iterms} $macro_clock_pins {
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+}
+puts "clock tree: [dict size $macro_clock_pins] macros off the core clock"
+
+# Drop the placement regions
+# The MAC array's cells are placed by now, and the legalizer keeps every
+# cell that is not a member out of a region. Leaf buffers of the MAC
+# registers then stood at its edge, 45 um from their registers, with 160 ps
+# of slew, so the region goes before the tree is built.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# Build the register trees
+# LVT buffers keep the insertion delay near 300 ps at ss. Skew is bounded so
+# that port registers stay near the mean, and the slew at register clock
+# pins is held to 60 ps at ss, because sign-off allows 60 ps at typical.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 60
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
+  -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+
+# Macro clock spine
+# The macros get a spine of their own, from the clock port down the middle
+# of the channel. Each macro has a branch buffer beside its clock pin,
+# because the pin loads 25 fF, and the spine has a node at each height
+# where branches stand. A stage costs more than the wire between nodes, so
+# repeaters stand only where nodes are over spine_pitch apart.
+set spine_buffer BUFx24_ASAP7_75t_L
+set branch_buffer BUFx12f_ASAP7_75t_L
+set branch_inset 3.0
+set spine_join 50.0
+set spine_pitch 130.0
+set core [$block getCoreArea]
+set spine_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+
+set macro_buffers {}
+set branches {}
+dict for {macro iterms} $macro_clock_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set pin_x [expr {$pin_x / double($dbu)}]
+  set pin_y [expr {$pin_y / double($dbu)}]
+  foreach iterm $iterms {
+    $iterm connect $clock_net
+  }
+  set pins [lmap iterm $iterms {string cat [$macro getName]/[[$iterm getMTerm] getName]}]
+  set side [expr {$pin_x < $spine_x ? 1 : -1}]
+  set buffer [insert_buffer -buffer_cell $branch_buffer -load_pins $pins \
+    -location [list [expr {$pin_x + $side * $branch_inset}] $pin_y] -buffer_name macro_branch -net_name macro_branch]
+  lappend macro_buffers $buffer
+  lappend branches [list $pin_y [get_full_name $buffer]/A]
+}
+
+# Group the branches into nodes from north to south
+set nodes {}
+foreach branch [lsort -real -decreasing -index 0 $branches] {
+  lassign $branch y pin
+  if {[llength $nodes] > 0 && [lindex $nodes end 2] - $y <= $spine_join} {
+    lset nodes end 1 [concat [lindex $nodes end 1] [list $pin]]
+    lset nodes end 0 [expr {([lindex $nodes end 0] + $y) / 2.0}]
+  } else {
+    lappend nodes [list $y [list $pin] $y]
+  }
+}
+
+# Build the spine from the south end up
+# Each buffer takes its loads off the port net, so the next one north
+# finds the buffer below it there.
+set below ""
+set below_y 0.0
+foreach node [lreverse $nodes] {
+  lassign $node y loads
+  while {$below ne "" && $y - $below_y > $spine_pitch} {
+    set below_y [expr {$below_y + $spine_pitch}]
+    set buffer [insert_buffer -buffer_cell $spine_buffer -load_pins [list $below] \
+      -location [list $spine_x $below_y] -buffer_name macro_spine -net_name macro_spine]
+    lappend macro_buffers $buffer
+    set below [get_full_name $buffer]/A
+    puts [format "clock tree: spine repeater at %.1f um" $below_y]
+  }
+  if {$below ne ""} {
+    lappend loads $below
+  }
+  set buffer [insert_buffer -buffer_cell $spine_buffer -load_pins $loads \
+    -location [list $spine_x $y] -buffer_name macro_spine -net_name macro_spine]
+  lappend macro_buffers $buffer
+  set below [get_full_name $buffer]/A
+  set below_y $y
+  puts [format "clock tree: spine node at %.1f um with %d loads" $y [llength $loads]]
+}
+
+# Legalize the new buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Least macro lead at each corner
+proc macro_leads {{verbose 0}} {
+  set leads {}
+  foreach scene $::corners {
+    set mean [register_mean $scene]
+    set least 1e9
+    dict for {macro iterms} $::macro_clock_pins {
+      foreach iterm $iterms {
+        set pin [$macro getName]/[[$iterm getMTerm] getName]
+        set lead [expr {$mean - [clock_arrival $pin $scene]}]
+        set least [expr {min($least, $lead)}]
+        if {$verbose} {
+          puts [format "clock tree: lead at %s of %-22s %6.1f ps" $scene $pin $lead]
+        }
+      }
+    }
+    puts [format "clock tree: least macro lead at %s %.1f ps, register mean %.1f ps" $scene $least $mean]
+    dict set leads $scene $least
+  }
+  return $leads
+}
+
+# Delay the register tree until every macro leads by enough
+# The spine reaches the south end about as fast as the register tree's own
+# trunk, so the register leaves are set back by buffers behind the tree's
+# root instead, which the macros do not pass.
+set macro_lead_ff 50.0
+set root_net [get_full_name [get_nets -of_objects [get_pins clkbuf_0_core_clk/Y]]]
+set most_delays 4
+for {set delay 0} {[dict get [macro_leads] ff] < $macro_lead_ff} {incr delay} {
+  if {$delay == $most_delays} {
+    error "clock tree: $most_delays root delays leave a macro lead under $macro_lead_ff ps at ff"
+  }
+  set buffer [insert_buffer -buffer_cell $spine_buffer -net $root_net -buffer_name register_delay -net_name register_delay]
+  lappend macro_buffers $buffer
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock tree: register tree delayed by [expr {$delay + 1}] buffers"
+}
+macro_leads 1
+
+# Keep the spine and the root delays as they are
+# Repair would otherwise resize or remove these buffers, which the tree
+# builder does not know as its own.
+foreach buffer $macro_buffers {
+  set_dont_touch [get_full_name $buffer]
+  set_dont_touch [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Constrain the ports from the mean arrival of the built tree
+read_sdc [flow_env SDC]
+estimate_parasitics -placement
+foreach scene $corners {
+  puts [format "clock tree: before repair at %s, setup %.1f ps (tns %.1f), hold %.1f ps" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
+
+# Repair setup and hold at both corners
+# SLVT cells are allowed from here on, and only here and in the router's
+# repair. Hold is repaired with a margin for the routing still to come.
+unset_dont_use $slvt_cells
+set hold_margin 10
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Share of SLVT cells
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match $::slvt_cells [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {double($slvt) / $cells}]
+}
+
+run_hook clock_tree
+global_connect
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Report the stage
+foreach scene $corners {
+  puts [format "clock tree: after repair at %s, setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+}
+
+# Check the spread of the port registers
+# Sign-off wants each register on a port path within 5% of the period or
+# 30 ps of its clock's mean arrival.
+set port_registers [concat \
+  [get_fanout -from [get_ports {s_axis_t* m_axis_tready apb_p*}] -endpoints_only -only_cells] \
+  [get_fanin -to [get_ports {s_axis_tready m_axis_t* apb_prdata* apb_pready apb_pslverr}] -startpoints_only -only_cells]]
+foreach clock {core_clk apb_clk} {
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    set mean [::clock_arrival::mean $pins]
+    set worst 0.0
+    foreach cell $port_registers {
+      foreach pin [get_pins -quiet [get_full_name $cell]/CLK] {
+        if {[dict exists $pins $pin]} {
+          set worst [expr {max($worst, abs([dict get $pins $pin] - $mean))}]
+        }
+      }
+    }
+    puts [format "clock tree: port registers of %s at %s within %.1f ps of the mean" $clock $scene $worst]
+  }
+}
+
+# Check the macro lead and the SLVT share
+set leads [macro_leads 1]
+if {[dict get $leads ff] < 45.0} {
+  error "clock tree: a macro clock leads the registers by under 45 ps at ff"
+}
+set slvt [slvt_share]
+puts [format "clock tree: SLVT share %.1f%%, at most %.0f%%" [expr {100 * $slvt}] [expr {100 * $slvt_max_share}]]
+if {$slvt > $slvt_max_share} {
+  error "clock tree: SLVT share over [expr {100 * $slvt_max_share}]%"
+}
+
+write_stage
