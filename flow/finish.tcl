@@ -1,0 +1,133 @@
+# Fill and final views
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [flow_env FLOW_OUT]
+set stem [file rootname $out]
+set reports [flow_env REPORT_DIR [file join [file dirname $out] reports]]
+file mkdir $reports
+
+# Time both corners in one session
+# The fast libraries are read behind the slow ones and each corner becomes
+# a scene, with the macros' single view in both.
+set corner_libs(ss) {}
+set corner_libs(ff) {}
+foreach vt $vt_tags {
+  foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                 OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                 SEQ_%sVT_%s_nldm_220123.lib} {
+    foreach corner $corners {
+      lappend corner_libs($corner) $lib_dir/asap7sc7p5t_[format $group $vt $corner_tag($corner)]
+    }
+  }
+}
+run_hook scenes
+foreach lib $corner_libs(ff) {
+  read_liberty $lib
+}
+foreach corner $corners {
+  define_scene $corner -liberty [concat $corner_libs($corner) [lmap macro $macro_masters {string cat $lib_dir/$macro.lib}]]
+}
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc [flow_env SDC]
+run_hook finish
+
+# Fill every row
+# Each threshold flavour has its own fill, which the filler placement
+# matches to the cells beside a gap. Decaps come first, since the 1- and
+# 2-site fillers alone took 430,000 instances. The taps stay where the
+# floorplan put them.
+set fillers {}
+foreach vt $vt_tags {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${size}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# Count what the router left
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+puts "finish: [detailed_route_num_drvs] router markers, [check_wiring] wiring faults"
+
+# Final database, DEF and netlist
+# The netlist leaves out fillers and taps, which carry no signal.
+write_stage
+write_verilog -remove_cells [concat $fillers $tap_cell] $stem.v
+puts "finish: wrote $stem.v"
+
+# Extract the routed wires
+# The kit has one set of extraction rules, so one SPEF serves both corners;
+# the report reads it into each scene. Extraction drops the router's
+# patches, so it comes after the database is written.
+set rules $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+write_spef $stem.spef
+foreach corner $corners {
+  read_spef -corner $corner $stem.spef
+}
+
+# Report slack at both corners
+set summary [open $reports/final_summary.rpt w]
+foreach scene $corners {
+  set line [format "%s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $scene \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  puts "finish: $line"
+  puts $summary $line
+  report_checks -scene $scene -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/final_setup_$scene.rpt
+  report_checks -scene $scene -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+    > $reports/final_hold_$scene.rpt
+}
+foreach scene $corners {
+  report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits_$scene.rpt
+}
+
+# Macro clock lead
+source /opt/signoff/sdc.tcl
+set sinks [::clock_arrival::sinks core_clk]
+foreach scene $corners {
+  set mean [::clock_arrival::mean [dict get $sinks $scene]]
+  set least 1e9
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock == 1"] {
+      with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+      if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        set least [expr {min($least, $mean - ($early + $late) / 2.0)}]
+      }
+    }
+  }
+  set line [format "%s: least macro clock lead %.1f ps, register mean %.1f ps" $scene $least $mean]
+  puts "finish: $line"
+  puts $summary $line
+}
+
+# Cells, SLVT share and area
+set cells 0
+set slvt 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[string match $slvt_cells [$master getName]]} {
+    incr slvt
+  }
+}
+set core [$block getCoreArea]
+set line [format "cells %d, SLVT %d (%.1f%%), cell area %.1f um2, core %.1f x %.1f um" $cells $slvt \
+  [expr {100.0 * $slvt / $cells}] $cell_area [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts "finish: $line"
+puts $summary $line
+close $summary

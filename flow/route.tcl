@@ -1,0 +1,86 @@
+# Routing
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set reports [flow_env REPORT_DIR [file join [file dirname [flow_env FLOW_OUT]] reports]]
+file mkdir $reports
+
+# Time both corners in one session
+# The fast libraries are read behind the slow ones and each corner becomes
+# a scene, with the macros' single view in both.
+set corner_libs(ss) {}
+set corner_libs(ff) {}
+foreach vt $vt_tags {
+  foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                 OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                 SEQ_%sVT_%s_nldm_220123.lib} {
+    foreach corner $corners {
+      lappend corner_libs($corner) $lib_dir/asap7sc7p5t_[format $group $vt $corner_tag($corner)]
+    }
+  }
+}
+run_hook scenes
+foreach lib $corner_libs(ff) {
+  read_liberty $lib
+}
+foreach corner $corners {
+  define_scene $corner -liberty [concat $corner_libs($corner) [lmap macro $macro_masters {string cat $lib_dir/$macro.lib}]]
+}
+
+run_hook route
+
+# Constrain the ports from the mean arrival of the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc [flow_env SDC]
+unset_dont_use $slvt_cells
+
+proc report_slack {step} {
+  foreach scene $::corners {
+    puts [format "route: %s at %s, setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $step $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  }
+}
+
+# Global route
+# Signals stay on M2 to M7, and M8 and M9 carry only the supply. A route
+# with overflow stops the stage.
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "global route"
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_slack "global route repair"
+
+# Antennas
+# The kit's technology LEF states no antenna rules, so the check says so in
+# the log and finds nothing. It stays for a kit that has rules, where the
+# router's own antenna repair acts on what it finds.
+check_antennas -report_file $reports/antennas.rpt
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "route: $violations violations after detailed route"
+
+# Repair on extracted wires
+set rules $platform_dir/rcx_patterns.rules
+set_extraction_rules_file $rules
+extract_parasitics -ext_model_file $rules -for_timing
+report_slack "detailed route"
+repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 2
+extract_parasitics -ext_model_file $rules -for_timing
+report_slack "routed repair"
+puts "route: [detailed_route_num_drvs] violations after repair"
+
+write_stage
