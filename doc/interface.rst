@@ -329,8 +329,8 @@ completed. Clearing ``RUN`` requests a stop, which abandons the frame:
   yet started, including a partly received tile, are discarded;
 * a tile whose layer 1 has started is computed through both layers, and its
   256 output pixels are delivered;
-* ``BUSY`` clears once that tile's output has left the FIFO and its cache
-  write-backs have finished, or at once if no tile was started.
+* ``BUSY`` clears once no tile is being computed, no cache write-back is due
+  or running, and the output FIFO and port registers are empty.
 
 When you set ``RUN`` again the engine waits for the next beat with
 ``s_axis_tuser`` high, so the stripe DMA must restart at a frame start. Setting

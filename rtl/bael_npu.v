@@ -203,6 +203,7 @@ module bael_npu #(
   wire         job_buffer;
   wire [4:0]   job_column;
   wire         job_top_row;
+  wire         job_due;
   wire         job_busy;
   wire         job_done;
   wire         job_done_layer;
@@ -250,6 +251,7 @@ module bael_npu #(
     .job_buffer         (job_buffer),
     .job_column         (job_column),
     .job_top_row        (job_top_row),
+    .job_due            (job_due),
     .job_busy           (job_busy),
     .job_done           (job_done),
     .job_done_layer     (job_done_layer),
@@ -518,6 +520,7 @@ module bael_npu #(
     .job_buffer      (job_buffer),
     .job_column      (job_column),
     .job_top_row     (job_top_row),
+    .job_due         (job_due),
     .job_busy        (job_busy),
     .job_done        (job_done),
     .job_done_layer  (job_done_layer),

@@ -40,6 +40,7 @@ module npu_tile_sched #(
   output reg       job_buffer,
   output reg [4:0] job_column,
   output reg       job_top_row,
+  output           job_due,
   input            job_busy,
   input            job_done,
   input            job_done_layer,
@@ -265,6 +266,10 @@ module npu_tile_sched #(
       end
     end
   end
+
+  // A layer-2 write-back is due from its layer's last issue until it starts,
+  // and the result buffer takes no new results meanwhile.
+  assign job_due = trigger_pending && trigger_layer;
 
   always @(posedge clk) begin
     if (trigger_pending && trigger_count == 3'd0) begin

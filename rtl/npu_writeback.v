@@ -14,6 +14,7 @@ module npu_writeback (
   input              job_buffer,
   input      [4:0]   job_column,
   input              job_top_row,
+  input              job_due,
   output             job_busy,
   output reg         job_done,
   output reg         job_done_layer,
@@ -38,6 +39,14 @@ module npu_writeback (
   localparam SOURCE_RC2 = 3'd5;
   localparam SOURCE_CC = 3'd7;
   localparam LAST_OPERATION = 6'd51;
+
+  // write-back job state
+  reg        job_active;
+  reg  [5:0] operation;
+  reg        layer_q;
+  reg        buffer_q;
+  reg  [4:0] column_q;
+  reg        top_row_q;
 
   // pair layer-1 results into whole words
   reg  [63:0]  even_pixel;
@@ -83,20 +92,17 @@ module npu_writeback (
     end
   end
 
-  // Result words wait while a cache write-back runs, so that the next tile's
-  // layer-1 results never overwrite the result buffer before it is copied.
-  assign result_write = (queue_count != 3'd0) && !job_active;
+  // Result words wait while a layer-2 write-back is due or runs, so that the
+  // next tile's layer-1 results never overwrite the result buffer before it
+  // is copied.
+  wire result_hold = job_due || (job_active && layer_q);
+
+  assign result_write = (queue_count != 3'd0) && !result_hold;
   assign result_address = queue[queue_read][134:128];
   assign result_data = queue[queue_read][127:0];
   assign results_written = {words_written, 1'b0};
 
   // run the 52 copies of one write-back job
-  reg        job_active;
-  reg  [5:0] operation;
-  reg        layer_q;
-  reg        buffer_q;
-  reg  [4:0] column_q;
-  reg        top_row_q;
 
   always @(posedge clk) begin
     if (job_start) begin
