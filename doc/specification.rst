@@ -419,9 +419,25 @@ overwrites is then done.
 * Only one job runs at a time, which the scheduler asserts. A tile is
   finished when both of its jobs are.
 
-While a job runs, layer-1 results wait in a four-word queue and are not
-written into the result buffer. This keeps the next tile's results from
-overwriting the rows and columns that the layer-2 job still has to copy.
+From the last issue of layer 2 until its layer-2 job ends, layer-1 results
+wait in a four-word queue and are not written into the result buffer. This
+keeps the next tile's results from overwriting the rows and columns that the
+job still has to copy. The write-back models (see the guide to the models)
+found that a hold only while the job runs leaves a window while it is due
+but not yet started. At the engine's timing the next tile's first results
+come more than 80 cycles later, so the wider hold costs no cycle.
+
+Decisions that the models settled:
+
+* A stop discards only the buffers of tiles that have not started. The tile
+  in flight keeps its buffer until its layer-1 job ends, so a frame that
+  starts at once after a stop waits for that buffer.
+* A tile whose last beat arrives in the cycle in which ``RUN`` clears is
+  discarded.
+* The first tile of a frame waits for the write-backs of the previous frame's
+  last tile like any other tile.
+* Reads forced to zero in the first tile row and column are ordered like real
+  reads, and the corner copy in the first tile row writes zero.
 
 Port ownership
 ~~~~~~~~~~~~~~
