@@ -72,6 +72,112 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Rebuild the scan enable tree
+# Repair left scan_en as a chain of buffers and inverters up to 16 deep. It
+# is taken apart and built again as a tree: a leaf buffer for the scan
+# enables in each tile of scan_tile um, and a band buffer for each row of
+# scan_band tiles, whose loads the port net drives. Repair buffers that net
+# later like any long wire.
+set scan_tile 8.0
+set scan_band 4
+set scan_leaf_buffer BUFx6f_ASAP7_75t_R
+set scan_band_buffer BUFx12f_ASAP7_75t_R
+set scan_net [[$block findBTerm scan_en] getNet]
+
+proc scan_enable_loads {net old_cells} {
+  upvar $old_cells cells
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      lappend cells $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend loads {*}[scan_enable_loads [$output getNet] cells]
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+set old_cells {}
+set scan_loads [scan_enable_loads $scan_net old_cells]
+foreach inst $old_cells {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+foreach iterm $scan_loads {
+  if {[$iterm getNet] ne $scan_net} {
+    $iterm disconnect
+    $iterm connect $scan_net
+  }
+}
+puts "scan enable: [llength $old_cells] buffers and inverters taken out, [llength $scan_loads] loads"
+
+# Leaf buffers by tile, then band buffers by row of tiles
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set tiles {}
+foreach iterm $scan_loads {
+  lassign [$iterm getAvgXY] found x y
+  set column [expr {int(($x / double($dbu) - $core_x) / $scan_tile)}]
+  set row [expr {int(($y / double($dbu) - $core_y) / $scan_tile)}]
+  dict lappend tiles [list $row $column] $iterm
+}
+set bands {}
+dict for {tile iterms} $tiles {
+  lassign $tile row column
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x / double($dbu)}]
+    set sum_y [expr {$sum_y + $y / double($dbu)}]
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set count [llength $iterms]
+  set buffer [insert_buffer -buffer_cell $scan_leaf_buffer -load_pins $pins \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name scan_enable_leaf -net_name scan_enable_leaf]
+  dict lappend bands [expr {$row / $scan_band}] [list [get_full_name $buffer]/A [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+dict for {band leaves} $bands {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach leaf $leaves {
+    set sum_x [expr {$sum_x + [lindex $leaf 1]}]
+    set sum_y [expr {$sum_y + [lindex $leaf 2]}]
+  }
+  set count [llength $leaves]
+  insert_buffer -buffer_cell $scan_band_buffer -load_pins [lmap leaf $leaves {lindex $leaf 0}] \
+    -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] -buffer_name scan_enable_band -net_name scan_enable_band
+}
+puts "scan enable: [dict size $tiles] leaf buffers under [dict size $bands] band buffers"
+
+# Buffer the ports
+# Sign-off wants a buffer between every switching port and the logic, and
+# placement leaves about a hundred ports without one.
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Build the register trees
 # LVT buffers keep the insertion delay near 300 ps at ss. Skew is bounded so
 # that port registers stay near the mean, and the slew at register clock
@@ -221,8 +327,10 @@ foreach scene $corners {
 
 # Repair setup and hold at both corners
 # SLVT cells are allowed from here on, and only here and in the router's
-# repair. Hold is repaired with a margin for the routing still to come.
+# repair. The fractional drives stay barred, SLVT ones too. Hold is
+# repaired with a margin for the routing still to come.
 unset_dont_use $slvt_cells
+set_dont_use $dont_use
 set hold_margin 10
 repair_design
 repair_timing -setup

@@ -34,7 +34,10 @@ run_hook route
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc [flow_env SDC]
+
+# Allow SLVT in repair, but not the fractional drives
 unset_dont_use $slvt_cells
+set_dont_use $dont_use
 
 proc report_slack {step} {
   foreach scene $::corners {
