@@ -25,7 +25,7 @@ FLOW_DIR = build/flow
 EQUIV_DIR = build/equiv
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth lanes floorplan place reports picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
+.PHONY: all synth lanes floorplan place clock-tree route finish views reports picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
 
 all: place
 
@@ -78,11 +78,50 @@ $(eval $(call flow_stage,3_power_grid,$(FLOW_DIR)/2_floorplan.odb,flow/power_gri
 $(eval $(call flow_stage,4_scan_swap,$(FLOW_DIR)/3_power_grid.odb,flow/scan_swap.tcl))
 $(eval $(call flow_stage,5_global_place,$(FLOW_DIR)/4_scan_swap.odb,flow/global_place.tcl))
 $(eval $(call flow_stage,6_detail_place,$(FLOW_DIR)/5_global_place.odb,flow/detail_place.tcl))
+$(eval $(call flow_stage,7_clock_tree,$(FLOW_DIR)/6_detail_place.odb,flow/clock_tree.tcl))
+$(eval $(call flow_stage,8_route,$(FLOW_DIR)/7_clock_tree.odb,flow/route.tcl))
+$(eval $(call flow_stage,9_finish,$(FLOW_DIR)/8_route.odb,flow/finish.tcl))
 
 PLACED = $(FLOW_DIR)/6_detail_place
+FINAL = $(FLOW_DIR)/9_finish
 
 floorplan: $(FLOW_DIR)/4_scan_swap.odb
 place: $(PLACED).odb
+clock-tree: $(FLOW_DIR)/7_clock_tree.odb
+route: $(FLOW_DIR)/8_route.odb
+finish: $(FINAL).odb
+
+# Hand-off views: Liberty at each corner and the LEF abstract, then the GDS
+VIEW_DIR = build/views
+CORNERS = ss ff
+GDS = $(VIEW_DIR)/$(TOP).gds
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+views: $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) $(GDS) \
+  $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/$(TOP)_func.sdc
+
+$(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef: $(VIEW_DIR)/$(TOP).%: $(FINAL).odb
+	@mkdir -p $(VIEW_DIR)
+	cp $(FINAL).$* $@
+
+# Copy the functional constraints with the interfaces they source
+$(VIEW_DIR)/$(TOP)_func.sdc: constraints/$(TOP)_func.sdc constraints/$(TOP)_interfaces.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp constraints/$(TOP)_interfaces.sdc $(VIEW_DIR)/
+	cp constraints/$(TOP)_func.sdc $@
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(FINAL).odb
+	@mkdir -p $(VIEW_DIR)
+	FLOW_IN=$(FINAL).odb FLOW_OUT=$@ SPEF=$(FINAL).spef VIEW_DIR=$(VIEW_DIR) CORNER=$* THREADS=$(THREADS) \
+	  $(PNR_CHECKED) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_$*.log
+
+$(GDS): $(FINAL).odb scripts/merge_gds.py
+	@mkdir -p $(VIEW_DIR)
+	python3 scripts/merge_gds.py --def $(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(KIT_LEFS) --cells $(KIT_GDS) --allow-empty 'fake.*' --out $@
 
 # Reports and picture of the placed design
 reports: $(PLACED).odb
@@ -124,7 +163,7 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff-mutants
 
-signoff: $(PLACED).odb
+signoff: $(FINAL).odb $(GDS)
 	signoff run $(CONFIG) --out build/signoff
 
 # Test inputs from the reference model

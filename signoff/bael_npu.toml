@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/bael_npu.v"
-def = "build/flow/6_detail_place.def"
+def = "build/flow/9_finish.def"
+gds = "build/views/bael_npu.gds"
 
 # Modes
 [[mode]]
