@@ -37,23 +37,26 @@ module bael_npu #(
   // reset synchronizers
   wire core_reset_n;
   wire core_port_reset_n;
+  wire core_crossing_reset_n;
   wire apb_reset_n;
   wire apb_port_reset_n;
 
   npu_reset_sync u_core_reset (
-    .clk        (core_clk),
-    .rst_n_in   (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n      (core_reset_n),
-    .port_rst_n (core_port_reset_n)
+    .clk            (core_clk),
+    .rst_n_in       (core_rst_n),
+    .test_mode      (test_mode),
+    .rst_n          (core_reset_n),
+    .port_rst_n     (core_port_reset_n),
+    .crossing_rst_n (core_crossing_reset_n)
   );
 
   npu_reset_sync u_apb_reset (
-    .clk        (apb_clk),
-    .rst_n_in   (apb_rst_n),
-    .test_mode  (test_mode),
-    .rst_n      (apb_reset_n),
-    .port_rst_n (apb_port_reset_n)
+    .clk            (apb_clk),
+    .rst_n_in       (apb_rst_n),
+    .test_mode      (test_mode),
+    .rst_n          (apb_reset_n),
+    .port_rst_n     (apb_port_reset_n),
+    .crossing_rst_n ()
   );
 
   // register access across the two clocks
@@ -83,7 +86,7 @@ module bael_npu #(
     .acknowledge       (acknowledge),
     .acknowledge_data  (acknowledge_data),
     .acknowledge_error (acknowledge_error),
-    .core_rst_n        (core_reset_n),
+    .core_rst_n        (core_crossing_reset_n),
     .port_rst_n        (apb_port_reset_n)
   );
 

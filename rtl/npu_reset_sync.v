@@ -5,7 +5,8 @@ module npu_reset_sync (
   input  rst_n_in,
   input  test_mode,
   output rst_n,
-  output port_rst_n
+  output port_rst_n,
+  output crossing_rst_n
 );
 
   reg sync_meta;
@@ -29,5 +30,9 @@ module npu_reset_sync (
   // Bypass the chain in test mode
   assign rst_n = test_mode ? rst_n_in : logic_q;
   assign port_rst_n = test_mode ? rst_n_in : port_q;
+
+  // The other domain sees the register itself. Behind the bypass select it
+  // would need a glitch-free select, which keeps a path from the raw input.
+  assign crossing_rst_n = logic_q;
 
 endmodule

@@ -26,12 +26,13 @@ module fakeregfile_128x64 (
     end
   end
 
-  // Read, and flag a read of the word being written, which the design never does
+  // Read, and spoil a read of the word being written. The design asserts that
+  // it never does this; the model only spoils the data, because a simulation
+  // from a random start can show it in the cycles before the reset acts.
   always @(posedge rclk) begin
     if ($isunknown({ren_in, raddr_in}) && ren_in !== 1'b0) begin
       rdata_out <= {64{1'bx}};
     end else if (ren_in && wen_in && raddr_in == waddr_in) begin
-      $error("fakeregfile_128x64: read and write of word %0d in one cycle", raddr_in);
       rdata_out <= {64{1'bx}};
     end else if (ren_in) begin
       rdata_out <= memory[raddr_in];
