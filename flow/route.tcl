@@ -47,11 +47,31 @@ proc report_slack {step} {
   }
 }
 
+# Count the gcell edges over capacity in a congestion report
+proc overflow {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 # Global route
-# Signals stay on M2 to M7, and M8 and M9 carry only the supply. A route
-# with overflow stops the stage.
-set_global_routing_layer_adjustment M2-M7 0.25
+# Signals stay on M2 to M7, and M8 and M9 carry only the supply. With the
+# platform's adjustment of 0.25, up to 108 gcell edges at the north edge of
+# the MAC array stood over the adjusted capacity, though every one had free
+# tracks and detailed routing closed. At 0.10 none does, and detailed
+# routing still closes, so the stage fails on any overflow.
+set_global_routing_layer_adjustment M2-M7 0.10
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+set edges [overflow $reports/congestion.rpt]
+puts "route: $edges gcell edges over capacity after global route"
+if {$edges > 0} {
+  error "route: global route overflows on $edges gcell edges"
+}
 estimate_parasitics -global_routing
 report_slack "global route"
 
@@ -62,6 +82,11 @@ repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set edges [overflow $reports/congestion.rpt]
+puts "route: $edges gcell edges over capacity after repair"
+if {$edges > 0} {
+  error "route: global route overflows on $edges gcell edges after repair"
+}
 estimate_parasitics -global_routing
 report_slack "global route repair"
 
@@ -72,7 +97,9 @@ report_slack "global route repair"
 check_antennas -report_file $reports/antennas.rpt
 
 # Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# The time limit ends a route that does not converge, and the stage then
+# fails on the markers left.
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit 1800
 set violations [detailed_route_num_drvs]
 puts "route: $violations violations after detailed route"
 
@@ -81,7 +108,7 @@ set rules $platform_dir/rcx_patterns.rules
 set_extraction_rules_file $rules
 extract_parasitics -ext_model_file $rules -for_timing
 report_slack "detailed route"
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 2
+repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 5
 extract_parasitics -ext_model_file $rules -for_timing
 report_slack "routed repair"
 puts "route: [detailed_route_num_drvs] violations after repair"
