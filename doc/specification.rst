@@ -975,7 +975,9 @@ to the count whose placed cell count is nearest 48,000. Placement adds hold
 buffers at the macro pins (about 1,200), the clock trees and roughly 15% of
 repair to the synthesized count. The locked ceiling is 96,000 cells.
 
-The cell columns of this table are filled in from the first synthesis.
+The synthesized counts below come from ``make lanes`` on the RTL with
+carry-save accumulators, with registers kept for the equivalence checks.
+The estimate adds 15% and 1,200 hold buffers.
 
 .. list-table:: Size by lane count
    :header-rows: 1
@@ -985,16 +987,19 @@ The cell columns of this table are filled in from the first synthesis.
      - Estimated placed cells
      - Tile cycles
    * - 4
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+     - 43,992
+     - 52,363
      - 9,216
    * - 5
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+     - 49,294
+     - 58,535
      - 7,488
    * - 6
-     - to be measured at the first synthesis
-     - to be measured at the first synthesis
+     - 55,369
+     - 65,596
      - 6,192
 
-Chosen ``LANES``: set at the first synthesis.
+``LANES`` is 4. Its estimate lies 4,363 cells from 48,000, against 10,535 at
+five lanes. The first placement at four lanes held 46,825 standard cells
+(taps excluded) before the clock trees and hold repair. A first placement at
+five lanes, from an earlier netlist, held 53,562.
