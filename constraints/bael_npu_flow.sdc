@@ -27,6 +27,6 @@ set_false_path -hold -from [get_ports scan_en]
 # Resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-# The reset inputs are asynchronous and reach only the first flop of their synchronizer, so their wire is bounded to one core period and hold is not checked.
+# Bound the asynchronous reset inputs to one core period and skip hold, because each reaches only the first flop of its synchronizer.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

@@ -11,9 +11,9 @@ set_clock_uncertainty -setup 300 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
 # Test inputs
-# Hold test mode and scan enable off, as in operation.
+# Hold test mode off, as in operation, so that the reset ports reach only their synchronizers.
 set_case_analysis 0 [get_ports test_mode]
-# Scan enable is 0 in operation, so shift paths are not timed here.
+# Hold scan enable off, as in operation, so that shift paths are not timed here.
 set_case_analysis 0 [get_ports scan_en]
 
 # Ports and crossings
@@ -22,6 +22,6 @@ source [file join [file dirname [info script]] bael_npu_interfaces.sdc]
 # Resets
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_outside 0 [get_ports apb_rst_n]
-# The reset inputs are asynchronous and reach only the first flop of their synchronizer, so their wire is bounded to one core period and hold is not checked.
+# Bound the asynchronous reset inputs to one core period and skip hold, because each reaches only the first flop of its synchronizer.
 set_max_delay 889 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
