@@ -113,12 +113,18 @@ $(VIEW_DIR)/$(TOP)_func.sdc: constraints/$(TOP)_func.sdc constraints/$(TOP)_inte
 	cp constraints/$(TOP)_interfaces.sdc $(VIEW_DIR)/
 	cp constraints/$(TOP)_func.sdc $@
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(FINAL).odb
+$(VIEW_DIR)/views.sha: FORCE $(FINAL).odb
+	@scripts/stamp.sh $@ TOP=$(TOP) "$(PNR_VERSION)" -- $(FINAL).odb $(FINAL).spef flow tools/hooks constraints
+
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.sha
 	@mkdir -p $(VIEW_DIR)
 	FLOW_IN=$(FINAL).odb FLOW_OUT=$@ SPEF=$(FINAL).spef VIEW_DIR=$(VIEW_DIR) CORNER=$* THREADS=$(THREADS) \
 	  $(PNR_CHECKED) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_$*.log
 
-$(GDS): $(FINAL).odb scripts/merge_gds.py
+$(VIEW_DIR)/gds.sha: FORCE $(FINAL).odb
+	@scripts/stamp.sh $@ TOP=$(TOP) -- $(FINAL).def scripts/merge_gds.py
+
+$(GDS): $(VIEW_DIR)/gds.sha
 	@mkdir -p $(VIEW_DIR)
 	python3 scripts/merge_gds.py --def $(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_LEFS) --cells $(KIT_GDS) --allow-empty 'fake.*' --out $@
@@ -182,6 +188,6 @@ ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) build/signoff-early build/signoff-bench build/signoff-mutants build/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(VIEW_DIR) build/cases build/signoff-early build/signoff-bench build/signoff-mutants build/signoff
 
 FORCE:
