@@ -44,8 +44,8 @@ proc register_mean {scene} {
 }
 
 # Take the macro clock pins off the clock net
-# The tree builder would balance the macros with the registers, which must
-# lag them instead. The macros get a clock spine of their own below.
+# The tree builder would balance the macros with the registers, but the
+# macros must lead them. They get a clock spine of their own below.
 set clock_net [[$block findBTerm core_clk] getNet]
 set macro_clock_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -204,7 +204,6 @@ set branch_buffer BUFx12f_ASAP7_75t_L
 set branch_inset 3.0
 set spine_join 50.0
 set spine_pitch 130.0
-set core [$block getCoreArea]
 set spine_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 
 set macro_buffers {}
