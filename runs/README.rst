@@ -83,3 +83,11 @@ this file.
      - 0
      - 0
      -
+   * - `first_signoff <first_signoff.rst>`_
+     - finish; sign-off slack, electrical and clocks passed
+     - 30.2
+     - 0
+     - 9.2
+     - 0
+     - 0
+     - 8069
