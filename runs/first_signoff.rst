@@ -1,8 +1,7 @@
 First sign-off of the routed block
 ==================================
 
-The make flow took the current four-lane netlist (43,517 cells after
-synthesis) through placement, the clock tree, routing and the finish stage,
+The make flow took the four-lane netlist through placement, the clock tree, routing and the finish stage,
 and built the views and the GDS. Sign-off's slack, electrical and clocks
 checks then ran on the final DEF and GDS, with extracted parasitics, in both
 modes and at ss, tt and ff::
