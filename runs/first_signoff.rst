@@ -1,10 +1,10 @@
 First sign-off of the routed block
 ==================================
 
-The make flow took the four-lane netlist through placement, the clock tree, routing and the finish stage,
-and built the views and the GDS. Sign-off's slack, electrical and clocks
-checks then ran on the final DEF and GDS, with extracted parasitics, in both
-modes and at ss, tt and ff::
+The make flow took the four-lane netlist through placement, the clock tree,
+routing and the finish stage, and built the views and the GDS. Sign-off's
+slack, electrical and clocks checks then ran on the final DEF and GDS, with
+extracted parasitics, in both modes and at ss, tt and ff::
 
   PASS  electrical   13 of 13 items passed, 148 s
   PASS  slack        36 of 36 items passed, 148 s
