@@ -186,9 +186,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 60
+# The hook turns the two bounds into the tree builder's own options.
+set clock_tree_options {}
+run_hook clock_tree
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L \
-  -max_skew $clock_max_skew -max_sink_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -352,7 +354,6 @@ proc slvt_share {} {
   return [expr {double($slvt) / $cells}]
 }
 
-run_hook clock_tree
 global_connect
 detailed_placement
 check_placement

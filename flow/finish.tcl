@@ -33,7 +33,6 @@ foreach corner $corners {
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc [flow_env SDC]
-run_hook finish
 
 # Fill every row
 # Each threshold flavour has its own fill, which the filler placement
@@ -50,9 +49,8 @@ filler_placement $fillers
 global_connect
 check_placement
 
-# Count what the router left
-detailed_route -check_only -output_drc $reports/final_drc.rpt
-puts "finish: [detailed_route_num_drvs] router markers, [check_wiring] wiring faults"
+# Count the router's markers and the wiring faults after fill
+run_hook finish
 
 # Final database, DEF and netlist
 # The netlist leaves out fillers and taps, which carry no signal.
@@ -79,9 +77,9 @@ foreach scene $corners {
     [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
   puts "finish: $line"
   puts $summary $line
-  report_checks -scene $scene -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+  report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $reports/final_setup_$scene.rpt
-  report_checks -scene $scene -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+  report_checks -scenes $scene -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $reports/final_hold_$scene.rpt
 }
 foreach scene $corners {

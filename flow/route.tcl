@@ -47,8 +47,8 @@ proc report_slack {step} {
   }
 }
 
-# Count the gcell edges over capacity in a congestion report
-proc overflow {report} {
+# Count the entries of a congestion or DRC report
+proc violations {report} {
   if {![file exists $report]} {
     return 0
   }
@@ -67,7 +67,7 @@ proc overflow {report} {
 set_global_routing_layer_adjustment M2-M7 0.10
 file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
-set edges [overflow $reports/congestion.rpt]
+set edges [violations $reports/congestion.rpt]
 puts "route: $edges gcell edges over capacity after global route"
 if {$edges > 0} {
   error "route: global route overflows on $edges gcell edges"
@@ -82,7 +82,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-set edges [overflow $reports/congestion.rpt]
+set edges [violations $reports/congestion.rpt]
 puts "route: $edges gcell edges over capacity after repair"
 if {$edges > 0} {
   error "route: global route overflows on $edges gcell edges after repair"
@@ -97,20 +97,29 @@ report_slack "global route repair"
 check_antennas -report_file $reports/antennas.rpt
 
 # Detailed route
-# The time limit ends a route that does not converge, and the stage then
-# fails on the markers left.
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_time_limit 1800
-set violations [detailed_route_num_drvs]
-puts "route: $violations violations after detailed route"
+# The router gives up after its rounds when the layout does not close, and
+# the stage then fails on the markers left.
+file delete -force $reports/route_drc.rpt
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+puts "route: [violations $reports/route_drc.rpt] violations after detailed route"
+
+# Time the extracted wires
+set rules $platform_dir/rcx_patterns.rules
+proc time_extracted {step} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::reports/route.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::reports/route.spef
+  }
+  report_slack $step
+}
+time_extracted "detailed route"
 
 # Repair on extracted wires
-set rules $platform_dir/rcx_patterns.rules
-set_extraction_rules_file $rules
-extract_parasitics -ext_model_file $rules -for_timing
-report_slack "detailed route"
-repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin 5
-extract_parasitics -ext_model_file $rules -for_timing
-report_slack "routed repair"
-puts "route: [detailed_route_num_drvs] violations after repair"
+# The hook repairs what setup and hold miss on the extracted wires, routes
+# the changes and extracts again, keeping hold routed_hold_margin ps clear.
+set routed_hold_margin 5
+run_hook routed_repair
+time_extracted "routed repair"
 
 write_stage
