@@ -16,7 +16,7 @@ levels they skip, and wire delay does not shrink at ff::
   clock tree: u_wgt.u_macro    from clknet_leaf_0_core_clk     lead  102.7 ps at ss,   51.0 ps at ff
   clock tree: u_tb1.u_macro    from clknet_leaf_0_core_clk     lead   75.7 ps at ss,   25.1 ps at ff
   clock tree: u_tb1.u_macro    from clknet_0_core_clk          lead   12.8 ps at ss,  -56.7 ps at ff
-  Error: clock_tree.tcl, 156 clock tree: no tap gives u_tb1.u_macro its lead
+  clock tree: no tap gives u_tb1.u_macro its lead
 
 No tap of the eight tried gave ``u_tb1`` its lead, and the stage stopped.
 The macros got a clock spine of their own instead (clock_tree_spine).

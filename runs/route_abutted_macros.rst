@@ -6,16 +6,16 @@ stage met setup by 30 ps at ss and hold by 10 ps at ff, and global routing
 ended without overflow, but detailed routing left six markers, one at each
 abutment::
 
-  [WARNING DRT-9934] 6 pins can be entered only through a routing blockage or too near one (first: u_tb1.u_macro/rd_out[0]).
   violation type: Metal Spacing
       srcs: net:_0073_ inst:u_rc2_0.u_macro
       bbox = (18.8560, 90.6720) - (18.8800, 90.7200) on Layer M4
-  Check route_violations: fail, 7 violation(s) of design rules
 
 The lowest pin of a fakeram (``rd_out[0]``) stands 0.048 um above its bottom
 edge on M4, and the M4 obstruction of the macro below begins at that edge, so
-no access to the pin keeps its spacing. Repairing the markers on the routed
-design (finish_route) left all six. A scratch floorplan with 0.48 um between
+no access to the pin keeps its spacing. The router named the six lowest pins
+(the first ``u_tb1.u_macro/rd_out[0]``) as reachable only too near a
+blockage, and its repair of markers on the routed design left all six; the
+stage's end check counted seven. A scratch floorplan with 0.48 um between
 stacked macros routed with none on the same netlist, and the floorplan now
 stacks them so.
 

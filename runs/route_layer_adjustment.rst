@@ -4,10 +4,11 @@ Global route overflow at the MAC array
 Global routing at the platform's layer adjustment of 0.25 ended with gcell
 edges over the adjusted capacity, all along the north edge of the MAC array.
 Each of them still had free tracks, and detailed routing closed without a
-marker, so the router did not stop::
+marker, so the router did not stop. The congestion report lists each edge::
 
-  [INFO GRT-9010] 113 gcell edges exceed the adjusted capacity by 113 tracks; all have free tracks.
-  [INFO GRT-9011] Tightest area (35.3, 231.4) (37.6, 233.7) um: 107% of what detailed routing can fill
+  violation type: Vertical congestion
+      comment: capacity:17 usage:19 congestion:2
+      bbox = (39.9000, 233.1300) - (40.4700, 233.7000) on Layer -
 
 Smaller adjustments were tried at global route alone, on the same clock tree
 database, and the best then went through detailed routing. At 0.10 no edge

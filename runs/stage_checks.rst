@@ -19,9 +19,9 @@ input that it must refuse, in a scratch copy, and stopped the step:
    * - No gcell edge over capacity (route)
      - copy of route.tcl at the platform's adjustment of 0.25
      - ``route: global route overflows on 105 gcell edges``
-   * - No router marker (route, run record)
+   * - No router marker (route, end of stage)
      - the placement with abutted macros
-     - ``Check route_violations: fail, 7 violation(s) of design rules``
+     - the stage failed on 7 markers of design rules
    * - Every placed cell has a layout but the memories (GDS merge)
      - SLVT cell GDS left out, and only ``fakeram.*`` allowed empty
      - ``merge: error: XOR2x2_ASAP7_75t_SL has no layout``, ``... fakeregfile_128x64 has no layout``, exit 1
