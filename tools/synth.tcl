@@ -42,12 +42,10 @@ set_flatten_separator .
 read_rtl -top $top -parameter LANES=$lanes {*}$rtl
 read_sdc -read_dir /opt/signoff $sdc
 
-# Time the reset inputs as ordinary inputs here
-# Under a delay limit an input counts as untimed, and synthesis then builds
-# the test-mode reset bypass glitch-free. The consensus term of that mux
-# joins the reset input to every core register, which the sign-off crossing
-# check reports as a reset that reaches more than its synchronizer. The
-# layout keeps the limit.
+# Lift the delay limit on the reset inputs for synthesis alone
+# Under the limit they count as untimed, so the test-mode reset bypass is
+# built glitch-free, and its consensus term joins core_rst_n to every core
+# register, which fails the sign-off crossing check. The layout keeps it.
 unset_path_exceptions -from [get_ports {core_rst_n apb_rst_n}]
 unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
 

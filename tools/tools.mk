@@ -21,10 +21,7 @@ export FLOW_HOOKS
 
 # Simulation (poppy)
 SIMULATOR = poppy sim
-SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null | head -n 1)
 
 # Equivalence (eqcheck), job in tools/equiv.sh
 EQUIVALENCE = bash tools/equiv.sh
 EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null)
-
-TOOL_VERSIONS = $(SYNTHESIS_VERSION) $(PNR_VERSION) $(SIMULATOR_VERSION) $(EQUIVALENCE_VERSION)
