@@ -1,7 +1,6 @@
 #!/bin/bash
-# Run make targets as CI steps
+# CI steps
 
-# Every step runs even after a failure, and the exit status is non-zero if any failed.
 set -uo pipefail
 
 passed=0
@@ -9,6 +8,7 @@ failed=0
 failures=()
 start=$SECONDS
 
+# Run every step, also after a failure, and time each
 for step in "$@"; do
     echo "ci: step $step"
     begin=$SECONDS
@@ -23,6 +23,7 @@ for step in "$@"; do
     echo "ci: step $step $result in $((SECONDS - begin)) s"
 done
 
+# Count the steps, and fail if any failed
 echo "ci: all steps in $((SECONDS - start)) s"
 if [ $failed -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -1,10 +1,11 @@
 #!/bin/bash
 # Cell counts by lane count
 
-# Placement adds about 1,200 hold buffers at the macro pins, one clock
-# buffer for every 20 registers and 15% of repair to the synthesized cells.
 set -euo pipefail
 
+# Estimate the placed cells from each synthesis
+# Placement adds about 1,200 hold buffers at the macro pins, one clock
+# buffer for every 20 registers and 15% of repair to the synthesized cells.
 printf '%-6s %12s %10s %14s %12s\n' lanes synthesized registers placed_estimate from_48000
 for summary in "$@"; do
     awk '

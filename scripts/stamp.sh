@@ -1,12 +1,9 @@
 #!/bin/bash
 # Content stamp for make stages
 
-# Usage: stamp.sh STAMP [NAME=VALUE ...] -- FILE ...
-# Writes the hash of the settings and of the files' contents to STAMP, and
-# touches STAMP only when that hash changed, so that make redoes a stage for
-# new content and never for a new date.
 set -euo pipefail
 
+# Take the stamp, the settings and, after --, the files
 stamp=$1
 shift
 settings=()
@@ -34,6 +31,8 @@ hash=$(
 )
 
 # Replace the stamp only when the hash moved
+# A fresh checkout gives every file a new date, so a stage depends on this
+# stamp alone and is redone for new content, never for a new date.
 mkdir -p "$(dirname "$stamp")"
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
     exit 0
