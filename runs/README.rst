@@ -91,3 +91,11 @@ this file.
      - 0
      - 0
      - 8069
+   * - `first_signoff <first_signoff.rst>`_ (next netlist)
+     - finish; sign-off slack, electrical and clocks passed
+     - 60.9
+     - 0
+     - 7.8
+     - 0
+     - 0
+     - 8023

@@ -61,3 +61,38 @@ the timing checks. Its open items were outside the layout: the gate-level
 simulation stops on an assertion of the register file model, the crossings
 check finds the core reset reaching the clock gates' enables, and the run
 table has no row yet. The other checks were not run again on this layout.
+
+The same three checks on the next netlist, after the stage scripts had moved
+the router's own commands into hooks, passed again, with results equal to the
+make flow's on that netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow, finish stage
+     - Sign-off
+   * - Setup, func at ss (ps)
+     - 60.9
+     - 63.9
+   * - Hold, func at ff (ps)
+     - 7.8
+     - 8.9
+   * - Setup, shift at ss (ps)
+     -
+     - 608.2
+   * - Least macro clock lead at ss and ff (ps)
+     - 92.0 and 53.2
+     -
+   * - Clock skew and port skew (ps)
+     -
+     - 24.3 and 7.4
+   * - Clock slew at typical (ps)
+     -
+     - 28.3
+   * - SLVT share
+     - 2.5%
+     -
+   * - Cells without fill and taps, cell area
+     - 49,591, 8,023 um2
+     -
