@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/bench.mk
+include tools/checks.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := all
@@ -169,8 +170,56 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only mutants --out build/signoff-mutants
 
+# Project checks on the finished layout: scan shift, reset unknowns,
+# accumulator loop and Vt share
+CHECKS_DIR = build/checks
+CHECK_DATABASE ?= $(FINAL).odb
+CHECK_SPEF ?= $(FINAL).spef
+
+.PHONY: checks check-scan-shift check-reset-unknowns check-accumulator-loop check-vt-share checks-self-test
+
+checks: check-scan-shift check-reset-unknowns check-accumulator-loop check-vt-share
+
+$(CHECKS_DIR)/$(TOP).v: $(CHECK_DATABASE)
+	@mkdir -p $(CHECKS_DIR)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(CHECKS_DIR)/write_netlist.tcl
+	$(CHECK_PNR) $(CHECKS_DIR)/write_netlist.tcl
+
+check-scan-shift: $(CHECKS_DIR)/$(TOP).v
+	scripts/scan_shift.py $< 2>&1 | tee $(CHECKS_DIR)/scan_shift.log
+
+check-reset-unknowns: $(CHECKS_DIR)/$(TOP).v
+	scripts/reset_unknowns.sh --rtl $< 2>&1 | tee $(CHECKS_DIR)/reset_unknowns.log
+
+check-accumulator-loop: $(CHECK_DATABASE)
+	@mkdir -p $(CHECKS_DIR)
+	DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) REPORT_DIR=$(CHECKS_DIR)/accumulator_loop \
+	  $(CHECK_PNR) scripts/accumulator_loop.tcl 2>&1 | tee $(CHECKS_DIR)/accumulator_loop.log
+
+check-vt-share: $(CHECK_DATABASE)
+	@mkdir -p $(CHECKS_DIR)
+	DATABASE=$(CHECK_DATABASE) $(CHECK_PNR) scripts/vt_share.tcl 2>&1 | tee $(CHECKS_DIR)/vt_share.log
+
+# Each check must fail on its known-bad input and pass on its good one
+checks-self-test: $(PLACED).odb
+	@mkdir -p $(CHECKS_DIR)/self_test
+	scripts/scan_shift.py --self-test --work $(CHECKS_DIR)/self_test/scan_shift
+	scripts/reset_unknowns.sh --self-test
+	! DATABASE=$(PLACED).odb FUNC_SDC=tests/cases/accumulator_loop/func_500ps.sdc REPORT_DIR=$(CHECKS_DIR)/self_test/accumulator_loop \
+	  $(CHECK_PNR) scripts/accumulator_loop.tcl > $(CHECKS_DIR)/self_test/accumulator_loop.log 2>&1
+	grep -q '^accumulator_loop_slack_ps func -' $(CHECKS_DIR)/self_test/accumulator_loop.log
+	grep -q '^ACCUMULATOR LOOP FAIL' $(CHECKS_DIR)/self_test/accumulator_loop.log
+	! NETLIST=tests/cases/vt_share/slvt_heavy.v $(CHECK_PNR) scripts/vt_share.tcl > $(CHECKS_DIR)/self_test/vt_share_heavy.log 2>&1
+	grep -q '^vt_share_slvt_pct 60.00' $(CHECKS_DIR)/self_test/vt_share_heavy.log
+	NETLIST=tests/cases/vt_share/slvt_light.v $(CHECK_PNR) scripts/vt_share.tcl > $(CHECKS_DIR)/self_test/vt_share_light.log 2>&1
+	@echo "checks-self-test: every check failed on its bad input and passed on its good one"
+
+# Full sign-off, then the project's own checks
 signoff: $(FINAL).odb $(GDS)
-	signoff run $(CONFIG) --out build/signoff
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Test inputs from the reference model
 cases: build/cases/written
@@ -183,7 +232,7 @@ build/cases/written: build/cases/inputs.sha
 	touch $@
 
 # Continuous integration
-CI_STEPS = bench mutants place equiv early check-floorplan
+CI_STEPS = bench mutants place equiv early check-floorplan checks-self-test
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
