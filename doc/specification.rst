@@ -1003,3 +1003,11 @@ The estimate adds 15% and 1,200 hold buffers.
 five lanes. The first placement at four lanes held 46,825 standard cells
 (taps excluded) before the clock trees and hold repair. A first placement at
 five lanes, from an earlier netlist, held 53,562.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 59d7ef7, after the first complete sign-off run of
+the routed block. From then on a change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and its commit message gives that reason.
+The testbench, the models and the layout scripts are not frozen.
