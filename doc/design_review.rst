@@ -26,8 +26,9 @@ their ``+test=`` argument, and flow or sign-off runs.
      - Every clock gate's enable includes its domain's synchronized reset.
        Each reset lasts at least three cycles of the slowest clock it must
        clear.
-     - ``+test=core_reset`` on RTL, and on the netlist from a random start
-       state
+     - ``+test=core_reset`` on the RTL, and in sign-off's gate simulation
+       of the synthesized and final netlists from three random starts and
+       from all ones
    * - L2
      - At the frame's top and left edges, layer-1 results at row or column -1
        are computed from zero input plus bias. After ReLU they are not zero,
