@@ -176,9 +176,15 @@ CHECKS_DIR = build/checks
 CHECK_DATABASE ?= $(FINAL).odb
 CHECK_SPEF ?= $(FINAL).spef
 
-.PHONY: checks check-scan-shift check-reset-unknowns check-accumulator-loop check-vt-share checks-self-test
+.PHONY: checks check-scan-shift check-reset-unknowns check-accumulator-loop check-vt-share check-final-layout checks-self-test
 
-checks: check-scan-shift check-reset-unknowns check-accumulator-loop check-vt-share
+checks: check-scan-shift check-reset-unknowns check-accumulator-loop check-vt-share check-final-layout
+
+# Floorplan, pin, macro, chain and layer targets, held to the finished layout
+check-final-layout: $(FINAL).odb
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DEF=$(FINAL).def FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def THREADS=$(THREADS) \
+	  $(PNR_PLAIN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/final_layout.log
 
 $(CHECKS_DIR)/$(TOP).v: $(CHECK_DATABASE)
 	@mkdir -p $(CHECKS_DIR)

@@ -283,3 +283,19 @@ The good cases (``good.v`` in each self-test folder, and
 ``tests/cases/vt_share/slvt_light.v`` at 20%) pass. A copy of the placed
 netlist with the scan enable of one flop tied low also failed, on that
 flop's chain alone.
+
+Finished layout
+---------------
+
+Run::
+
+    make check-final-layout
+
+This holds the finished layout to the same floorplan and scan targets that
+CI checks on the placed design (outline, starting utilization, macro columns
+and orientation, keep-outs, pin edges, routing layers and the eight chains).
+The clock tree stage drops the MAC array's placement region, so the finished
+layout is held to the region's box from the floorplan, and at most 5% of the
+array's cells may lie outside it (19 of 17,623 did on the current layout).
+The routing layers are read from the routed nets of the DEF. A copy of the
+finished DEF with one signal wire moved from M3 to M8 failed the layer check.
