@@ -99,3 +99,11 @@ this file.
      - 0
      - 0
      - 8023
+   * - `full_signoff <full_signoff.rst>`_
+     - GDS; whole sign-off run, every check
+     - 63.9
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 8030
