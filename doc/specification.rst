@@ -608,35 +608,41 @@ and ports therefore enter and leave reset on a clock edge.
      - The APB slave's request, ready, error and read-data registers
      - The engine and its registers, which run on
 
-The synchronized reset falls at the second rising edge of its clock after the
-reset input falls. ``s_axis_tready`` and ``m_axis_tvalid`` are their
-registers ANDed with the synchronized core reset, and ``apb_pready`` is its
-register ANDed with the synchronized APB reset. A port thus closes at the
-edge at which its domain enters reset, and a transfer taken at that edge is
-the last. The registers behind the port clear at the following edge. The
-gating is an ordinary timed path from the synchronizer's second flip-flop to
-the port, within the port's output budget, and needs no maximum-delay
-exception. Every clock gate's enable includes its domain's synchronized
-reset, so the registers behind the gates also see clock edges in reset.
+Each synchronizer's second flip-flop feeds two registers at once: the
+domain's logic reset and a port reset of small fanout. Both fall at the third
+rising edge of the clock after the reset input falls. ``s_axis_tready`` and
+``m_axis_tvalid`` are their registers ANDed with the core's port reset, and
+``apb_pready`` is its register ANDed with the APB side's port reset. A port
+thus closes at the edge at which its domain enters reset, and a transfer
+taken at that edge is the last. The registers behind the port clear at the
+following edge. The gating is an ordinary timed path from the port reset
+register to the port, within the port's output budget, and needs no
+maximum-delay exception. The APB side sees the core's logic reset register
+itself, not the test-mode bypass select, so that the select needs no
+glitch-free form. Every clock gate's enable includes its domain's
+synchronized reset, so the registers behind the gates also see clock edges
+in reset.
 
 Minimum length
 ~~~~~~~~~~~~~~
 
 *Bael-NPU interface*, section Resets, requires each reset to stay low for at
-least three cycles of ``apb_clk`` and three of ``core_clk``. The length
+least three cycles of ``apb_clk`` plus three of ``core_clk``. The length
 follows from what each reset must clear:
 
 * Two edges of a domain's own clock carry the low level through its
-  synchronizer, and a third clears the registers, so each reset needs three
-  cycles of its own clock.
+  synchronizer, and a third loads the reset registers, so each reset needs
+  three cycles of its own clock.
 * A core reset must also be seen by the APB side, which samples the
   synchronized core reset on ``apb_clk``. Only then is a waiting access
   abandoned and its request lowered. If the APB side missed the reset, the
   request would stay high, the core would never see it low, and no later
   access would be taken. Three ``apb_clk`` cycles give that synchronizer at
   least two edges inside the pulse.
-* An APB reset has nothing to clear in the core, and three ``apb_clk``
-  cycles exceed three ``core_clk`` cycles, so one length serves both resets.
+* The armed rule and the APB side's wait for the answer to fall need the
+  other domain's clock too: with a slow core clock, 3 ``apb_clk`` cycles
+  alone let an abandoned request be carried out after the reset. The sum of
+  the two lengths covers every clock ratio that was simulated.
 
 In test mode (``test_mode`` high) the reset inputs bypass the synchronizers
 and act on the registers directly.
