@@ -642,7 +642,8 @@ follows from what each reset must clear:
 * The armed rule and the APB side's wait for the answer to fall need the
   other domain's clock too: with a slow core clock, 3 ``apb_clk`` cycles
   alone let an abandoned request be carried out after the reset. The sum of
-  the two lengths covers every clock ratio that was simulated.
+  the two lengths held in simulations of the control path with core clock
+  periods up to about 14 ns; slower core clocks are not covered.
 
 In test mode (``test_mode`` high) the reset inputs bypass the synchronizers
 and act on the registers directly.
