@@ -305,7 +305,8 @@ Only addresses 0 to 143 are used. The weight memory is not readable, and no
 reset clears it. ``WDATA_LO`` and ``WDATA_HI`` read back the last value
 written.
 
-An access is refused, with ``apb_pslverr`` high and no effect, when:
+An access is refused, with ``apb_pslverr`` high, ``apb_prdata`` 0 and no
+effect, when:
 
 * the address is not in the table, or ``apb_paddr[1:0]`` is not 0;
 * it writes ``GEOMETRY`` with ``WIDTH`` outside 1 to 32 or ``HEIGHT`` 0;

@@ -344,3 +344,23 @@ interface now gives the third edge, and the runs check for quiet ports from
 the fourth. The ``apb_reset`` run also queued a ``WDATA_HI`` read behind a
 core reset, which then read the reset value; it now waits for the accesses
 to end first.
+
+Mutant survivors
+----------------
+
+Sign-off's draw of 30 mutants over all modules left two survivors in the
+whole run of the routed block (28 of 30 caught, and 20 of 20 in control
+logic):
+
+* Bit 13 of the zero that the APB side returns on a refused access, set to
+  one. The testbench did not read ``apb_prdata`` on refused reads. The
+  interface now states that a refused access returns 0, and every refused
+  read in the testbench checks it; the mutant then fails
+  ``+test=reset_handshake``.
+* ``source == SOURCE_CC`` stuck at 1 in the column cache's read enable, so
+  that the column cache is read on every sample read. Each extra read loads
+  its own address and data, and the sample path takes the column cache's data
+  only when the sample's source is the column cache, so no port value
+  changes. The only trace is the column cache's power and the design's own
+  assertion against a read and a write of one word, which mutant runs leave
+  out. No testbench run can catch it, and it stays a survivor.

@@ -385,6 +385,11 @@ module bael_npu_tb;
         default: begin
         end
       endcase
+
+      // A refused read returns zero, wherever it was refused
+      if (access_refused && (kind == READ_REFUSED || kind == READ_ANY) && access_data !== 32'd0) begin
+        fail($sformatf("refused read of %h returns %h, expected 0", address, access_data));
+      end
       void'(access_queue.pop_front());
       void'(access_masks.pop_front());
       accesses_done++;
