@@ -36,7 +36,7 @@ has the report's lines. The picture is that layout, drawn by
 | Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 |
 | DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,044 stock ones, LVS clean |
 | Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 20 of 20 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 (one survivor changes no port, see the test plan) |
 | Power on the sustained workload, TT | (reported) | 73.6 mW, of which 51.7 mW is the estimated macro power |
 
 The macros' clock pins lead the register leaves by at least 92 ps at SS and
