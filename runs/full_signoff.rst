@@ -29,6 +29,10 @@ has 178.3 ps of slack in the functional mode and 9,289 ps in shift mode at
 ss with no SLVT cell on it, 2.53% of the cells are SLVT, and the finished
 layout meets the floorplan, pin, layer and chain targets.
 
+``make signoff`` at commit cff3c3c, after the testbench had gained its check
+of ``apb_prdata`` on refused reads, rebuilt nothing of the layout, ended with
+the same ``SIGNOFF PASS`` line and figures, and passed ``make checks``.
+
 Two faults of the first whole run, before this layout, were fixed at their
 cause. Gate simulation from the all-ones start stopped on the register file
 model, which flagged a read and a write of one word in the cycles before the
