@@ -56,7 +56,7 @@ The engine is built from the units below, each one module under
    * - ``npu_writeback``
      - Layer-1 results into the result buffer, cache write-back jobs
    * - ``npu_axis_out``
-     - Output FIFO, credits, two port registers
+     - Output FIFO, credits, port and skid registers
    * - ``npu_apb``, ``npu_regs``
      - APB3 slave on ``apb_clk``, request handshake, configuration registers
        on ``core_clk``
@@ -520,8 +520,11 @@ right edge, frame start) pass to the scheduler.
 
 Layer-2 pixels enter the output FIFO with their markers (``m_axis_tlast`` on
 pixel 255, ``m_axis_tuser`` on pixel 0 of a frame's first tile). They leave
-through two port registers used in turn, so ``m_axis_tready`` reaches only the
-state of the port and never the FIFO pointers or the credits.
+through one port register, which drives ``m_axis_tdata`` directly, with a
+skid register behind it. ``m_axis_tready`` reaches only the port register's
+load enable, the skid register and the port's count, never the FIFO pointers
+or the credits. The FIFO moves a word out whenever the port holds fewer than
+two, from registered state alone.
 
 Stop and restart
 ~~~~~~~~~~~~~~~~
@@ -616,8 +619,10 @@ rising edge of the clock after the reset input falls. ``s_axis_tready`` and
 thus closes at the edge at which its domain enters reset, and a transfer
 taken at that edge is the last. The registers behind the port clear at the
 following edge. The gating is an ordinary timed path from the port reset
-register to the port, within the port's output budget, and needs no
-maximum-delay exception. The APB side sees the core's logic reset register
+register to the port and needs no maximum-delay exception. One port reset
+register serves both streams, whose pins are 345 um apart on the north and
+south edges, so one of the two paths crosses the die. Sign-off measured it
+with 148.5 ps to spare on ``m_axis_tvalid`` at SS, the worse of the two. The APB side sees the core's logic reset register
 itself, not the test-mode bypass select, so that the select needs no
 glitch-free form. Every clock gate's enable includes its domain's
 synchronized reset, so the registers behind the gates also see clock edges
@@ -818,15 +823,16 @@ The input path runs from the north pins to the tile buffers.
 The west column carries four 256x128 macros, 4 x 84 = 336 um tall, and the
 east column 3 x 84 + 42 + 33.6 = 327.6 um. Macros in a column either abut or
 stand at least 14 um apart, because narrower rows between them get no tap
-cells. In a column they stand 0.48 um apart, ten M4 tracks, with no row
-between them: abutted, the lowest pin of the upper macro, 0.048 um above its
-edge, cannot be reached within the M4 spacing to the macro below. Both
-columns are flush with the core's east and west edges. The core
-at 53% utilization is 345.06 um tall, so the west column fits with 9 um to
-spare. Should a smaller netlist give a core shorter than 336 um, the flow
-raises the core to the column height rather than moving a macro into the
-channel, where it would cover the pins of its neighbour, and the utilization
-check then reports the lower utilization.
+cells. In a column they stand 0.48 um apart instead, ten M4 tracks, with no
+row between them: abutted, the lowest pin of the upper macro, 0.048 um above
+its edge, cannot be reached within the M4 spacing to the macro below. With
+one gap per macro the west column is 4 x 84.48 = 337.92 um tall and the east
+column 329.52 um. Both columns are flush with the core's east and west
+edges. The core at 53% utilization is 345.06 um tall, so the west column
+fits with 7.14 um to spare. Should a smaller netlist give a core shorter than
+the column, the flow raises the core to the column height, gaps included,
+rather than moving a macro into the channel, where it would cover the pins of
+its neighbour, and the utilization check then reports the lower utilization.
 
 .. list-table:: Pins
    :header-rows: 1

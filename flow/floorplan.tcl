@@ -59,7 +59,7 @@ foreach side {west east} {
   set height 0.0
   foreach {group wrappers} $macro_column($side) {
     foreach wrapper $wrappers {
-      set height [expr {$height + [lindex [macro_size [find_macro $wrapper]] 1]}]
+      set height [expr {$height + [lindex [macro_size [find_macro $wrapper]] 1] + $macro_stack_gap}]
     }
   }
   set column_height [expr {max($column_height, $height)}]
