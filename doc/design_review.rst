@@ -178,3 +178,49 @@ their ``+test=`` argument, and flow or sign-off runs.
        the request line low. The request synchronizer is not reset, so it
        always shows the level of the line.
      - ``+test=reset_handshake``, ``+test=core_reset``
+
+Review of later changes
+-----------------------
+
+The changes made after the first sign-off runs (carry-save accumulators, the
+shifting lane pixel register, reset registers loaded together at the third
+edge, the port register with a skid register, the hold of layer-1 results
+while a write-back is due, and macros 0.48 um apart in a column) were
+reviewed in the same way, from the requirements, the specification and the
+interface alone. The arithmetic of the carry-save rows, the lane and weight
+alignment, the credits under backpressure and the result hold held under the
+cases worked through them. Three faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The flow raised a short core to the sum of the macro heights without
+       the 0.48 um gaps, so a core between 336.00 and 337.92 um tall would
+       leave the top macro of the west column past the core edge.
+     - Low
+     - The column height now includes one gap per macro, and the
+       specification derives 337.92 um and 7.14 um of spare.
+     - Floorplan run and ``make check-floorplan`` (macros flush with the
+       core), sign-off's macros check
+   * - C2
+     - The reset outcomes counted cycles without saying from which edge, and
+       an access that the APB side ends at the edge at which it enters reset
+       ends normally, which the table did not allow.
+     - Low
+     - The table counts rising ``apb_clk`` edges after the reset input
+       changes and gives the normal ending as an outcome.
+     - ``+test=reset_handshake``, ``+test=apb_reset``
+   * - C3
+     - One port reset register gates both streams, whose pins are 345 um
+       apart, so one gating path crosses the die within its output budget.
+     - Low
+     - None, because sign-off measures the worse path, to ``m_axis_tvalid``,
+       with 148.5 ps to spare at SS. The RTL stays frozen.
+     - Sign-off slack, output setup at SS

@@ -367,11 +367,11 @@ still held by the bus is carried out as a new access.
      - Outcome
    * - Access starts while the engine is in reset
      - Ends with ``apb_pslverr``, no effect.
-   * - Access starts within 5 cycles of ``apb_clk`` after ``core_rst_n``
-       rises
+   * - Access whose setup phase is sampled at one of the first five rising
+       ``apb_clk`` edges after ``core_rst_n`` rises
      - Ends with ``apb_pslverr`` and no effect, or is served, depending on
-       the phase of the two clocks. An access in the first or second cycle is
-       always refused. From the sixth cycle on every access is served.
+       the phase of the two clocks. An access sampled at the first edge is
+       always refused. From the sixth edge on every access is served.
    * - Core reset asserted while an access waits for the engine
      - If the APB side sees the engine's answer before it sees the reset, the
        access ends normally: a read returns the value read before the reset.
@@ -382,9 +382,11 @@ still held by the bus is carried out as a new access.
        ``apb_clk`` cycle before the reset may still have stored its word,
        since no reset clears the weight memory.
    * - APB reset asserted during an access
-     - The access is held until the APB side leaves reset and is then carried
-       out again. A write to ``WDATA_HI`` can therefore store a word twice
-       and advance ``WADDR`` by two.
+     - If the APB side ends the access at or before the edge at which it
+       enters reset (``apb_pready`` high there), the access ends normally.
+       Otherwise the access is held until the APB side leaves reset and is
+       then carried out again. A write to ``WDATA_HI`` can therefore store a
+       word twice and advance ``WADDR`` by two.
    * - Access in the first cycle after the APB reset ends
      - Served normally, after the APB side has seen the engine's last answer
        end.
