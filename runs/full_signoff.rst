@@ -31,7 +31,11 @@ layout meets the floorplan, pin, layer and chain targets.
 
 ``make signoff`` at commit cff3c3c, after the testbench had gained its check
 of ``apb_prdata`` on refused reads, rebuilt nothing of the layout, ended with
-the same ``SIGNOFF PASS`` line and figures, and passed ``make checks``.
+the same ``SIGNOFF PASS`` line and figures, and passed ``make checks``. At
+commit 9899f46 the floorplan script changed (the column height now counts
+the stack gaps), so make rebuilt every stage from the floorplan on. The
+finished DEF came out byte for byte the same (SHA-256 c0741370), and sign-off
+and the checks passed again.
 
 Two faults of the first whole run, before this layout, were fixed at their
 cause. Gate simulation from the all-ones start stopped on the register file

@@ -16,8 +16,10 @@ sign-off configuration and the records of its runs.
 The figures come from the full sign-off run of the routed layout
 (`signoff run signoff/bael_npu.toml`, with its figures recorded in
 [runs/signoff.csv](runs/signoff.csv)) and from `make checks` on the same
-layout, both at commit 3ae2c2a, and `make signoff` at commit cff3c3c gave
-the same verdict and figures; [runs/full_signoff.rst](runs/full_signoff.rst)
+layout, both at commit 3ae2c2a. `make signoff` at commit 9899f46, which
+rebuilt the layout from the floorplan on after a change to the floorplan
+script, wrote a finished DEF identical to the signed-off one and gave the
+same verdict and figures; [runs/full_signoff.rst](runs/full_signoff.rst)
 has the report's lines. The picture is that layout, drawn by
 `scripts/layout_picture.tcl`.
 
