@@ -66,3 +66,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_tile_cycles"
 max = 9216
+
+# Outline at the starting utilization of 53%: 99.792 x 349.380 um die
+[[goal]]
+figure = "die_area_um2"
+max = 34866
