@@ -62,9 +62,12 @@ $(SYNTH_DIR)/lanes.txt: $(foreach count,$(LANE_COUNTS),$(SYNTH_DIR)/lanes/$(coun
 
 # Layout stages, each from the one before
 # Each stage script reads FLOW_IN (or NETLIST for the first) and writes FLOW_OUT and its DEF.
+# A stage is redone when its input, its script, the shared setup or its hooks change.
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl tools/tools.mk
+
 define flow_stage
 $(FLOW_DIR)/$(1).sha: FORCE $(2)
-	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(PNR_VERSION)" -- $(2) flow tools/hooks $(SDC_FILES)
+	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(PNR_VERSION)" -- $(2) $(FLOW_COMMON) $(3) $(4) $(SDC_FILES)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	@echo "flow: $(1)"
@@ -74,14 +77,14 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	  $$(PNR_CHECKED) $(3) 2>&1 | tee $(FLOW_DIR)/$(1).log
 endef
 
-$(eval $(call flow_stage,2_floorplan,$(NETLIST),flow/floorplan.tcl))
-$(eval $(call flow_stage,3_power_grid,$(FLOW_DIR)/2_floorplan.odb,flow/power_grid.tcl))
-$(eval $(call flow_stage,4_scan_swap,$(FLOW_DIR)/3_power_grid.odb,flow/scan_swap.tcl))
-$(eval $(call flow_stage,5_global_place,$(FLOW_DIR)/4_scan_swap.odb,flow/global_place.tcl))
-$(eval $(call flow_stage,6_detail_place,$(FLOW_DIR)/5_global_place.odb,flow/detail_place.tcl))
-$(eval $(call flow_stage,7_clock_tree,$(FLOW_DIR)/6_detail_place.odb,flow/clock_tree.tcl))
-$(eval $(call flow_stage,8_route,$(FLOW_DIR)/7_clock_tree.odb,flow/route.tcl))
-$(eval $(call flow_stage,9_finish,$(FLOW_DIR)/8_route.odb,flow/finish.tcl))
+$(eval $(call flow_stage,2_floorplan,$(NETLIST),flow/floorplan.tcl,tools/hooks/floorplan.tcl))
+$(eval $(call flow_stage,3_power_grid,$(FLOW_DIR)/2_floorplan.odb,flow/power_grid.tcl,tools/hooks/power_grid.tcl))
+$(eval $(call flow_stage,4_scan_swap,$(FLOW_DIR)/3_power_grid.odb,flow/scan_swap.tcl,flow/scan_chains.tcl tools/hooks/scan_swap.tcl))
+$(eval $(call flow_stage,5_global_place,$(FLOW_DIR)/4_scan_swap.odb,flow/global_place.tcl,flow/scan_chains.tcl tools/hooks/global_place.tcl))
+$(eval $(call flow_stage,6_detail_place,$(FLOW_DIR)/5_global_place.odb,flow/detail_place.tcl,tools/hooks/detail_place.tcl))
+$(eval $(call flow_stage,7_clock_tree,$(FLOW_DIR)/6_detail_place.odb,flow/clock_tree.tcl,tools/hooks/clock_tree.tcl tools/hooks/scenes.tcl))
+$(eval $(call flow_stage,8_route,$(FLOW_DIR)/7_clock_tree.odb,flow/route.tcl,tools/hooks/route.tcl tools/hooks/routed_repair.tcl tools/hooks/scenes.tcl))
+$(eval $(call flow_stage,9_finish,$(FLOW_DIR)/8_route.odb,flow/finish.tcl,tools/hooks/finish.tcl tools/hooks/scenes.tcl))
 
 PLACED = $(FLOW_DIR)/6_detail_place
 FINAL = $(FLOW_DIR)/9_finish
