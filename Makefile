@@ -26,7 +26,7 @@ FLOW_DIR = build/flow
 EQUIV_DIR = build/equiv
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth lanes floorplan place clock-tree route finish views reports picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
+.PHONY: all synth lanes floorplan place clock-tree route eco finish views reports picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
 
 all: place
 
@@ -83,8 +83,9 @@ $(eval $(call flow_stage,4_scan_swap,$(FLOW_DIR)/3_power_grid.odb,flow/scan_swap
 $(eval $(call flow_stage,5_global_place,$(FLOW_DIR)/4_scan_swap.odb,flow/global_place.tcl,flow/scan_chains.tcl tools/hooks/global_place.tcl))
 $(eval $(call flow_stage,6_detail_place,$(FLOW_DIR)/5_global_place.odb,flow/detail_place.tcl,tools/hooks/detail_place.tcl))
 $(eval $(call flow_stage,7_clock_tree,$(FLOW_DIR)/6_detail_place.odb,flow/clock_tree.tcl,tools/hooks/clock_tree.tcl tools/hooks/scenes.tcl))
-$(eval $(call flow_stage,8_route,$(FLOW_DIR)/7_clock_tree.odb,flow/route.tcl,tools/hooks/route.tcl tools/hooks/routed_repair.tcl tools/hooks/scenes.tcl))
-$(eval $(call flow_stage,9_finish,$(FLOW_DIR)/8_route.odb,flow/finish.tcl,tools/hooks/finish.tcl tools/hooks/scenes.tcl))
+$(eval $(call flow_stage,8_1_route,$(FLOW_DIR)/7_clock_tree.odb,flow/route.tcl,tools/hooks/route.tcl tools/hooks/scenes.tcl))
+$(eval $(call flow_stage,8_2_eco,$(FLOW_DIR)/8_1_route.odb,flow/eco.tcl,tools/hooks/eco.tcl tools/hooks/routed_repair.tcl tools/hooks/scenes.tcl))
+$(eval $(call flow_stage,9_finish,$(FLOW_DIR)/8_2_eco.odb,flow/finish.tcl,tools/hooks/finish.tcl tools/hooks/scenes.tcl))
 
 PLACED = $(FLOW_DIR)/6_detail_place
 FINAL = $(FLOW_DIR)/9_finish
@@ -92,7 +93,8 @@ FINAL = $(FLOW_DIR)/9_finish
 floorplan: $(FLOW_DIR)/4_scan_swap.odb
 place: $(PLACED).odb
 clock-tree: $(FLOW_DIR)/7_clock_tree.odb
-route: $(FLOW_DIR)/8_route.odb
+route: $(FLOW_DIR)/8_1_route.odb
+eco: $(FLOW_DIR)/8_2_eco.odb
 finish: $(FINAL).odb
 
 # Hand-off views: Liberty at each corner and the LEF abstract, then the GDS

@@ -6,27 +6,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Time both corners in one session
-# setup.tcl has read the slow corner. The fast libraries are read behind
-# them and each corner becomes a scene, so that hold repair at ff sees the
-# setup slack at ss. Both scenes take the macros' single view.
-set corner_libs(ss) {}
-set corner_libs(ff) {}
-foreach vt $vt_tags {
-  foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                 OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                 SEQ_%sVT_%s_nldm_220123.lib} {
-    foreach corner $corners {
-      lappend corner_libs($corner) $lib_dir/asap7sc7p5t_[format $group $vt $corner_tag($corner)]
-    }
-  }
-}
-run_hook scenes
-foreach lib $corner_libs(ff) {
-  read_liberty $lib
-}
-foreach corner $corners {
-  define_scene $corner -liberty [concat $corner_libs($corner) [lmap macro $macro_masters {string cat $lib_dir/$macro.lib}]]
-}
+read_corner_scenes
 
 # Arrival of a rising clock edge at a pin, midway between early and late
 proc clock_arrival {pin scene} {

@@ -10,26 +10,7 @@ set reports [flow_env REPORT_DIR [file join [file dirname $out] reports]]
 file mkdir $reports
 
 # Time both corners in one session
-# The fast libraries are read behind the slow ones and each corner becomes
-# a scene, with the macros' single view in both.
-set corner_libs(ss) {}
-set corner_libs(ff) {}
-foreach vt $vt_tags {
-  foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                 OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                 SEQ_%sVT_%s_nldm_220123.lib} {
-    foreach corner $corners {
-      lappend corner_libs($corner) $lib_dir/asap7sc7p5t_[format $group $vt $corner_tag($corner)]
-    }
-  }
-}
-run_hook scenes
-foreach lib $corner_libs(ff) {
-  read_liberty $lib
-}
-foreach corner $corners {
-  define_scene $corner -liberty [concat $corner_libs($corner) [lmap macro $macro_masters {string cat $lib_dir/$macro.lib}]]
-}
+read_corner_scenes
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc [flow_env SDC]

@@ -7,26 +7,7 @@ set reports [flow_env REPORT_DIR [file join [file dirname [flow_env FLOW_OUT]] r
 file mkdir $reports
 
 # Time both corners in one session
-# The fast libraries are read behind the slow ones and each corner becomes
-# a scene, with the macros' single view in both.
-set corner_libs(ss) {}
-set corner_libs(ff) {}
-foreach vt $vt_tags {
-  foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                 OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                 SEQ_%sVT_%s_nldm_220123.lib} {
-    foreach corner $corners {
-      lappend corner_libs($corner) $lib_dir/asap7sc7p5t_[format $group $vt $corner_tag($corner)]
-    }
-  }
-}
-run_hook scenes
-foreach lib $corner_libs(ff) {
-  read_liberty $lib
-}
-foreach corner $corners {
-  define_scene $corner -liberty [concat $corner_libs($corner) [lmap macro $macro_masters {string cat $lib_dir/$macro.lib}]]
-}
+read_corner_scenes
 
 run_hook route
 
@@ -104,22 +85,11 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 puts "route: [violations $reports/route_drc.rpt] violations after detailed route"
 
 # Time the extracted wires
-set rules $platform_dir/rcx_patterns.rules
-proc time_extracted {step} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::reports/route.spef
-  foreach corner $::corners {
-    read_spef -corner $corner $::reports/route.spef
-  }
-  report_slack $step
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $reports/route.spef
+foreach corner $corners {
+  read_spef -corner $corner $reports/route.spef
 }
-time_extracted "detailed route"
-
-# Repair on extracted wires
-# The hook repairs what setup and hold miss on the extracted wires, routes
-# the changes and extracts again, keeping hold routed_hold_margin ps clear.
-set routed_hold_margin 5
-run_hook routed_repair
-time_extracted "routed repair"
+report_slack "detailed route"
 
 write_stage

@@ -63,6 +63,32 @@ proc adopt_region_cells {} {
   }
 }
 
+# Time both corners in one session
+# The fast libraries are read behind the slow ones that setup.tcl has read,
+# and each corner becomes a scene with the macros' single view, so that hold
+# repair at ff sees the setup slack at ss.
+proc read_corner_scenes {} {
+  foreach corner $::corners {
+    set corner_libs($corner) {}
+  }
+  foreach vt $::vt_tags {
+    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                   OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                   SEQ_%sVT_%s_nldm_220123.lib} {
+      foreach corner $::corners {
+        lappend corner_libs($corner) $::lib_dir/asap7sc7p5t_[format $group $vt $::corner_tag($corner)]
+      }
+    }
+  }
+  run_hook scenes
+  foreach lib $corner_libs(ff) {
+    read_liberty $lib
+  }
+  foreach corner $::corners {
+    define_scene $corner -liberty [concat $corner_libs($corner) [lmap macro $::macro_masters {string cat $::lib_dir/$macro.lib}]]
+  }
+}
+
 set threads [flow_env THREADS 8]
 set_thread_count $threads
 puts "flow: [file tail [flow_env FLOW_OUT report]], $threads threads, corner [flow_env CORNER [lindex $corners 0]]"

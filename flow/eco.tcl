@@ -1,0 +1,127 @@
+# Routed timing ECO
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set out [flow_env FLOW_OUT]
+set reports [flow_env REPORT_DIR [file join [file dirname $out] reports]]
+file mkdir $reports
+
+# Time both corners in one session
+read_corner_scenes
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc [flow_env SDC]
+run_hook eco
+
+# Allow SLVT in repair, but not the fractional drives
+unset_dont_use $slvt_cells
+set_dont_use $dont_use
+
+# Extract, then time both corners
+set rules $platform_dir/rcx_patterns.rules
+proc time_extracted {step} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $::reports/eco.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $::reports/eco.spef
+  }
+  set lines {}
+  foreach scene $::corners {
+    lappend lines [format "%s at %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $step $scene \
+      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    puts "eco: [lindex $lines end]"
+  }
+  return $lines
+}
+
+# Record every cell's master and every net's wiring
+# A net whose wire length, segment count or extent moved counts as rerouted.
+proc layout_snapshot {} {
+  set cells {}
+  set wires {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set wires [$net getName] {}
+    } else {
+      set box [$wire getBBox]
+      dict set wires [$net getName] [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [list $cells $wires]
+}
+
+set before_slack [time_extracted "before"]
+lassign [layout_snapshot] before_cells before_wires
+
+# Apply a change list
+# A change list from eco/ edits the netlist between the two calls of
+# incremental global routing, and destroys the wires of every net whose pins
+# it changes, so that only those nets are routed again.
+if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
+  puts "eco: change list $::env(ECO_CHANGES)"
+  global_route -start_incremental
+  source $::env(ECO_CHANGES)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $rules
+}
+
+# Repair timing on the extracted wires
+# The hook repairs what setup and hold miss, routes the changes and extracts
+# again, keeping hold routed_hold_margin ps clear. Rounds that make timing
+# worse are taken back.
+set routed_hold_margin 5
+run_hook routed_repair
+
+set after_slack [time_extracted "after"]
+lassign [layout_snapshot] after_cells after_wires
+
+# Report what changed
+set added {}
+set removed {}
+set resized {}
+dict for {name master} $after_cells {
+  if {![dict exists $before_cells $name]} {
+    lappend added "$name $master"
+  } elseif {[dict get $before_cells $name] ne $master} {
+    lappend resized "$name [dict get $before_cells $name] -> $master"
+  }
+}
+dict for {name master} $before_cells {
+  if {![dict exists $after_cells $name]} {
+    lappend removed "$name $master"
+  }
+}
+set rerouted {}
+dict for {name wiring} $after_wires {
+  if {![dict exists $before_wires $name] || [dict get $before_wires $name] ne $wiring} {
+    lappend rerouted $name
+  }
+}
+set summary [format "%d cells added, %d removed, %d resized, %d nets rerouted" \
+  [llength $added] [llength $removed] [llength $resized] [llength $rerouted]]
+puts "eco: $summary"
+
+set report [open $reports/eco.rpt w]
+puts $report "Routed timing ECO"
+puts $report ""
+puts $report [join $before_slack "\n"]
+puts $report [join $after_slack "\n"]
+puts $report $summary
+foreach {title items} [list "Added" $added "Removed" $removed "Resized" $resized "Rerouted" $rerouted] {
+  puts $report "\n$title"
+  foreach item $items {
+    puts $report "  $item"
+  }
+}
+close $report
+puts "eco: wrote $reports/eco.rpt"
+
+write_stage
