@@ -26,7 +26,7 @@ FLOW_DIR = build/flow
 EQUIV_DIR = build/equiv
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth lanes floorplan place clock-tree route eco finish views reports picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
+.PHONY: all synth lanes floorplan place clock-tree route eco finish views reports picture record-picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
 
 all: place
 
@@ -135,7 +135,7 @@ $(GDS): $(VIEW_DIR)/gds.sha
 	python3 scripts/merge_gds.py --def $(FINAL).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(KIT_LEFS) --cells $(KIT_GDS) --allow-empty 'fake.*' --out $@
 
-# Reports and picture of the placed design
+# Reports of the placed design
 reports: $(PLACED).odb
 	@mkdir -p $(FLOW_DIR)/reports
 	for corner in ss ff; do \
@@ -143,10 +143,23 @@ reports: $(PLACED).odb
 	    REPORT_DIR=$(FLOW_DIR)/reports $(PNR) flow/report.tcl 2>&1 | tee $(FLOW_DIR)/reports/report_$$corner.log; \
 	done
 
-picture: $(FLOW_DIR)/place.png
+# Pictures of the finished layout
+# The placement regions are dropped before the clock tree, so the floorplan
+# picture takes them from the placed layout.
+PICTURES = $(FLOW_DIR)/layout.png $(FLOW_DIR)/layout_routed.png
+picture: $(PICTURES)
 
-$(FLOW_DIR)/place.png: $(PLACED).odb scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED).def PICTURE_OUT=$@ openroad -exit -no_init scripts/layout_picture.tcl
+$(FLOW_DIR)/layout.png: $(FINAL).odb $(PLACED).odb scripts/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(FINAL).def PICTURE_REGIONS_DEF=$(PLACED).def \
+	  PICTURE_WIDTH=156 PICTURE_OUT=$@ klayout -z -nc -rx -r scripts/floorplan_picture.py
+
+$(FLOW_DIR)/layout_routed.png: $(FINAL).odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_HEIGHT=700 PICTURE_OUT=$@ \
+	  openroad -exit -no_init scripts/layout_picture.tcl
+
+# Copy the pictures into the run records
+record-picture: $(PICTURES)
+	cp $^ runs/
 
 # Floorplan and scan targets of the placed design, and the same check on broken copies
 check-floorplan: $(PLACED).odb

@@ -107,3 +107,23 @@ this file.
      - 0
      - 0
      - 8030
+
+Pictures
+--------
+
+The pictures ``layout.png`` and ``layout_routed.png`` are generated from the
+finished layout of the full sign-off run (the finished DEF with SHA-256
+c0741370), so do not edit them by hand. ``make picture`` writes both into
+``build/flow/``, and ``make record-picture`` copies them here.
+
+``layout.png`` is drawn by ``scripts/floorplan_picture.py`` in KLayout. It
+shows the die, the macros labelled by their top-level instance, the standard
+cells shaded by unit and the signal pins in red. A pixel takes the colour of
+the unit with the most cell area around it, and is lighter where cells cover
+less than 60% of it. Fill, decap and tap cells are left out. The placement
+region of the MAC array, dashed, is read from the placed layout, because the
+regions are dropped before the clock tree.
+
+``layout_routed.png`` is drawn by ``scripts/layout_picture.tcl`` in OpenROAD
+and shows the routing as well. The supply straps are left out, but their
+pins on M9 still show as olive stripes.
