@@ -26,7 +26,7 @@ FLOW_DIR = build/flow
 EQUIV_DIR = build/equiv
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth lanes floorplan place clock-tree route eco finish views reports picture record-picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
+.PHONY: all synth lanes floorplan place clock-tree route eco finish views views-compare reports picture record-picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
 
 all: place
 
@@ -97,35 +97,110 @@ route: $(FLOW_DIR)/8_1_route.odb
 eco: $(FLOW_DIR)/8_2_eco.odb
 finish: $(FINAL).odb
 
-# Hand-off views: Liberty at each corner and the LEF abstract, then the GDS
+# Hand-off views for chip integration
+# Each timer session reads the finished database and its SPEF at one corner
+# and writes one view: the constraints of a mode, the model, the abstract or
+# the netlist with supplies. Port timing of the routed block then holds the
+# hand-off constraints to the project's, and the model to the flat block.
 VIEW_DIR = build/views
-CORNERS = ss ff
+VIEW_TIMING = $(VIEW_DIR)/timing
+VIEW_MODES = func shift
+VIEW_CORNERS = ss ff tt
+MODEL_CORNERS = ss ff
 GDS = $(VIEW_DIR)/$(TOP).gds
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 KIT_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SUPPLY_PIN_LAYER := $(shell sed -n 's/^set supply_pin_layer *//p' flow/settings.tcl)
+VIEW_SCRIPTS = scripts/handoff_sdc.tcl scripts/port_timing.tcl scripts/check_lef.py scripts/netlist_ports.py \
+  scripts/model_wrapper.py scripts/compare_port_timing.py
+VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SDCS = $(foreach case,$(VIEW_CASES),$(VIEW_DIR)/$(TOP)_$(case).sdc)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
 
-views: $(foreach corner,$(CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) $(GDS) \
-  $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/$(TOP)_func.sdc
+# Largest difference in ps between flat and model timing of a port group
+# The reset inputs are reported only, because the model times them as setup
+# checks against their clock, not by their bound.
+MODEL_TOLERANCE = 5
 
+views: $(GDS) $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_lvs.v \
+  $(VIEW_DIR)/$(TOP).spef $(VIEW_TIMING)/sdc_equivalence.txt views-compare
+
+views-compare: $(VIEW_TIMING)/model_comparison.txt
+
+$(VIEW_DIR)/views.sha: FORCE $(FINAL).odb
+	@scripts/stamp.sh $@ TOP=$(TOP) "$(PNR_VERSION)" -- $(FINAL).odb $(FINAL).spef flow/views.tcl flow/settings.tcl \
+	  $(wildcard constraints/*.sdc) tools/hooks/views.tcl $(VIEW_SCRIPTS)
+
+VIEW_SESSION = FLOW_IN=$(FINAL).odb SPEF=$(FINAL).spef VIEW_DIR=$(VIEW_DIR) THREADS=$(THREADS) \
+  $(PNR_CHECKED) flow/views.tcl
+
+# Netlist without fill and taps, and the SPEF
 $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef: $(VIEW_DIR)/$(TOP).%: $(FINAL).odb
 	@mkdir -p $(VIEW_DIR)
 	cp $(FINAL).$* $@
 
-# Copy the functional constraints with the interfaces they source
-$(VIEW_DIR)/$(TOP)_func.sdc: constraints/$(TOP)_func.sdc constraints/$(TOP)_interfaces.sdc
-	@mkdir -p $(VIEW_DIR)
-	cp constraints/$(TOP)_interfaces.sdc $(VIEW_DIR)/
-	cp constraints/$(TOP)_func.sdc $@
+# Netlist with supplies, for LVS at the top
+$(VIEW_DIR)/$(TOP)_lvs.v: $(VIEW_DIR)/views.sha
+	VIEW=lvs_netlist MODE=func CORNER=ss SDC=constraints/$(TOP)_func.sdc FLOW_OUT=$@ $(VIEW_SESSION) 2>&1 \
+	  | tee $(basename $@).log
 
-$(VIEW_DIR)/views.sha: FORCE $(FINAL).odb
-	@scripts/stamp.sh $@ TOP=$(TOP) "$(PNR_VERSION)" -- $(FINAL).odb $(FINAL).spef flow tools/hooks constraints
+# LEF abstract, checked against the netlist's ports and the die
+$(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/views.sha $(FINAL).v $(FINAL).def
+	VIEW=abstract MODE=func CORNER=ss SDC=constraints/$(TOP)_func.sdc FLOW_OUT=$@ $(VIEW_SESSION) 2>&1 \
+	  | tee $(VIEW_DIR)/$(TOP)_lef.log
+	python3 scripts/check_lef.py --lef $@ --netlist $(FINAL).v --def $(FINAL).def --macro $(TOP) \
+	  --power VDD --ground VSS --supply-layer $(SUPPLY_PIN_LAYER) 2>&1 | tee -a $(VIEW_DIR)/$(TOP)_lef.log
 
-$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/views.sha
+# Constraints of each mode and corner, with the budgets as delays
+$(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/views.sha
 	@mkdir -p $(VIEW_DIR)
-	FLOW_IN=$(FINAL).odb FLOW_OUT=$@ SPEF=$(FINAL).spef VIEW_DIR=$(VIEW_DIR) CORNER=$* THREADS=$(THREADS) \
-	  $(PNR_CHECKED) flow/views.tcl 2>&1 | tee $(VIEW_DIR)/views_$*.log
+	VIEW=sdc MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SDC=constraints/$(TOP)_$(call view_mode,$*).sdc \
+	  FLOW_OUT=$@ $(VIEW_SESSION) 2>&1 | tee $(basename $@).log
+
+# Model of the functional mode at each corner
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_DIR)/$(TOP)_func_%.sdc
+	VIEW=liberty MODE=func CORNER=$* SDC=$< FLOW_OUT=$@ $(VIEW_SESSION) 2>&1 | tee $(basename $@).log
+
+# Port timing of the routed block under the project's and the hand-off constraints
+PORT_TIMING = THREADS=$(THREADS) $(PNR) scripts/port_timing.tcl
+
+$(VIEW_TIMING)/project_%.tsv: $(VIEW_DIR)/views.sha $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
+	@mkdir -p $(VIEW_TIMING)
+	CORNER=$(call view_corner,$*) TOP_CELL=$(TOP) NETLIST=$(VIEW_DIR)/$(TOP).v SPEF=$(VIEW_DIR)/$(TOP).spef \
+	  SDC=constraints/$(TOP)_$(call view_mode,$*).sdc OUT=$@ $(PORT_TIMING) 2>&1 | tee $(basename $@).log
+
+$(VIEW_TIMING)/handoff_%.tsv: $(VIEW_DIR)/$(TOP)_%.sdc $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
+	@mkdir -p $(VIEW_TIMING)
+	CORNER=$(call view_corner,$*) TOP_CELL=$(TOP) NETLIST=$(VIEW_DIR)/$(TOP).v SPEF=$(VIEW_DIR)/$(TOP).spef \
+	  SDC=$< OUT=$@ $(PORT_TIMING) 2>&1 | tee $(basename $@).log
+
+# Both constraints must give each port group the same worst slack within 1 ps
+$(VIEW_TIMING)/sdc_equivalence.txt: $(foreach case,$(VIEW_CASES),$(VIEW_TIMING)/project_$(case).tsv \
+  $(VIEW_TIMING)/handoff_$(case).tsv) scripts/compare_port_timing.py
+	python3 scripts/compare_port_timing.py --title "Port groups of the routed block, project against hand-off constraints" \
+	  --labels project hand-off --tolerance 1 --out $@ \
+	  $(foreach case,$(VIEW_CASES),--pair $(call view_mode,$(case)) $(call view_corner,$(case)) \
+	    $(VIEW_TIMING)/project_$(case).tsv $(VIEW_TIMING)/handoff_$(case).tsv)
+
+# Model in a one-instance top, against flat timing with the same constraints
+$(VIEW_TIMING)/$(TOP)_wrapper.v: $(VIEW_DIR)/$(TOP).v scripts/model_wrapper.py scripts/netlist_ports.py
+	@mkdir -p $(VIEW_TIMING)
+	python3 scripts/model_wrapper.py --netlist $< --module $(TOP) --top $(TOP)_wrapper --out $@
+
+$(VIEW_TIMING)/model_%.tsv: $(VIEW_DIR)/$(TOP)_%.lib $(VIEW_DIR)/$(TOP)_func_%.sdc $(VIEW_TIMING)/$(TOP)_wrapper.v
+	CORNER=$* TOP_CELL=$(TOP)_wrapper NETLIST=$(VIEW_TIMING)/$(TOP)_wrapper.v MODEL=$< \
+	  SDC=$(VIEW_DIR)/$(TOP)_func_$*.sdc OUT=$@ $(PORT_TIMING) 2>&1 | tee $(basename $@).log
+
+$(VIEW_TIMING)/model_comparison.txt: $(foreach corner,$(MODEL_CORNERS),$(VIEW_TIMING)/model_$(corner).tsv \
+  $(VIEW_TIMING)/handoff_func_$(corner).tsv) scripts/compare_port_timing.py
+	python3 scripts/compare_port_timing.py --title "Port groups in the functional mode, flat block against its model" \
+	  --labels flat model --tolerance $(MODEL_TOLERANCE) --loose resets --out $@ \
+	  $(foreach corner,$(MODEL_CORNERS),--pair func $(corner) \
+	    $(VIEW_TIMING)/handoff_func_$(corner).tsv $(VIEW_TIMING)/model_$(corner).tsv)
 
 $(VIEW_DIR)/gds.sha: FORCE $(FINAL).odb
 	@scripts/stamp.sh $@ TOP=$(TOP) -- $(FINAL).def scripts/merge_gds.py
@@ -239,7 +314,7 @@ checks-self-test: $(PLACED).odb
 	@echo "checks-self-test: every check failed on its bad input and passed on its good one"
 
 # Full sign-off, then the project's own checks
-signoff: $(FINAL).odb $(GDS)
+signoff: $(FINAL).odb $(GDS) views
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

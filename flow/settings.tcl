@@ -14,9 +14,25 @@ set site asap7sc7p5t
 set row_height 0.270
 
 # Corners
+# The layout is closed at ss and ff. The views add a tt model, because the
+# sign-off power and static drop are computed at tt.
 set corners {ss ff}
 set corner_tag(ss) SS
 set corner_tag(ff) FF
+set corner_tag(tt) TT
+
+# Kit Liberty of one corner, every threshold flavour
+proc corner_libraries {corner} {
+  set files {}
+  foreach vt $::vt_tags {
+    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                   OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
+                   SEQ_%sVT_%s_nldm_220123.lib} {
+      lappend files $::lib_dir/asap7sc7p5t_[format $group $vt $::corner_tag($corner)]
+    }
+  }
+  return $files
+}
 
 # Cells kept out of every step
 # DFFHQx4 has no scan twin, the design has no falling-edge flop, and the

@@ -69,16 +69,7 @@ proc adopt_region_cells {} {
 # repair at ff sees the setup slack at ss.
 proc read_corner_scenes {} {
   foreach corner $::corners {
-    set corner_libs($corner) {}
-  }
-  foreach vt $::vt_tags {
-    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                   OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                   SEQ_%sVT_%s_nldm_220123.lib} {
-      foreach corner $::corners {
-        lappend corner_libs($corner) $::lib_dir/asap7sc7p5t_[format $group $vt $::corner_tag($corner)]
-      }
-    }
+    set corner_libs($corner) [corner_libraries $corner]
   }
   run_hook scenes
   foreach lib $corner_libs(ff) {
@@ -101,13 +92,8 @@ set corner [flow_env CORNER [lindex $corners 0]]
 if {[lsearch -exact $corners $corner] < 0} {
   error "flow: unknown corner $corner"
 }
-set tag $corner_tag($corner)
-foreach vt $vt_tags {
-  foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                 OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                 SEQ_%sVT_%s_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $tag]
-  }
+foreach lib [corner_libraries $corner] {
+  read_liberty $lib
 }
 foreach macro $macro_masters {
   read_liberty $lib_dir/$macro.lib

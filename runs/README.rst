@@ -108,6 +108,10 @@ this file.
      - 0
      - 8030
 
+The hand-off views of the finished layout, their constraints against the
+project's and the model against flat timing are recorded in
+`views_model <views_model.rst>`_.
+
 Pictures
 --------
 

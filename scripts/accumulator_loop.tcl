@@ -36,12 +36,8 @@ if {[catch {
   # Read the slow corner
   source [need_file $root/flow/settings.tcl "flow settings"]
   set libraries {}
-  foreach vt $vt_tags {
-    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                   OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz
-                   SEQ_%sVT_%s_nldm_220123.lib} {
-      lappend libraries [need_file $lib_dir/asap7sc7p5t_[format $group $vt SS] Liberty]
-    }
+  foreach library [corner_libraries ss] {
+    lappend libraries [need_file $library Liberty]
   }
   foreach macro $macro_masters {
     lappend libraries [need_file $lib_dir/$macro.lib Liberty]

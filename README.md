@@ -83,7 +83,9 @@ The test command, which CI runs with the other steps of `make ci`, is:
 |---|---|
 | `make synth`, `make lanes` | the netlist, and the cell counts at four, five and six lanes |
 | `make place` | floorplan, power grid, scan, placement (the default goal) |
-| `make route`, `make finish`, `make views` | clock tree, routing, GDS and the hand-off views |
+| `make route`, `make finish` | clock tree, routing, fill and the finished database |
+| `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the constraints of each mode and corner, checked against the project's constraints and the model against flat timing ([runs/views_model.rst](runs/views_model.rst)) |
+| `make views-compare` | the model against flat timing alone |
 | `make bench`, `make mutants`, `make model` | testbench runs, mutant runs, the write-back models |
 | `make equiv`, `make early`, `make check-floorplan`, `make checks` | equivalence with the RTL, early sign-off, floorplan and scan targets, the project's own checks |
 | `make signoff` | everything above, then the full sign-off run |
