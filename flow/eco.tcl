@@ -73,13 +73,31 @@ if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
   extract_parasitics -ext_model_file $rules
 }
 
+# Raise the hold margin of the input port registers
+# The uncertainty at their clock pins replaces the clock's in this session
+# only, so that the repair below buffers their input paths. Sign-off times
+# them with the mode files' uncertainty.
+set port_clock_pins {}
+foreach path [find_timing_paths -path_delay min -scene ff -from [get_ports $repair_port_inputs] \
+                -group_path_count 100000 -endpoint_path_count 1] {
+  foreach pin [get_pins -of_objects [get_cells -of_objects [$path pin]] -filter "is_clock == 1"] {
+    lappend port_clock_pins [get_full_name $pin]
+  }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+puts "eco: hold uncertainty $repair_port_hold_uncertainty ps at [llength $port_clock_pins] input port registers"
+set_clock_uncertainty -hold $repair_port_hold_uncertainty [get_pins $port_clock_pins]
+set port_slack [time_extracted "before, port margin"]
+
 # Repair timing on the extracted wires
 # The hook repairs what setup and hold miss, routes the changes and extracts
 # again, keeping hold routed_hold_margin ps clear. Rounds that make timing
 # worse are taken back.
-set routed_hold_margin 5
+set routed_hold_margin $repair_hold_margin
 run_hook routed_repair
 
+lappend port_slack {*}[time_extracted "after, port margin"]
+unset_clock_uncertainty -hold [get_pins $port_clock_pins]
 set after_slack [time_extracted "after"]
 lassign [layout_snapshot] after_cells after_wires
 
@@ -113,6 +131,7 @@ set report [open $reports/eco.rpt w]
 puts $report "Routed timing ECO"
 puts $report ""
 puts $report [join $before_slack "\n"]
+puts $report [join $port_slack "\n"]
 puts $report [join $after_slack "\n"]
 puts $report $summary
 foreach {title items} [list "Added" $added "Removed" $removed "Resized" $resized "Rerouted" $rerouted] {

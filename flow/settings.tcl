@@ -116,6 +116,17 @@ set grid_cut_pitch_m6_m7 0.078
 set grid_cut_pitch_m8_m9 0.114
 set supply_pin_layer M9
 
+# Routed repair
+# Chip-level flat timing moves the port paths: hold inside a block reads up
+# to 6 ps worse there than alone, and the registers' clock arrival, which sets
+# the port budgets, moves by up to 11 ps with the drive that the chip's tree
+# gives the clock pins. The routed repair therefore holds the registers that
+# capture the APB and scan inputs, the thinnest port classes, 17 ps beyond
+# the mode files' hold uncertainty of 8 ps.
+set repair_hold_margin 5
+set repair_port_inputs {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in*}
+set repair_port_hold_uncertainty 25
+
 # Scan
 set scan_chains 8
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
