@@ -897,6 +897,43 @@ drop must stay within 3% of the supply on each rail. The analysis takes the
 macros' power as 2.5 mW for each 256x128, 1.5 mW for the 256x64 and 1.2 mW
 for the 128x64, 20.2 mW in all.
 
+Power figures
+~~~~~~~~~~~~~
+
+The sign-off power run computes the block's power on the sustained workload
+of the testbench at TT in the functional mode. The figures below come from
+``make signoff`` at commit 3e47903.
+
+.. list-table:: Power on the sustained workload, TT
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Source
+   * - Standard cells
+     - 21.9
+     - Liberty, with the simulated activity and the extracted wires
+   * - Macros, own views
+     - 31.5
+     - The macros' Liberty, mostly the internal power of their clock pins,
+       which switch every cycle (3.0 mW for each 256x128 and the 256x64,
+       6.1 mW for the 128x64, 0.13 mW of leakage in each)
+   * - Macros, estimate
+     - 20.2
+     - This specification's estimate, which sign-off adds to each macro
+   * - Block
+     - 73.6
+     -
+
+Sign-off reports 51.7 mW as the macro power, the sum of the macros' own
+Liberty figures and the estimate. The static-drop analysis counts both for
+every macro too (5.67 mW for ``u_tb0``, 4.68 mW for ``u_wgt`` and 7.38 mW
+for ``u_cc``, for example), so it loads the grid with 51.7 mW of macro power
+where the estimate gives 20.2 mW. The drop figures are therefore pessimistic
+by the 31.5 mW of the macros' own views. The macro figures themselves are
+estimates, because the kit's memories are models without a layout of their
+bit cells.
+
 Synthesis maps to RVT and LVT cells. SLVT cells are allowed only in timing
 repair, after the clock tree, and the project's own check keeps them at 25%
 of the cells or fewer. The accumulator loop is the path most likely to need
