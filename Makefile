@@ -26,7 +26,7 @@ FLOW_DIR = build/flow
 EQUIV_DIR = build/equiv
 NETLIST = $(SYNTH_DIR)/$(TOP).v
 
-.PHONY: all synth lanes floorplan place clock-tree route eco finish views views-compare reports picture record-picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
+.PHONY: all synth lanes floorplan place clock-tree route eco eco-run finish views views-compare reports picture record-picture cases bench mutants equiv early check-floorplan ci signoff clean FORCE
 
 all: place
 
@@ -89,6 +89,22 @@ $(eval $(call flow_stage,9_finish,$(FLOW_DIR)/8_2_eco.odb,flow/finish.tcl,tools/
 
 PLACED = $(FLOW_DIR)/6_detail_place
 FINAL = $(FLOW_DIR)/9_finish
+
+# A change list from eco/NAME/changes.tcl, through the ECO stage and finish
+# on a copy of the frozen routed database, so that the frozen flow still
+# rebuilds its own (make eco-run ECO=NAME)
+ECO ?=
+ECO_DIR = build/eco/$(ECO)
+ECO_FLOW = NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LANES=$(LANES) THREADS=$(THREADS)
+
+$(ECO_DIR)/8_2_eco.odb: $(FLOW_DIR)/8_2_eco.odb eco/$(ECO)/changes.tcl flow/eco.tcl
+	@mkdir -p $(ECO_DIR)
+	$(ECO_FLOW) FLOW_IN=$< FLOW_OUT=$@ ECO_CHANGES=eco/$(ECO)/changes.tcl $(PNR_CHECKED) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/8_2_eco.log
+
+$(ECO_DIR)/9_finish.odb: $(ECO_DIR)/8_2_eco.odb flow/finish.tcl
+	$(ECO_FLOW) FLOW_IN=$< FLOW_OUT=$@ $(PNR_CHECKED) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/9_finish.log
+
+eco-run: $(ECO_DIR)/9_finish.odb
 
 floorplan: $(FLOW_DIR)/4_scan_swap.odb
 place: $(PLACED).odb

@@ -1061,3 +1061,27 @@ The RTL is frozen at commit 59d7ef7, after the first complete sign-off run of
 the routed block. From then on a change to ``rtl/`` needs a reason from a
 report, a review or a failing test, and its commit message gives that reason.
 The testbench, the models and the layout scripts are not frozen.
+
+ECO stage
+---------
+
+The layout flow ends with a routed timing ECO between routing and finish.
+Routing (``8_1_route``) stops after detailed routing and extraction. The ECO
+stage (``flow/eco.tcl``, ``8_2_eco``) times the routed block at ss and ff,
+raises the hold uncertainty of the registers that capture the APB and scan
+inputs to 25 ps for its own repair, repairs setup, hold and limits on the
+extracted wires with 5 ps of hold margin, and routes what it changed. Its
+report, ``build/flow/reports/eco.rpt``, lists the cells added, removed and
+resized, the nets rerouted and the slack before and after.
+
+A change asked for as an ECO leaves ``rtl/`` and ``flow/`` as they are, so
+that make still rebuilds the frozen database. It is written as a change list,
+``eco/NAME/changes.tcl``, which edits the routed database. The change list
+runs between the two calls of incremental global routing, and it must
+destroy the wires of every net whose pins it changes, so that only those
+nets are routed again. ``make eco-run ECO=NAME`` takes a copy of the frozen
+database after its own ECO stage through the same stage with the change
+list, and finishes it, in ``build/eco/NAME/``. A change of function also
+needs its RTL change as a patch in ``eco/NAME/`` that make applies to a copy
+of the sources, and every ECO gets a sign-off configuration of its own with
+the same limits and a ``[frozen]`` table.
