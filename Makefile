@@ -315,6 +315,26 @@ check-vt-share: $(CHECK_DATABASE)
 	@mkdir -p $(CHECKS_DIR)
 	DATABASE=$(CHECK_DATABASE) $(CHECK_PNR) scripts/vt_share.tcl 2>&1 | tee $(CHECKS_DIR)/vt_share.log
 
+# Worst paths and hold by class of a sign-off run, one mode and corner a session
+# OpenROAD's timer stands in for the router's here, because the router's net
+# delays differ slightly from sign-off's, and the reports must reproduce
+# sign-off's worst slacks to 0.1 ps.
+SIGNOFF_DIR ?= build/signoff
+TIMING_PATHS_DIR ?= build/timing_paths
+TIMING_SESSIONS = func_SS func_TT func_FF shift_SS shift_TT shift_FF
+CHECK_TIMER = openroad -exit -no_init -no_splash -threads $(CHECK_THREADS)
+
+.PHONY: timing-paths
+
+timing-paths: $(foreach session,$(TIMING_SESSIONS),$(TIMING_PATHS_DIR)/$(session).txt)
+	SIGNOFF_DIR=$(SIGNOFF_DIR) REPORT_DIR=$(TIMING_PATHS_DIR) SESSIONS="$(TIMING_SESSIONS)" \
+	  $(CHECK_TIMER) scripts/timing_paths.tcl 2>&1 | tee $(TIMING_PATHS_DIR)/tables.log
+
+$(TIMING_PATHS_DIR)/%.txt: FORCE
+	@mkdir -p $(TIMING_PATHS_DIR)
+	SIGNOFF_DIR=$(SIGNOFF_DIR) REPORT_DIR=$(TIMING_PATHS_DIR) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(CHECK_TIMER) scripts/timing_paths.tcl 2>&1 | tee $(TIMING_PATHS_DIR)/$*.log
+
 # Each check must fail on its known-bad input and pass on its good one
 checks-self-test: $(PLACED).odb
 	@mkdir -p $(CHECKS_DIR)/self_test
@@ -352,6 +372,7 @@ ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(VIEW_DIR) build/cases build/signoff-early build/signoff-bench build/signoff-mutants build/signoff
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(VIEW_DIR) build/cases build/signoff-early build/signoff-bench build/signoff-mutants build/signoff \
+	  $(TIMING_PATHS_DIR)
 
 FORCE:

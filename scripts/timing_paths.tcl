@@ -1,0 +1,712 @@
+# Worst paths and hold by class
+
+proc check_fail {message} {
+  puts "timing_paths: $message"
+  puts "TIMING PATHS FAIL"
+  exit 1
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc need_file {path what} {
+  if {![file isfile $path]} {
+    check_fail "no $what at $path"
+  }
+  return $path
+}
+
+proc read_file {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Values that a sign-off script sets in its ::so namespace
+proc recorded {path names} {
+  set text [read_file $path]
+  set reader [interp create -safe]
+  set values {}
+  foreach name $names {
+    if {![regexp -line "^set ::so::$name (.*)\$" $text -> expression]} {
+      interp delete $reader
+      check_fail "$path sets no ::so::$name"
+    }
+    dict set values $name [$reader eval "set value $expression"]
+  }
+  interp delete $reader
+  return $values
+}
+
+# Move a path of the recorded run folder into the one given
+proc rebase {path from to} {
+  if {[string first $from/ $path] == 0} {
+    return $to/[string range $path [string length $from/] end]
+  }
+  return $path
+}
+
+proc ps {seconds} {
+  expr {$seconds * 1e12}
+}
+
+proc name {object} {
+  get_full_name $object
+}
+
+proc macro_cell {instance} {
+  regexp {^fake(ram|regfile)_} [get_property $instance ref_name]
+}
+
+# Clock arrival at a pin, early or late, in ps
+proc clock_arrival {pin clock side} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [name $pin]"
+  }
+  return [expr {$side eq "max" ? $late : $early}]
+}
+
+# Arrival at an input port once its driver has switched, in ps
+# The timer's path points put the port at its external delay and count the
+# driving cell into the first net, which only the path report shows apart.
+proc port_arrival {port endpoint side} {
+  with_output_to_variable text [list report_checks -path_delay $side -from $port -to $endpoint -format full -digits 6]
+  set tail " [name $port] (in)"
+  foreach line [split $text \n] {
+    if {[string range $line end-[expr {[string length $tail] - 1}] end] eq $tail
+        && [scan $line "%f %f" delay arrival] == 2} {
+      return $arrival
+    }
+  }
+  error "the report from [name $port] to [name $endpoint] shows no port line"
+}
+
+# What a path end holds, read at once, because any later report may free it
+proc path_facts {end} {
+  set clock [get_property $end startpoint_clock]
+  set finish [get_property $end endpoint]
+  if {$clock eq ""} {
+    error "the path to [name $finish] has no launching clock"
+  }
+  return [dict create \
+    points [lmap point [get_property $end points] { list [get_property $point pin] [get_property $point arrival] }] \
+    pins [lreverse [[$end path] pins]] clock $clock slack [ps [$end slack]] check [ps [$end margin]] \
+    capture [ps [$end target_clk_delay]]]
+}
+
+# Startpoint, slack, depth and the parts of the data path of one path
+# The data path runs from the launching register's clock pin, or from the
+# input port, to the endpoint. A setup time counts into it, as a cell arc or
+# as macro access at a macro, while a hold time is given apart.
+proc describe {facts side} {
+  dict with facts {}
+  set start [lindex $points 0 0]
+  set finish [lindex $points end 0]
+  set start_at [lsearch -exact [lmap pin $pins { name $pin }] [name $start]]
+  set launch_pin [expr {$start_at > 0 ? [lindex $pins $start_at-1] : ""}]
+  set from_port [$start is_top_level_port]
+  set wire 0.0
+  set macro 0.0
+  set cell 0.0
+  set cells {}
+
+  # Sort each arc into wire or cell
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points $index-1] from from_arrival
+    lassign [lindex $points $index] to to_arrival
+    set delay [expr {$to_arrival - $from_arrival}]
+    if {![$from is_top_level_port] && ![$to is_top_level_port] && [name [$from instance]] eq [name [$to instance]]} {
+      set cell [expr {$cell + $delay}]
+      dict set cells [name [$to instance]] [$to instance]
+    } else {
+      set wire [expr {$wire + $delay}]
+    }
+  }
+
+  # Count buffers and inverters among the cells
+  set buffers 0
+  set inverters 0
+  dict for {instance_name instance} $cells {
+    set library_cell [$instance liberty_cell]
+    if {[$library_cell is_buffer]} {
+      incr buffers
+    } elseif {[$library_cell is_inverter]} {
+      incr inverters
+    }
+  }
+
+  # Add the setup time at the endpoint
+  if {$side eq "max"} {
+    if {![$finish is_top_level_port] && [macro_cell [$finish instance]]} {
+      set macro [expr {$macro + $check}]
+    } else {
+      set cell [expr {$cell + $check}]
+    }
+  }
+
+  # Take the launching clock edge and the clock-to-output arc
+  set launch 0.0
+  if {$from_port} {
+    set origin [port_arrival $start $finish $side]
+    set wire [expr {$wire - ($origin - [lindex $points 0 1])}]
+    if {[dict exists $::references [name $start] $side]} {
+      set launch [clock_arrival [get_pins [dict get $::references [name $start] $side]] [name $clock] $side]
+    }
+  } else {
+    if {$launch_pin eq ""} {
+      error "the path to [name $finish] has no launching clock pin"
+    }
+    set launch [clock_arrival $launch_pin [name $clock] $side]
+    set origin $launch
+    set access [expr {[lindex $points 0 1] - $launch}]
+    if {[macro_cell [$start instance]]} {
+      set macro [expr {$macro + $access}]
+    } else {
+      set cell [expr {$cell + $access}]
+    }
+  }
+  set launch [expr {$launch - [ps [lindex [$clock waveform] 0]]}]
+
+  set data [expr {$wire + $macro + $cell}]
+  set arrival [expr {[lindex $points end 1] - $origin + ($side eq "max" ? $check : 0.0)}]
+  if {abs($data - $arrival) > 0.01} {
+    error "the arcs to [name $finish] add up to $data ps, not $arrival ps"
+  }
+  return [dict create start [expr {$from_port ? [name $start] : [name [$start instance]]}] start_pin [name $start] \
+    from_port $from_port end [name $finish] to_port [$finish is_top_level_port] slack $slack depth [dict size $cells] buffers $buffers inverters $inverters \
+    data $data wire $wire macro $macro cell $cell check $check launch $launch capture $capture]
+}
+
+# Any error of a step ends the run as a failure
+if {[catch {
+  set root [file dirname [file dirname [file normalize [info script]]]]
+  set signoff_dir [file normalize [env_or SIGNOFF_DIR $root/build/signoff]]
+  set report_dir [file normalize [env_or REPORT_DIR $root/build/timing_paths]]
+  set mode [env_or MODE ""]
+  set corner [env_or CORNER ""]
+  file mkdir $report_dir
+  set failed 0
+
+  if {($mode eq "") != ($corner eq "")} {
+    check_fail "give both MODE and CORNER for a session, or neither for the tables"
+  }
+
+  if {$mode ne ""} {
+    set session ${mode}_$corner
+    set tag "timing_paths: $mode $corner:"
+    set sta_script [need_file $signoff_dir/timing/$mode/$corner/sta.tcl "sign-off timing script"]
+    set settings [recorded $sta_script {here libs spef sdc root helper vars}]
+    set recorded_run [file dirname [file dirname [file dirname [dict get $settings here]]]]
+    set libraries [lmap path [dict get $settings libs] { rebase $path $recorded_run $signoff_dir }]
+    set spef [need_file [rebase [dict get $settings spef] $recorded_run $signoff_dir] parasitics]
+    set sdc_files [lmap path [dict get $settings sdc] { need_file [rebase $path [dict get $settings root] $root] SDC }]
+    set lefs [dict get [recorded [need_file $signoff_dir/layout/export.tcl "sign-off layout export"] lefs] lefs]
+    set def [need_file $signoff_dir/layout/final.def "sign-off layout"]
+    set figures [read_file [need_file $signoff_dir/report.json "sign-off report"]]
+
+    # Read the sign-off run's libraries and layout
+    # The layout is the DEF that sign-off's export wrote beside its database,
+    # which the router can't read. Warnings of the kit's libraries and of the
+    # unrelated clock pair are quieted.
+    suppress_message STA 1212
+    suppress_message STA 1010
+    puts "$tag [llength $libraries] libraries from $sta_script"
+    foreach library $libraries {
+      read_liberty [need_file $library Liberty]
+    }
+    foreach lef $lefs {
+      read_lef [need_file $lef LEF]
+    }
+    puts "$tag layout from $def"
+    read_def $def
+
+    # Read parasitics, then the mode's SDC behind a built tree
+    # The SPEF is read again after the SDC, because its port budgets ask for
+    # arrivals, after which the timer keeps each net's reduced model.
+    if {[lindex [regexp -inline -line {^\*DIVIDER (\S+)} [read_file $spef]] 1] ne "/"} {
+      check_fail "$spef does not divide its names by /"
+    }
+    puts "$tag parasitics from $spef"
+    read_spef $spef
+    source [dict get $settings helper]
+    set ::clock_tree_built 1
+    dict for {variable value} [dict get $settings vars] {
+      set ::$variable $value
+      set ::env($variable) $value
+    }
+    set here [pwd]
+    cd $root
+    foreach sdc $sdc_files {
+      puts "$tag constraints from $sdc"
+      source $sdc
+    }
+    cd $here
+    foreach clock [all_clocks] {
+      if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+      }
+    }
+    set_operating_conditions -analysis_type on_chip_variation
+    set ::sta_recovery_removal_checks_enabled 1
+    set ::sta_gated_clock_checks_enabled 1
+    read_spef $spef
+
+    # Write the constraints as the timer holds them
+    # A port's budget counts from the clock at its reference pin, which only
+    # the written constraints name.
+    set constraints $report_dir/constraints_$session.sdc
+    write_sdc -no_timestamp $constraints
+    set ::references {}
+    set pattern {^set_input_delay .* -(min|max) .*-reference_pin \[get_pins \{([^\}]*)\}\] \[get_ports \{([^\}]*)\}\]$}
+    foreach line [split [read_file $constraints] \n] {
+      if {[regexp $pattern $line -> side pin port]} {
+        dict set ::references $port $side $pin
+      }
+    }
+    puts "$tag [dict size $::references] input ports count from a reference pin"
+
+    # Compare the worst slacks with the sign-off figures
+    set fragment [open $report_dir/$session.txt w]
+    foreach {side check} {max setup min hold} {
+      set worst [ps [sta::worst_slack_cmd $side]]
+      set key ${check}_slack_${mode}_${corner}_ns
+      set found [regexp -all -inline "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $figures]
+      if {[llength $found] != 2} {
+        check_fail "the sign-off report holds [expr {[llength $found] / 2}] figures $key"
+      }
+      set figure [expr {[lindex $found 1] * 1000.0}]
+      set agrees [expr {abs($worst - $figure) <= 0.1}]
+      puts [format "%s worst %s slack %.3f ps, sign-off %.3f ps, %s" $tag $check $worst $figure \
+        [expr {$agrees ? "equal to 0.1 ps" : "DIFFERENT"}]]
+      puts $fragment [list agreement $check $worst $figure $agrees]
+      if {!$agrees} {
+        set failed 1
+      }
+    }
+
+    # Report the worst paths of this mode and corner
+    # The loop registers are found as the accumulator loop check finds them.
+    set path_sets {}
+    if {$mode eq "func" && $corner eq "SS"} {
+      set accumulators [get_cells -quiet -regexp {u_mac_array\.g_lane\[\d+\]\.g_channel\[\d+\]\.u_mac\.accumulator_(sum|carry)\[\d+\].*}]
+      set controls [get_cells -quiet -regexp {u_mac_array\.g_lane\[\d+\]\.(valid|first)_6\[\d+\].*}]
+      if {[llength $accumulators] == 0 || [llength $controls] == 0} {
+        check_fail "found [llength $accumulators] accumulator and [llength $controls] valid or first registers"
+      }
+      lappend path_sets setup max {} loop max [list -from [concat $accumulators $controls] \
+        -to [get_pins -of_objects $accumulators -filter "lib_pin_name == D"]]
+    }
+    if {$corner eq "FF"} {
+      lappend path_sets hold min {}
+    }
+    set rpt $report_dir/paths_$session.rpt
+    file delete $rpt
+    foreach {set side options} $path_sets {
+      set count [expr {$set eq "loop" ? 1 : 5}]
+      set ends [lrange [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 \
+        -sort_by_slack {*}$options] 0 $count-1]
+      if {[llength $ends] != $count} {
+        check_fail "found [llength $ends] $set paths, not $count"
+      }
+      set facts [lmap end $ends { path_facts $end }]
+      set paths [lmap path $facts { describe $path $side }]
+      set rank 0
+      foreach path $paths {
+        incr rank
+        puts $fragment [list path $set $rank $path]
+        puts [format "%s %s path %d slack %.1f ps to %s" $tag $set $rank [dict get $path slack] [dict get $path end]]
+        set start_option [expr {[dict get $path from_port] ? [list -from [get_ports [dict get $path start_pin]]] \
+          : [list -through [get_pins [dict get $path start_pin]]]}]
+        set end_objects [expr {[dict get $path to_port] ? [get_ports [dict get $path end]] : [get_pins [dict get $path end]]}]
+        report_checks -path_delay $side {*}$start_option -to $end_objects \
+          -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $rpt
+      }
+    }
+
+    # Sort the registers, macros and clock gates
+    if {$corner in {SS FF}} {
+      set registers [all_registers -edge_triggered]
+      set macros {}
+      set syncs {}
+      set plain {}
+      foreach register $registers {
+        if {[macro_cell $register]} {
+          lappend macros $register
+        } elseif {[regexp {sync_(meta|q)} [name $register]]} {
+          lappend syncs $register
+        } else {
+          lappend plain $register
+        }
+      }
+      set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*"]
+      set domain {}
+      foreach clock {core_clk apb_clk} {
+        foreach register [all_registers -edge_triggered -clock $clock] {
+          dict set domain [name $register] $clock
+        }
+      }
+      set plain_in {core_clk {} apb_clk {}}
+      foreach register $plain {
+        if {![dict exists $domain [name $register]]} {
+          check_fail "register [name $register] has neither clock"
+        }
+        dict lappend plain_in [dict get $domain [name $register]] $register
+      }
+      set plain_d [get_pins -of_objects $plain -filter "lib_pin_name == D"]
+      set plain_si [get_pins -of_objects $plain -filter "lib_pin_name == SI"]
+      set sync_d [get_pins -of_objects $syncs -filter "lib_pin_name == D"]
+      set macro_pins [get_pins -of_objects $macros -filter "direction == input"]
+      set gate_pins [get_pins -of_objects $clock_gates -filter "direction == input"]
+
+      # Name each class by its starts and ends
+      set core_plain [dict get $plain_in core_clk]
+      set apb_plain [dict get $plain_in apb_clk]
+      set stream_in [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser}]
+      set stream_ready_in [get_ports m_axis_tready]
+      set stream_ready_out [get_ports s_axis_tready]
+      set stream_out [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser}]
+      set apb_in [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+      set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+      set resets [get_ports {core_rst_n apb_rst_n}]
+      set scan_ends [concat $plain_si [get_ports {scan_out[*]}]]
+      set classes [list \
+        core_registers [list -from $core_plain -to [get_pins -of_objects $core_plain -filter "lib_pin_name == D"]] \
+        apb_registers [list -from $apb_plain -to [get_pins -of_objects $apb_plain -filter "lib_pin_name == D"]] \
+        input_stream_in [list -from $stream_in -to $plain_d] \
+        output_stream_in [list -from $stream_ready_in -to $plain_d] \
+        input_stream_out [list -to $stream_ready_out] \
+        output_stream_out [list -to $stream_out] \
+        apb_in [list -from $apb_in -to $plain_d] \
+        apb_out [list -to $apb_out] \
+        macro_inputs [list -to $macro_pins] \
+        scan_shift [list -to $scan_ends] \
+        synchronizers [list -to $sync_d] \
+        clock_gate_enables [list -to $gate_pins] \
+        reset_inputs [list -from $resets] \
+        macro_outputs [list -from $macros -to $plain_d] \
+        synchronizer_outputs [list -from $syncs -to $plain_d]]
+
+      # Find the worst hold path of each class
+      set class_worst {}
+      foreach {class options} $classes {
+        set empty 0
+        foreach {option objects} $options {
+          if {[llength $objects] == 0} {
+            set empty 1
+          }
+        }
+        set ends [expr {$empty ? {} : [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack {*}$options]}]
+        if {[llength $ends] == 0} {
+          puts $fragment [list class $class untimed]
+          puts "$tag $class has no timed hold path"
+          continue
+        }
+        set end [lindex $ends 0]
+        set slack [ps [$end slack]]
+        lappend class_worst $slack
+        puts $fragment [list class $class timed $slack [name [get_property $end endpoint]] [name [get_property $end startpoint]]]
+        puts [format "%s %s worst hold %.1f ps at %s" $tag $class $slack [name [get_property $end endpoint]]]
+      }
+
+      # Count each endpoint once, by the path that sets its hold slack
+      # Endpoints on macros, synchronizers, clock gates, scan inputs and output
+      # ports go by the endpoint, data inputs of other registers by the start.
+      set end_kind {}
+      foreach {kind pins} [list macro_inputs $macro_pins synchronizers $sync_d clock_gate_enables $gate_pins \
+        scan_shift $scan_ends input_stream_out $stream_ready_out output_stream_out $stream_out apb_out $apb_out] {
+        foreach pin $pins {
+          dict set end_kind [name $pin] $kind
+        }
+      }
+      foreach pin $plain_d {
+        dict set end_kind [name $pin] [dict get $domain [name [$pin instance]]]
+      }
+      set start_kind {}
+      foreach {kind objects} [list input_stream_in $stream_in output_stream_in $stream_ready_in apb_in $apb_in \
+        reset_inputs $resets macro_outputs $macros synchronizer_outputs $syncs] {
+        foreach object $objects {
+          dict set start_kind [name $object] $kind
+        }
+      }
+      foreach register $plain {
+        dict set start_kind [name $register] [dict get $domain [name $register]]
+      }
+      set counts {}
+      set timed {}
+      set unclassified {}
+      foreach end [find_timing_paths -path_delay min -group_path_count 100000000 -endpoint_path_count 1] {
+        set pin [$end pin]
+        set endpoint [name $pin]
+        dict set timed $endpoint 1
+        set start [get_property $end startpoint]
+        set startpoint [expr {[$start is_top_level_port] ? [name $start] : [name [$start instance]]}]
+        set class ""
+        if {[dict exists $end_kind $endpoint]} {
+          set class [dict get $end_kind $endpoint]
+          if {$class in {core_clk apb_clk}} {
+            set launch [expr {[dict exists $start_kind $startpoint] ? [dict get $start_kind $startpoint] : ""}]
+            if {$launch eq $class} {
+              set class [expr {$class eq "core_clk" ? "core_registers" : "apb_registers"}]
+            } elseif {$launch ni {"" core_clk apb_clk}} {
+              set class $launch
+            } else {
+              set class ""
+            }
+          }
+        }
+        if {$class eq ""} {
+          lappend unclassified "$startpoint to $endpoint"
+        } else {
+          dict incr counts $class
+        }
+      }
+      set untimed {}
+      foreach pin [sta::endpoints] {
+        if {![dict exists $timed [name $pin]]} {
+          lappend untimed [name $pin]
+        }
+      }
+      dict for {class count} $counts {
+        puts $fragment [list count $class $count]
+        puts "$tag $class $count endpoints"
+      }
+      puts $fragment [list untimed $untimed]
+      puts "$tag [llength $untimed] endpoints with no timed hold check"
+      foreach path $unclassified {
+        puts "$tag unclassified hold endpoint: $path"
+      }
+      puts $fragment [list unclassified [llength $unclassified]]
+      if {[llength $unclassified] > 0} {
+        set failed 1
+      }
+
+      # See that the classes hold the worst hold path of the mode
+      set worst [ps [sta::worst_slack_cmd min]]
+      if {abs([tcl::mathfunc::min {*}$class_worst] - $worst) > 0.001} {
+        puts "$tag the classes' worst hold slack is [tcl::mathfunc::min {*}$class_worst] ps, the mode's $worst ps"
+        set failed 1
+      }
+    }
+    puts $fragment [list failed $failed]
+    close $fragment
+  } else {
+    set sessions [env_or SESSIONS "func_SS func_TT func_FF shift_SS shift_TT shift_FF"]
+    set header "Generated by scripts/timing_paths.tcl from the sign-off run in $signoff_dir."
+
+    # Read what each mode and corner found
+    foreach session $sessions {
+      set records($session) [split [string trim [read_file [need_file $report_dir/$session.txt "report of $session"]]] \n]
+      foreach record $records($session) {
+        if {[lindex $record 0] eq "failed" && [lindex $record 1]} {
+          puts "timing_paths: $session failed"
+          set failed 1
+        }
+      }
+    }
+
+    # Write the agreement with sign-off
+    set file [open $report_dir/agreement.txt w]
+    puts $file "Worst slack against sign-off\n\n$header\nTimes in ps. Each pair must agree to 0.1 ps.\n"
+    puts $file [format "%-6s %-6s %10s %10s %10s %10s  %s" Mode Corner Setup Sign-off Hold Sign-off Agrees]
+    foreach session $sessions {
+      set row [split $session _]
+      set agrees yes
+      foreach record $records($session) {
+        if {[lindex $record 0] eq "agreement"} {
+          lassign $record kind check worst figure equal
+          lappend row [format %.3f $worst] [format %.3f $figure]
+          if {!$equal} {
+            set agrees no
+          }
+        }
+      }
+      if {[llength $row] != 6} {
+        check_fail "the report of $session holds [expr {([llength $row] - 2) / 2}] slack comparisons, not 2"
+      }
+      puts $file [format "%-6s %-6s %10s %10s %10s %10s  %s" {*}$row $agrees]
+    }
+    close $file
+
+    # Write the worst paths
+    set rows {}
+    foreach {session set} {func_SS setup func_FF hold shift_FF hold func_SS loop} {
+      set found 0
+      foreach record $records($session) {
+        if {[lindex $record 0] eq "path" && [lindex $record 1] eq $set} {
+          lappend rows [list $set {*}[split $session _] [lindex $record 3]]
+          incr found
+        }
+      }
+      if {$found == 0} {
+        check_fail "the report of $session holds no $set path"
+      }
+    }
+    set file [open $report_dir/worst_paths.txt w]
+    puts $file "Worst paths\n\n$header\n"
+    puts $file [format "%2s  %-5s %-5s %-6s %6s %5s %3s %3s %6s %13s %13s %13s %6s %6s %7s" \
+      # Set Mode Corner Slack Depth Buf Inv Data Wire Macro Cell Check Launch Capture]
+    set rank 0
+    foreach row $rows {
+      lassign $row set mode corner path
+      set shares {}
+      foreach part {wire macro cell} {
+        set value [dict get $path $part]
+        lappend shares [format "%6.1f %5.1f%%" $value [expr {100.0 * $value / [dict get $path data]}]]
+      }
+      puts $file [format "%2d  %-5s %-5s %-6s %6.1f %5d %3d %3d %6.1f %13s %13s %13s %6.1f %6.1f %7.1f" [incr rank] $set $mode $corner \
+        [dict get $path slack] [dict get $path depth] [dict get $path buffers] [dict get $path inverters] [dict get $path data] \
+        {*}$shares [dict get $path check] [dict get $path launch] [dict get $path capture]]
+    }
+    puts $file ""
+    set rank 0
+    foreach row $rows {
+      set path [lindex $row 3]
+      puts $file [format "%2d  %s to %s" [incr rank] [dict get $path start] [dict get $path end]]
+    }
+    puts $file [join {
+      ""
+      "Times in ps. Setup paths are the five worst endpoints in the functional"
+      "mode at SS, hold paths the five worst at FF in each mode, and the loop path"
+      "the worst from the accumulator, valid and first registers to an"
+      "accumulator's D pin at SS in the functional mode. Depth counts the cells"
+      "on the data path, buffers (Buf) and inverters (Inv) among them, without the"
+      "launching register or macro. Data is the delay from the launching clock"
+      "pin, or from an input port once its external delay and driver are passed,"
+      "to the endpoint, and for setup paths it includes the library setup time."
+      "Wire is the net delay, Macro the clock-to-output arc of a launching macro"
+      "and the setup time of a macro endpoint, and Cell all other cell arcs with"
+      "the clock-to-output arc of a launching register. Check is the library"
+      "setup or hold time. Launch and Capture are the clock latencies at the"
+      "launching and capturing clock pins (at a port, at its reference pin)."
+      "Full reports of each path are in paths_func_SS.rpt, paths_func_FF.rpt and"
+      "paths_shift_FF.rpt."
+    } \n]
+    close $file
+
+    # Write the hold slack by class
+    set labels {
+      core_registers "Register to register, core_clk"
+      apb_registers "Register to register, apb_clk"
+      input_stream_in "Input stream in (s_axis_t*)"
+      output_stream_in "Output stream in (m_axis_tready)"
+      input_stream_out "Input stream out (s_axis_tready)"
+      output_stream_out "Output stream out (m_axis_t*)"
+      apb_in "APB in"
+      apb_out "APB out"
+      macro_inputs "Macro input pins"
+      scan_shift "Scan shift"
+      synchronizers "Synchronizer stages"
+      clock_gate_enables "Clock-gate enables"
+      reset_inputs "Reset inputs"
+      macro_outputs "Other: macro outputs to registers"
+      synchronizer_outputs "Other: synchronizer outputs"
+    }
+    set columns {func_FF shift_FF func_SS shift_SS}
+    set worst {}
+    set counts {}
+    set untimed {}
+    foreach session $columns {
+      foreach record $records($session) {
+        switch [lindex $record 0] {
+          class { dict set worst [lindex $record 1] $session [lrange $record 2 end] }
+          count { dict set counts [lindex $record 1] $session [lindex $record 2] }
+          untimed { dict set untimed $session [lindex $record 1] }
+        }
+      }
+    }
+    set file [open $report_dir/hold_classes.txt w]
+    puts $file "Hold slack by class\n\n$header\n"
+    puts $file [format "%-36s %10s %10s %10s %10s" Class {FF func} {FF shift} {SS func} {SS shift}]
+    dict for {class label} $labels {
+      set cells {}
+      foreach session $columns {
+        if {![dict exists $worst $class $session]} {
+          check_fail "the report of $session holds no hold slack of class $class"
+        }
+        set result [dict get $worst $class $session]
+        lappend cells [expr {[lindex $result 0] eq "timed" ? [format %.1f [lindex $result 1]] : "not timed"}]
+      }
+      puts $file [format "%-36s %10s %10s %10s %10s" $label {*}$cells]
+    }
+    puts $file "\nEndpoints by class\n"
+    puts $file [format "%-36s %10s %10s %10s %10s" Class {FF func} {FF shift} {SS func} {SS shift}]
+    dict for {class label} [dict merge $labels {untimed "Other: no timed hold check"}] {
+      set cells {}
+      foreach session $columns {
+        if {$class eq "untimed"} {
+          lappend cells [llength [dict get $untimed $session]]
+        } elseif {[dict exists $counts $class $session]} {
+          lappend cells [dict get $counts $class $session]
+        } else {
+          lappend cells 0
+        }
+      }
+      puts $file [format "%-36s %10s %10s %10s %10s" $label {*}$cells]
+    }
+    set cells {}
+    foreach session $columns {
+      set total [llength [dict get $untimed $session]]
+      dict for {class sessions} $counts {
+        if {[dict exists $sessions $session]} {
+          incr total [dict get $sessions $session]
+        }
+      }
+      lappend cells $total
+    }
+    puts $file [format "%-36s %10s %10s %10s %10s" "All endpoints" {*}$cells]
+    puts $file "\nWorst endpoint of each class\n"
+    dict for {class label} $labels {
+      puts $file $label
+      foreach session $columns {
+        set result [dict get $worst $class $session]
+        set where [string map {_ " "} $session]
+        if {[lindex $result 0] eq "timed"} {
+          puts $file [format "  %-9s %7.1f  %s from %s" $where {*}[lrange $result 1 end]]
+        } else {
+          puts $file [format "  %-9s no timed hold path" $where]
+        }
+      }
+    }
+    puts $file "\nEndpoints with no timed hold check\n"
+    foreach session $columns {
+      puts $file "  [string map {_ " "} $session]: [join [lsort [dict get $untimed $session]] {, }]"
+    }
+    puts $file [join {
+      ""
+      "Slack in ps, the worst hold path of each class. Register to register"
+      "paths have plain flops at both ends, neither a synchronizer stage nor a"
+      "macro, on one clock. The stream and APB inputs end at the data pins of"
+      "plain flops. The macro, synchronizer, clock-gate and scan classes go by"
+      "their endpoints: the input pins of the memory macros, the D pins of the"
+      "sync_meta and sync_q flops, the ICG cells' pins, and the SI pins and"
+      "scan_out ports. The scan inputs keep their library hold check in the"
+      "functional mode too, because it does not depend on scan_en. The reset"
+      "inputs have set_false_path -hold in both modes, so no hold path from"
+      "them is timed."
+      ""
+      "Each endpoint of the timer is counted once. An endpoint on a macro, a"
+      "synchronizer stage, a clock gate, a scan input or an output port counts"
+      "under that class, and a D pin of a plain flop under the class of the"
+      "start of the path that sets its hold slack. A class's worst path may"
+      "therefore end at an endpoint that is counted under another class."
+    } \n]
+    close $file
+    puts "timing_paths: wrote agreement.txt, worst_paths.txt and hold_classes.txt in $report_dir"
+  }
+
+  if {$failed} {
+    puts "TIMING PATHS FAIL"
+    exit 1
+  }
+  puts "TIMING PATHS PASS"
+} message]} {
+  check_fail $message
+}
