@@ -107,6 +107,22 @@ this file.
      - 0
      - 0
      - 8030
+   * - `closure_timing <closure_timing.rst>`_ (d2a5590)
+     - GDS; whole sign-off run under the outline goal
+     - 63.9
+     - 0
+     - 8.9
+     - 0
+     - 0
+     - 8030
+   * - `eco_stage <eco_stage.rst>`_, `closure_timing <closure_timing.rst>`_ (3e47903)
+     - GDS; whole sign-off run with the input port margin
+     - 64.8
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 8058
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in
