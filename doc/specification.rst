@@ -940,7 +940,10 @@ of the cells or fewer. The accumulator loop is the path most likely to need
 them.
 
 The block has one level. Flat timing across a hierarchy therefore does not
-apply, and the full 3% IR-drop limit belongs to this level.
+apply inside it, and its sign-off holds the drop from its M9 pins to the
+cells within the whole 3%. In the chip the drop of the chip grid adds to the
+block's, so the chip grid gets what the block leaves (*Bael-NPU
+integration*, section Static drop).
 
 Sizes and margins
 -----------------

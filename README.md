@@ -100,6 +100,7 @@ to `build/`.
   clocks, power and the derivation of its sizes.
 - [doc/interface.rst](doc/interface.rst): ports, registers, streams and resets,
   complete enough to verify from.
+- [doc/integration.rst](doc/integration.rst): integrating the block in the chip.
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the
   test or run that covers each.
 - [doc/verification.rst](doc/verification.rst), [doc/models.rst](doc/models.rst)
