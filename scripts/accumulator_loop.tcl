@@ -1,24 +1,8 @@
 # Accumulator loop timing
 
-proc check_fail {message} {
-  puts "accumulator_loop: $message"
-  puts "ACCUMULATOR LOOP FAIL"
-  exit 1
-}
-
-proc env_or {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc need_file {path what} {
-  if {![file isfile $path]} {
-    check_fail "no $what at $path"
-  }
-  return $path
-}
+set check_name accumulator_loop
+set check_title "accumulator loop"
+source [file join [file dirname [file normalize [info script]]] check_procs.tcl]
 
 # Any error of a step ends the check as a failure
 if {[catch {

@@ -1,24 +1,8 @@
 # Worst paths and hold by class
 
-proc check_fail {message} {
-  puts "timing_paths: $message"
-  puts "TIMING PATHS FAIL"
-  exit 1
-}
-
-proc env_or {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc need_file {path what} {
-  if {![file isfile $path]} {
-    check_fail "no $what at $path"
-  }
-  return $path
-}
+set check_name timing_paths
+set check_title "timing paths"
+source [file join [file dirname [file normalize [info script]]] check_procs.tcl]
 
 proc read_file {path} {
   set channel [open $path]
