@@ -231,9 +231,9 @@ within 7.4 ps of their clock's mean arrival (``clock_skew_ns`` and
 The port budgets count from the register nearest the mean arrival, so the
 latency that they assume is the mean. The hand-off constraints state each
 budget against the clock port with the arrivals below, written in their
-comments. These come from the flow's extraction, which the models and the
-SPEF share, while the sign-off figures above come from the sign-off run's
-own extraction. For ``core_clk`` the hand-off means lie 5 to 6 ps below the
+comments. They come from the layout tool's timer on the flow's extraction,
+which also wrote the models and the SPEF, while the sign-off figures above
+come from OpenROAD's timer on the sign-off run's own extraction. For ``core_clk`` the hand-off means lie 5 to 6 ps below the
 sign-off ones, and for ``apb_clk`` within 1.3 ps of them.
 
 .. table:: Arrivals of the hand-off constraints (ps), both modes
@@ -288,8 +288,10 @@ worst hold slack of each port class there from the sign-off run's own timing
 (``make timing-paths`` on its folder, ``build/timing_paths/hold_classes.txt``,
 and for the scan ports its endpoint table, both in the run record *Closure
 under the outline limit*), and beside it from the views' port timing, which
-the models follow within 1.5 ps. The two differ by their extraction and by
-the register nearest the mean that each counts the budgets from.
+the models follow within 1.5 ps. The two differ by their timer and
+extraction, as above, and by the register nearest the mean that each counts
+the budgets from. On the output stream the views read 15.6 ps less, so plan
+with the smaller figure until your own flat run has timed the block.
 
 .. table:: Hold slack at ff by port class (ps)
 
