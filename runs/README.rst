@@ -123,6 +123,14 @@ this file.
      - 0
      - 0
      - 8058
+   * - `release_1_0 <release_1_0.rst>`_ (7261b0f)
+     - GDS; make signoff and the --release run from a clean checkout
+     - 64.8
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 8058
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in
@@ -132,8 +140,8 @@ Pictures
 --------
 
 The pictures ``layout.png`` and ``layout_routed.png`` are generated from the
-finished layout of the full sign-off run (the finished DEF with SHA-256
-c0741370), so do not edit them by hand. ``make picture`` writes both into
+finished layout of release 1.0 (commit 7261b0f, finished DEF with SHA-256
+76e4028a), so do not edit them by hand. ``make picture`` writes both into
 ``build/flow/``, and ``make record-picture`` copies them here.
 
 ``layout.png`` is drawn by ``scripts/floorplan_picture.py`` in KLayout. It

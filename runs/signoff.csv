@@ -1,15 +1,15 @@
 name,figure,value
 bael_npu,bench_tile_cycles,9216
-bael_npu,cell_area_um2,8029.88
+bael_npu,cell_area_um2,8057.62
 bael_npu,core_area_um2,32943.6
 bael_npu,die_area_um2,34865.3
 bael_npu,excepted_endpoints,2688
 bael_npu,exceptions,12
-bael_npu,hold_slack_ns,0.008871
+bael_npu,hold_slack_ns,0.009928
 bael_npu,max_delays_ns,5.889
 bael_npu,period_ns,0.889
-bael_npu,power_mw,73.631
-bael_npu,setup_slack_ns,0.06387
+bael_npu,power_mw,73.6347
+bael_npu,setup_slack_ns,0.064797
 bael_npu,synth_cells,43862
 bael_npu,timed_endpoints,48029
-bael_npu,wire_length_um,546754
+bael_npu,wire_length_um,546980

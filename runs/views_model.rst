@@ -319,6 +319,15 @@ The largest difference is at ``core_rst_n``, +283.7 ps at ss. Outside the
 resets it is -2.0 ps at ``scan_out[0]`` (setup, ff), and the model reads less
 slack than flat timing at most groups where the two differ by over 1 ps.
 
+The table is of the layout of commit 7382899. The input port margin of
+commit 3e47903 changed the layout, and ``make signoff`` at the release
+commit 7261b0f compared the views of that layout again and passed: every
+group outside the resets lay within 2.0 ps (-1.997 ps at ``scan_out[0]``,
+setup, ff), ``core_rst_n`` read +283.7 ps (ss) and +176.1 ps (ff) too much
+in the model, and the APB inputs rose to 32.9 ps of hold at ff (flat) and
+the scan inputs to 39.6 ps. The hand-off constraints again matched the
+project's within 1 ps at every group.
+
 What the model does not carry
 -----------------------------
 
