@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7261b0f, tagged ``v1.0``. It was cloned into a fresh
+Release 1.0 is commit 7261b0f. It was cloned into a fresh
 folder beside the project's other checkouts, with ``build/`` a link to an
 empty folder, and built and judged twice.
 

@@ -13,7 +13,7 @@ sign-off configuration and the records of its runs.
 
 ## Release 1.0
 
-Release 1.0 is commit 7261b0f (tag `v1.0`). From a clean checkout of that
+Release 1.0 is commit 7261b0f. From a clean checkout of that
 commit, with `build/` empty, `make signoff` rebuilt every stage from
 synthesis to the hand-off views, and the sign-off run and the project's own
 checks passed. `signoff run signoff/bael_npu.toml --release` then passed on
