@@ -27,3 +27,65 @@ bench-4state:
 	  fi; \
 	done < $(BENCH_4STATE_DIR)/runs.txt; \
 	exit $$failed
+
+# Testbench of the functional ECO
+# The patched sources come from the main Makefile's eco-sources target.
+ECO_BENCH_SRC = build/eco/symmetric_saturation/src
+ECO_BENCH_DESIGN = designs/bael_npu_symmetric_saturation.json
+ECO_BENCH_CASES = tests/cases/symmetric_saturation
+ECO_BENCH_NEW_CASES = saturate1 saturate2
+ECO_BENCH_4STATE_DIR ?= build/eco/symmetric_saturation/bench-4state
+ECO_BENCH_RELEASE_DIR ?= build/eco/symmetric_saturation/bench-release
+BENCH_BUILD_THREADS ?= 4
+
+.PHONY: eco-bench-4state eco-bench-release
+
+# Every plusargs entry of the ECO's design file on the patched sources
+eco-bench-4state: $(ECO_BENCH_SRC)/patched
+	@mkdir -p $(ECO_BENCH_4STATE_DIR)
+	@python3 -c 'import json; d = json.load(open("$(ECO_BENCH_DESIGN)")); print("\n".join(d["bench"]["files"] + d["files"]))' > $(ECO_BENCH_4STATE_DIR)/files.f
+	@printf '%s\n' $(BENCH_MODELS) >> $(ECO_BENCH_4STATE_DIR)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("$(ECO_BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(ECO_BENCH_4STATE_DIR)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | sed 's|+cases=[^ ]*/|+cases=|' | tr -d '+' | tr ' ' ','); \
+	  log=$(ECO_BENCH_4STATE_DIR)/$$name.log; \
+	  if $(SIMULATOR) -f $(ECO_BENCH_4STATE_DIR)/files.f --top bael_npu_tb --timescale 1ns/1ps -I$(ECO_BENCH_SRC)/tb \
+	       --threads $(BENCH_THREADS) --build-threads $(BENCH_BUILD_THREADS) \
+	       $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "eco-bench-4state: $$name passed"; \
+	  else \
+	    echo "eco-bench-4state: $$name FAILED, see $$log"; failed=1; \
+	  fi; \
+	done < $(ECO_BENCH_4STATE_DIR)/runs.txt; \
+	exit $$failed
+
+# The patched bench's extremes run on the released RTL. Release 1.0 saturates
+# to -128, so this target passes only when the run fails and each of the new
+# cases shows mismatches of its own. The run goes on past the first failure,
+# so that every case is compared.
+eco-bench-release: $(ECO_BENCH_SRC)/patched
+	@mkdir -p $(ECO_BENCH_RELEASE_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(ECO_BENCH_RELEASE_DIR)/files.f
+	@printf '%s\n' $(ECO_BENCH_SRC)/tb/bael_npu_tb.sv $(BENCH_MODELS) >> $(ECO_BENCH_RELEASE_DIR)/files.f
+	@log=$(ECO_BENCH_RELEASE_DIR)/extremes.log; \
+	echo "eco-bench-release: extremes run of the patched bench on rtl/"; \
+	status=0; \
+	$(SIMULATOR) -f $(ECO_BENCH_RELEASE_DIR)/files.f --top bael_npu_tb --timescale 1ns/1ps -I$(ECO_BENCH_SRC)/tb \
+	  --threads $(BENCH_THREADS) --build-threads $(BENCH_BUILD_THREADS) \
+	  +test=extremes +seed=12 +cases=$(ECO_BENCH_CASES) +keep_going +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	echo "eco-bench-release: simulator exit status $$status, log $$log"; \
+	grep -m 1 -E '^BENCH FAIL extremes: tile' $$log | sed 's/^/eco-bench-release: first mismatch: /' || true; \
+	awk '/^bench: configure /{name = $$3} /^BENCH FAIL extremes: tile/{count[name]++} \
+	  END{for (name in count) printf "eco-bench-release: %s: %d mismatched beats\n", name, count[name]}' $$log | sort; \
+	if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+	  echo "eco-bench-release: FAILED, the released RTL did not fail the run"; exit 1; \
+	fi; \
+	for name in $(ECO_BENCH_NEW_CASES); do \
+	  if ! awk -v want=$$name '/^bench: configure /{name = $$3} \
+	         /^BENCH FAIL extremes: tile/{if (name == want) found = 1} \
+	         END{exit !found}' $$log; then \
+	    echo "eco-bench-release: FAILED, case $$name shows no mismatch"; exit 1; \
+	  fi; \
+	done; \
+	echo "eco-bench-release: passed, the released RTL fails each new case"
