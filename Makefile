@@ -90,21 +90,116 @@ $(eval $(call flow_stage,9_finish,$(FLOW_DIR)/8_2_eco.odb,flow/finish.tcl,tools/
 PLACED = $(FLOW_DIR)/6_detail_place
 FINAL = $(FLOW_DIR)/9_finish
 
-# A change list from eco/NAME/changes.tcl, through the ECO stage and finish
-# on a copy of the frozen routed database, so that the frozen flow still
-# rebuilds its own (make eco-run ECO=NAME)
-ECO ?=
+
+# Functional ECO on the released layout
+# The patches in eco/NAME/ are applied to copies of rtl/, tb/ and model/,
+# the patched RTL is synthesized again, and the change list derived from
+# that netlist runs on the release's finished database. The released
+# sources and stages stay as they are.
+ECO ?= symmetric_saturation
 ECO_DIR = build/eco/$(ECO)
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(foreach part,rtl tb model,eco/$(ECO)/$(part).patch)
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST = $(ECO_DIR)/synth/$(TOP).v
+
+.PHONY: eco-sources eco-synth
+
+eco-sources: $(ECO_SRC)/patched
+eco-synth: $(ECO_NETLIST)
+
+# Patched copies of the sources
+$(ECO_DIR)/sources.sha: FORCE
+	@scripts/stamp.sh $@ -- $(ECO_PATCHES) rtl tb model
+
+$(ECO_SRC)/patched: $(ECO_DIR)/sources.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	done
+	touch $@
+
+# Synthesis of the patched RTL, with the release's script and constraints
+$(ECO_DIR)/synth/inputs.sha: FORCE $(ECO_SRC)/patched
+	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(LANES) "$(SYNTHESIS_VERSION)" -- design.json $(ECO_RTL) tools/synth.tcl $(SDC_FILES)
+
+$(ECO_NETLIST): $(ECO_DIR)/synth/inputs.sha
+	@echo "eco-synth: $(ECO), LANES=$(LANES)"
+	@mkdir -p $(ECO_DIR)/synth
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SDC=$(FLOW_SDC) SYNTH_OUT=$(ECO_DIR)/synth \
+	  RTL_FILES="$(ECO_RTL)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 | tee $(ECO_DIR)/synth/synth.log
+
+# Change list derived from the patched netlist
+# make eco-changes writes eco/NAME/changes.tcl, and make eco-changes-check
+# derives it again into build/ and fails if the committed one differs.
+DERIVE_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+DERIVE = python3 scripts/derive_change_list.py --liberty $(DERIVE_LIBS) --new $(ECO_NETLIST) --top $(TOP) \
+  --hold scan_en=0 --hold test_mode=0 --ignore-port 'scan_out[*]' --old $(FLOW_DIR)/9_finish.v \
+  --def $(FLOW_DIR)/9_finish.def --prefix eco_sat_
+
+.PHONY: eco-changes eco-changes-check eco-derive-self-test
+
+eco-changes: $(ECO_NETLIST) $(FLOW_DIR)/9_finish.odb
+	@mkdir -p $(ECO_DIR)
+	$(DERIVE) --out eco/$(ECO)/changes.tcl --report $(ECO_DIR)/changes.rpt 2>&1 | tee $(ECO_DIR)/derive.log
+
+eco-changes-check: $(ECO_NETLIST) $(FLOW_DIR)/9_finish.odb
+	@mkdir -p $(ECO_DIR)
+	$(DERIVE) --out $(ECO_DIR)/changes.tcl --report $(ECO_DIR)/changes.rpt 2>&1 | tee $(ECO_DIR)/derive.log
+	@if diff -u eco/$(ECO)/changes.tcl $(ECO_DIR)/changes.tcl > $(ECO_DIR)/changes.diff; then \
+	  echo "eco-changes-check: the committed change list equals a fresh derivation"; \
+	else \
+	  echo "eco-changes-check: the committed change list differs, see $(ECO_DIR)/changes.diff"; exit 1; \
+	fi
+
+# The derivation's check must fail on a damaged patch
+eco-derive-self-test: $(ECO_NETLIST) $(FLOW_DIR)/9_finish.odb
+	@mkdir -p $(ECO_DIR)/self_test
+	for damage in drop rewire; do \
+	  if $(DERIVE) --self-test $$damage > $(ECO_DIR)/self_test/$$damage.log 2>&1; then \
+	    echo "eco-derive-self-test: the check passed a patch with damage '$$damage'"; exit 1; \
+	  fi; \
+	  grep -m 1 'check: FAILED' $(ECO_DIR)/self_test/$$damage.log | sed "s/^/eco-derive-self-test: $$damage: /"; \
+	done
+	@echo "eco-derive-self-test: the check failed on every damaged patch"
+
+# Change list on the release's finished layout, then fill and final views
+ECO_CHANGES = eco/$(ECO)/changes.tcl
+RELEASE_FINAL = $(FLOW_DIR)/9_finish
+ECO_FINAL = $(ECO_DIR)/11_finish
 ECO_FLOW = NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LANES=$(LANES) THREADS=$(THREADS)
 
-$(ECO_DIR)/8_2_eco.odb: $(FLOW_DIR)/8_2_eco.odb eco/$(ECO)/changes.tcl flow/eco.tcl
-	@mkdir -p $(ECO_DIR)
-	$(ECO_FLOW) FLOW_IN=$< FLOW_OUT=$@ ECO_CHANGES=eco/$(ECO)/changes.tcl $(PNR_CHECKED) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/8_2_eco.log
+.PHONY: eco-layout eco-run
 
-$(ECO_DIR)/9_finish.odb: $(ECO_DIR)/8_2_eco.odb flow/finish.tcl
-	$(ECO_FLOW) FLOW_IN=$< FLOW_OUT=$@ $(PNR_CHECKED) flow/finish.tcl 2>&1 | tee $(ECO_DIR)/9_finish.log
 
-eco-run: $(ECO_DIR)/9_finish.odb
+eco-run eco-layout: $(ECO_FINAL).odb
+
+# Views of the ECO's finished layout, after the release's
+.PHONY: eco-views
+eco-views: views $(ECO_FINAL).odb
+	$(MAKE) --no-print-directory views FINAL=$(ECO_FINAL) VIEW_DIR=$(ECO_DIR)/views
+
+$(ECO_DIR)/10_eco_change.sha: FORCE $(RELEASE_FINAL).odb
+	@scripts/stamp.sh $@ TOP=$(TOP) "$(PNR_VERSION)" -- $(RELEASE_FINAL).odb $(ECO_CHANGES) flow/eco_change.tcl $(FLOW_COMMON) \
+	  tools/hooks/eco_change.tcl tools/hooks/eco_change_repair.tcl tools/hooks/scenes.tcl $(SDC_FILES)
+
+$(ECO_DIR)/10_eco_change.odb: $(ECO_DIR)/10_eco_change.sha
+	@echo "flow: $(ECO) 10_eco_change"
+	$(ECO_FLOW) FLOW_IN=$(RELEASE_FINAL).odb FLOW_OUT=$@ ECO_CHANGES=$(ECO_CHANGES) \
+	  $(PNR_CHECKED) flow/eco_change.tcl 2>&1 | tee $(basename $@).log
+
+$(ECO_FINAL).sha: FORCE $(ECO_DIR)/10_eco_change.odb
+	@scripts/stamp.sh $@ TOP=$(TOP) "$(PNR_VERSION)" -- $(ECO_DIR)/10_eco_change.odb flow/finish.tcl $(FLOW_COMMON) \
+	  tools/hooks/finish.tcl tools/hooks/scenes.tcl $(SDC_FILES)
+
+$(ECO_FINAL).odb: $(ECO_FINAL).sha
+	@echo "flow: $(ECO) 11_finish"
+	$(ECO_FLOW) FLOW_IN=$(ECO_DIR)/10_eco_change.odb FLOW_OUT=$@ \
+	  $(PNR_CHECKED) flow/finish.tcl 2>&1 | tee $(basename $@).log
 
 floorplan: $(FLOW_DIR)/4_scan_swap.odb
 place: $(PLACED).odb
@@ -142,8 +237,24 @@ view_corner = $(lastword $(subst _, ,$(1)))
 # checks against their clock, not by their bound.
 MODEL_TOLERANCE = 5
 
+# An ECO's views are built from its finished layout into its own folder, and
+# its abstract must equal the release's, on which the chip is already
+# placed and routed (make eco-views)
+RELEASE_VIEW_DIR = build/views
+ifneq ($(VIEW_DIR),$(RELEASE_VIEW_DIR))
+VIEW_CHECKS = $(VIEW_DIR)/lef_equal.txt
+endif
+
 views: $(GDS) $(VIEW_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP)_lvs.v \
-  $(VIEW_DIR)/$(TOP).spef $(VIEW_TIMING)/sdc_equivalence.txt views-compare
+  $(VIEW_DIR)/$(TOP).spef $(VIEW_TIMING)/sdc_equivalence.txt views-compare $(VIEW_CHECKS)
+
+$(VIEW_DIR)/lef_equal.txt: $(VIEW_DIR)/$(TOP).lef
+	@echo "views: comparing $< with the release's $(RELEASE_VIEW_DIR)/$(TOP).lef"
+	@if diff -u $(RELEASE_VIEW_DIR)/$(TOP).lef $< > $(VIEW_DIR)/lef_diff.txt; then \
+	  echo "views: the abstract equals the release's" | tee $@; \
+	else \
+	  echo "views: the abstract differs from the release's, see $(VIEW_DIR)/lef_diff.txt"; exit 1; \
+	fi
 
 views-compare: $(VIEW_TIMING)/model_comparison.txt
 
@@ -349,11 +460,27 @@ checks-self-test: $(PLACED).odb
 	NETLIST=tests/cases/vt_share/slvt_light.v $(CHECK_PNR) scripts/vt_share.tcl > $(CHECKS_DIR)/self_test/vt_share_light.log 2>&1
 	@echo "checks-self-test: every check failed on its bad input and passed on its good one"
 
-# Full sign-off, then the project's own checks
-signoff: $(FINAL).odb $(GDS) views
+# The ECO's bench, mutants and project checks
+ECO_CONFIG = signoff/$(TOP)_$(ECO).toml
+
+.PHONY: eco-bench eco-mutants eco-checks
+
+eco-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff-eco-bench
+
+eco-mutants: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only mutants --out build/signoff-eco-mutants
+
+eco-checks: $(ECO_FINAL).odb
+	$(MAKE) --no-print-directory checks FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_DIR)/checks
+
+# Full sign-off of the release and the ECO, each with the project's own checks
+signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST)
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run $(ECO_CONFIG) --out build/signoff-eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # Test inputs from the reference model
@@ -367,7 +494,7 @@ build/cases/written: build/cases/inputs.sha
 	touch $@
 
 # Continuous integration
-CI_STEPS = bench mutants place equiv early check-floorplan checks-self-test
+CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv early check-floorplan checks-self-test
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
