@@ -1,7 +1,5 @@
-# Repair of the functional ECO's cells
+# Sizing of the functional ECO's cells
 
-# Repair setup and limits on extracted parasitics with a margin, route the
-# changes and extract again. Wires of other nets are not moved to faster
-# layers, so that only the new cells' nets are routed again.
-repair_routed_timing -extract_args [list -ext_model_file $::rules] -setup_margin $::eco_setup_margin \
-  -skip_hold -skip_layers
+# Repair setup by sizing, threshold swaps and pin swaps alone, so that the
+# repair adds no cell and the start cells, held by dont_touch, stay as they are
+repair_timing -setup -setup_margin $::eco_setup_margin -sequence {size vt_swap swap}
