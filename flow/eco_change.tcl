@@ -88,6 +88,34 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $locked] start cells locked"
 detailed_placement
+
+# Size the new cells for setup
+# Every start cell is held by dont_touch, and the hook sizes and swaps the
+# threshold of new cells only, on placement estimates with a margin, so
+# that no buffer is added and the changed nets are routed once.
+unset_dont_use $slvt_cells
+set_dont_use $dont_use
+set start_names {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before_cells [$inst getName]]} {
+    lappend start_names [$inst getName]
+  }
+}
+set_dont_touch [get_cells $start_names]
+estimate_parasitics -placement
+set placed_slack {}
+foreach scene $corners {
+  lappend placed_slack [format "placed at %s: setup %.1f ps" $scene [sta::worst_slack -max -scene $scene]]
+  puts "eco: [lindex $placed_slack end]"
+}
+set eco_setup_margin 30
+run_hook eco_change_repair
+foreach scene $corners {
+  lappend placed_slack [format "sized at %s: setup %.1f ps" $scene [sta::worst_slack -max -scene $scene]]
+  puts "eco: [lindex $placed_slack end]"
+}
+unset_dont_touch [get_cells $start_names]
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -138,6 +166,7 @@ set report [open $reports/eco_change.rpt w]
 puts $report "Functional ECO, change list $changes"
 puts $report ""
 puts $report [join $before_slack "\n"]
+puts $report [join $placed_slack "\n"]
 puts $report [join $after_slack "\n"]
 puts $report $summary
 foreach {title items} [list "Added" $added "Removed" $removed "Resized" $resized "Moved" $moved "Rerouted" $rerouted] {
