@@ -103,7 +103,7 @@ stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan, and the RTL ties scan_out low"
 
 [power]
-workload = "test=workload,seed=1"
+workload = "test=workload,seed=1,cases=symmetric_saturation"
 
 # The release's finished layout, on which the change list runs
 # The ECO stage takes out the fill and the finish stage places it again.
