@@ -143,11 +143,30 @@ channel:
    (A. Marganitz, "Untersuchungen zur Implementierung digitaler Filter auf
    FPGAs", section 3, rounding with zero mean error). With ``shift`` 0, ``q``
    is ``p``.
-4. The result is ``q`` saturated to -128..127.
+4. The result is ``q`` saturated to the bound of the release in the table
+   below.
 
 For ``shift`` greater than 0, let ``t = p >> shift`` (arithmetic) and
 ``r = p - (t << shift)``, with ``h = 2**(shift-1)``. Then ``q = t + 1`` when
 ``r > h``, or when ``r = h`` and ``t`` is odd, and ``q = t`` otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Saturation bound
+     - Result for ``q`` of -128 or below
+   * - 1.0
+     - -128..127
+     - -128
+   * - 1.1
+     - -127..127
+     - -127
+
+Both layers use the same bound, so from release 1.1 on no layer-1 result of
+-128 enters layer 2 and no output byte is -128 (0x80). With ReLU enabled a
+result is never negative, and nothing changes. Input pixels are not
+saturated, so the input stream may still carry -128.
 
 Stripe geometry
 ---------------
