@@ -1065,6 +1065,12 @@ the routed block. From then on a change to ``rtl/`` needs a reason from a
 report, a review or a failing test, and its commit message gives that reason.
 The testbench, the models and the layout scripts are not frozen.
 
+Release 1.0 is commit 7261b0f. Since then its RTL and testbench are locked,
+and later changes of function are made as ECOs on its layout. Release 1.1 is
+release 1.0 with one functional ECO, ``symmetric_saturation``, which
+saturates every requantizer result to -127..127 (*Bael-NPU interface*,
+section Convolution).
+
 ECO stage
 ---------
 
@@ -1077,14 +1083,22 @@ extracted wires with 5 ps of hold margin, and routes what it changed. Its
 report, ``build/flow/reports/eco.rpt``, lists the cells added, removed and
 resized, the nets rerouted and the slack before and after.
 
-A change asked for as an ECO leaves ``rtl/`` and ``flow/`` as they are, so
-that make still rebuilds the frozen database. It is written as a change list,
-``eco/NAME/changes.tcl``, which edits the routed database. The change list
-runs between the two calls of incremental global routing, and it must
-destroy the wires of every net whose pins it changes, so that only those
-nets are routed again. ``make eco-run ECO=NAME`` takes a copy of the frozen
-database after its own ECO stage through the same stage with the change
-list, and finishes it, in ``build/eco/NAME/``. A change of function also
-needs its RTL change as a patch in ``eco/NAME/`` that make applies to a copy
-of the sources, and every ECO gets a sign-off configuration of its own with
-the same limits and a ``[frozen]`` table.
+A change asked for as an ECO leaves ``rtl/``, ``tb/`` and the release's
+stages as they are, so that make still rebuilds the released database. Its
+RTL, testbench and model changes are patches in ``eco/NAME/``, which make
+applies to copies under ``build/eco/NAME/src/`` (``make eco-sources``), and
+the patched RTL is synthesized again with the release's script
+(``make eco-synth``). The layout change is a change list,
+``eco/NAME/changes.tcl``, derived from that netlist by
+``scripts/derive_change_list.py``. ``make eco-run ECO=NAME`` runs it on the
+release's finished database in the functional ECO stage
+(``flow/eco_change.tcl``, ``10_eco_change``), which takes out the fill, runs
+the change list between the two calls of incremental global routing, locks
+every start cell while the new cells are legalized, and routes the nets
+whose wires the change list destroyed. The finish stage (``11_finish``) then
+fills the rows again. The stage's report, ``build/eco/NAME/reports/eco_change.rpt``,
+lists the cells added, removed, resized and moved, the nets rerouted and the
+slack before and after at ss and ff. With an empty change list the two
+stages rebuild the release's finished DEF byte for byte. Every ECO has a
+sign-off configuration of its own, ``signoff/bael_npu_NAME.toml``, with the
+same limits, a ``[frozen]`` table and goals on the frozen figures.
