@@ -479,6 +479,7 @@ signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST)
 	status=0; \
 	signoff run $(CONFIG) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-changes-check || status=1; \
 	signoff run $(ECO_CONFIG) --out build/signoff-eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
