@@ -13,3 +13,17 @@ bael_npu,setup_slack_ns,0.064797
 bael_npu,synth_cells,43862
 bael_npu,timed_endpoints,48029
 bael_npu,wire_length_um,546980
+bael_npu_symmetric_saturation,bench_tile_cycles,9216
+bael_npu_symmetric_saturation,cell_area_um2,8060.77
+bael_npu_symmetric_saturation,core_area_um2,32943.6
+bael_npu_symmetric_saturation,die_area_um2,34865.3
+bael_npu_symmetric_saturation,excepted_endpoints,2688
+bael_npu_symmetric_saturation,exceptions,12
+bael_npu_symmetric_saturation,hold_slack_ns,0.009922
+bael_npu_symmetric_saturation,max_delays_ns,5.889
+bael_npu_symmetric_saturation,period_ns,0.889
+bael_npu_symmetric_saturation,power_mw,73.641
+bael_npu_symmetric_saturation,setup_slack_ns,0.0639
+bael_npu_symmetric_saturation,synth_cells,43970
+bael_npu_symmetric_saturation,timed_endpoints,48029
+bael_npu_symmetric_saturation,wire_length_um,548066
