@@ -246,6 +246,58 @@ verdict at every lane count, and ``tile_cycles`` read 9,216, 7,488 and 6,192.
      - O3, R3
      - 0.5
 
+Release 1.1 testbench
+---------------------
+
+Release 1.1 saturates every result to -127..127 (*Bael-NPU interface*,
+section Convolution). Its testbench and model are the released ones with
+the symmetric saturation ECO's patches, which make applies to copies in
+``build/eco/symmetric_saturation/src/`` (``make eco-sources``). The released
+``tb/`` and ``model/`` stay as they are.
+
+The patched model saturates to -127..127. Its self-test checks 36 products
+with known results, among them products that round to exactly -128
+(``-128 >> 0``, ``-255 >> 1``, ``-510 >> 2``) and far below it
+(``-(2**39) >> 31``), all of which give -127. With the released model's
+bound the same table fails on eight of them. The patched model writes every
+case again into ``tests/cases/symmetric_saturation/``, where eight of the
+released cases expect other bytes, and adds ``saturate1`` and ``saturate2``.
+In both, ReLU is off and each channel of the layer under test rounds to
+exactly -128 or below on a sweep of every pixel value. ``saturate1`` tests
+layer 1, and its layer 2 adds one, so that a layer-1 result of -128 would
+leave the block as -127 where -126 is due. ``saturate2`` tests layer 2. The
+model counts 772 layer-1 results of exactly -128 and 577 below it in
+``saturate1``, and 3,077 and 2,112 in layer 2 of ``saturate2``.
+
+The patched testbench runs the two new cases in ``+test=extremes`` after
+the four it ran before, and every run fails on any output beat with a byte
+of 0x80. Each run reads its cases from the new folder
+(``+cases=tests/cases/symmetric_saturation``), as
+``designs/bael_npu_symmetric_saturation.json`` lists them. The run count
+stays at twelve::
+
+    make eco-sources
+    signoff run signoff/bael_npu_symmetric_saturation.toml --only design,bench
+
+``make eco-bench-4state`` runs the twelve runs in the four-state simulator.
+``make eco-bench-release`` runs the patched extremes run on the released RTL
+with ``+keep_going``, and passes only when the run fails and each new case
+shows mismatches of its own. On release 1.0 the run reported::
+
+    BENCH FAIL extremes: tile 0 pixel 0: expected 817f817fc040817f (user 1, last 0), seen 807f807fc040807f (user 1, last 0)
+    eco-bench-release: extreme_plain: 1024 mismatched beats
+    eco-bench-release: round1: 69 mismatched beats
+    eco-bench-release: saturate1: 256 mismatched beats
+    eco-bench-release: saturate2: 1024 mismatched beats
+
+On the patched RTL all twelve runs pass in Verilator (the extremes run in
+0.8 s) and in the four-state simulator. Coverage and mutants of the patched
+RTL are those of the ECO's sign-off run: 100% of lines, 99.1% of branches,
+29 of 30 mutants caught and 20 of 20 in control logic, with the same
+column-cache survivor as release 1.0. That draw holds no mutant on the
+changed saturation lines, so the failing run on release 1.0 is what shows
+that the testbench sees the change.
+
 Review findings
 ---------------
 
