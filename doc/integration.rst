@@ -53,6 +53,43 @@ own layout.
 and the model with flat timing, and fails when they disagree (run record
 *Hand-off views and the model against flat timing*).
 
+Release 1.1 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 is release 1.0 with the symmetric saturation ECO, which changes
+the logic of the requantizer's saturation and nothing at the block's edge.
+``make eco-views`` writes its views into
+``build/eco/symmetric_saturation/views/`` from the ECO's finished layout,
+with the same names. The table says which of them you must replace.
+
+.. list-table:: Release 1.1 views against release 1.0
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Release 1.1
+   * - ``bael_npu.lef``
+     - Equal to release 1.0's, byte for byte. ``make eco-views`` fails if
+       it is not, so the chip's placement and routing around the block
+       stand.
+   * - ``bael_npu.gds``
+     - Changed: the ECO's cells and wires inside the block
+   * - ``bael_npu.v``, ``bael_npu_lvs.v``, ``bael_npu.spef``
+     - Changed: 37 cells added and 4 removed in the requantizer
+   * - ``bael_npu_ss.lib``, ``bael_npu_ff.lib``, ``bael_npu_tt.lib``
+     - Changed, because they are written again from the ECO's layout.
+       ``make eco-views`` compares them with flat timing of the ECO's
+       layout, with the same tolerance as for release 1.0.
+   * - ``bael_npu_func_*.sdc``, ``bael_npu_shift_*.sdc``
+     - Changed in their numbers, because the script takes another reference
+       register once the mean clock arrival moves by 0.02 ps. The budgets
+       they state are the same, and ``make eco-views`` holds them to the
+       project's constraints within 1 ps as for release 1.0.
+
+The ports, pins, pin order, outline, clock tree and placement of every
+release 1.0 cell are unchanged, which the ECO's sign-off run checks against
+the release's finished layout.
+
 Outline
 -------
 
