@@ -1094,8 +1094,10 @@ the patched RTL is synthesized again with the release's script
 release's finished database in the functional ECO stage
 (``flow/eco_change.tcl``, ``10_eco_change``), which takes out the fill, runs
 the change list between the two calls of incremental global routing, locks
-every start cell while the new cells are legalized, and routes the nets
-whose wires the change list destroyed. The finish stage (``11_finish``) then
+every start cell while the new cells are legalized, repairs slew and sizes
+the new cells for setup on placement estimates while every start cell is
+held by dont_touch, and routes the nets whose wires the change list
+destroyed. The finish stage (``11_finish``) then
 fills the rows again. The stage's report, ``build/eco/NAME/reports/eco_change.rpt``,
 lists the cells added, removed, resized and moved, the nets rerouted and the
 slack before and after at ss and ff. With an empty change list the two
