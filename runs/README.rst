@@ -131,6 +131,31 @@ this file.
      - 0
      - 0
      - 8058
+   * - `eco_symmetric_saturation <eco_symmetric_saturation.rst>`_ (uncommitted routed repair, after 0780a2f)
+     - ECO GDS; whole ECO sign-off run, failed goals (134 nets rerouted), power and ir (workload name)
+     - 27.7
+     - 0
+     - 9.9
+     -
+     - 0
+     - 8061
+   * - `eco_symmetric_saturation <eco_symmetric_saturation.rst>`_ (5ee7d9f)
+     - ECO GDS; whole ECO sign-off run with --record
+     - 63.9
+     - 0
+     - 9.9
+     -
+     - 0
+     - 8061
+   * - `release_1_1 <release_1_1.rst>`_ (5ee7d9f)
+     - GDS of both releases; make signoff and the ECO's --release run from a
+       clean checkout
+     - 63.9
+     - 0
+     - 9.9
+     -
+     - 0
+     - 8061
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

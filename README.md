@@ -11,40 +11,60 @@ column caches. This repository holds one hard macro, `bael_npu`, in ASAP7 at
 testbench, constraints by mode, the layout flow from synthesis to GDS, the
 sign-off configuration and the records of its runs.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 7261b0f. From a clean checkout of that
-commit, with `build/` empty, `make signoff` rebuilt every stage from
-synthesis to the hand-off views, and the sign-off run and the project's own
-checks passed. `signoff run signoff/bael_npu.toml --release` then passed on
-the same build. The commits after it change only documents and run records.
-[runs/release_1_0.rst](runs/release_1_0.rst) has the report's lines. Every
-figure below comes from that `make signoff` run.
+Release 1.0 is commit 7261b0f. From a clean checkout of that commit, with
+`build/` empty, `make signoff` rebuilt every stage from synthesis to the
+hand-off views, and the sign-off run and the project's own checks passed.
+`signoff run signoff/bael_npu.toml --release` then passed on the same build.
+[runs/release_1_0.rst](runs/release_1_0.rst) has the report's lines.
 
-The picture is that layout, generated from its finished DEF by
+Release 1.1 is release 1.0 with one functional ECO, the symmetric saturation
+of the requantizer (every result saturates to -127..127, see
+[doc/interface.rst](doc/interface.rst)). Its RTL, testbench and model changes
+are patches in `eco/symmetric_saturation/`, and its layout is release 1.0's
+finished layout with a change list of 36 cells, derived from the patched
+RTL's netlist, plus one slew buffer. The released sources and stages are
+unchanged, and `make signoff` still rebuilds release 1.0's finished DEF
+byte for byte (SHA-256 76e4028a). The ECO, its failing test run on release
+1.0 and its sign-off are in
+[runs/eco_symmetric_saturation.rst](runs/eco_symmetric_saturation.rst), and
+the release runs in [runs/release_1_1.rst](runs/release_1_1.rst).
+
+The picture is release 1.0's layout, generated from its finished DEF by
 `scripts/floorplan_picture.py` (`make picture`, then `make record-picture`).
 It shows the macros by instance, the standard cells shaded by unit, the
 placement region of the MAC array dashed and the signal pins in red. The
 same layout with its routing is [runs/layout_routed.png](runs/layout_routed.png).
+Release 1.1 keeps every pin, macro and start cell in its place.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps, slack at least 0 | +64.8 ps, on the `m_axis_tready` input path |
-| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register |
-| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps |
-| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop |
-| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 |
-| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) |
-| SLVT share of the cells | at most 25% | 2.51% |
-| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) |
-| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed |
-| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) |
-| Pins | north and south edges only | passes the floorplan check |
-| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean |
-| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 |
-| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate |
+The release 1.0 figures come from `make signoff` at commit 7261b0f, and the
+release 1.1 figures from `make signoff` at commit 5ee7d9f in a clean
+checkout, with the ECO's sign-off configuration
+`signoff/bael_npu_symmetric_saturation.toml`.
+
+| Target | Specification | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps, slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path |
+| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path |
+| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps |
+| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop |
+| Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 |
+| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 |
+| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline |
+| SLVT share of the cells | at most 25% | 2.51% | 2.53% |
+| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) |
+| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed |
+| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) |
+| Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check |
+| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 |
+| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean |
+| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW |
+| ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 |
+| ECO nets rerouted | goal of the ECO: at most 110 | | 104 |
+| Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change |
 
 The stream input paths set the clock, and the hold margin of each endpoint
 class at FF, before and after the input-port margin of the routed repair,
@@ -58,13 +78,19 @@ arrival, and the macros' clock pins lead the register leaves by at least
 
 ## Status
 
-Closed: the full sign-off run ends with SIGNOFF PASS at every target above,
-in both modes at SS, TT and FF, the `--release` run passes, and `make
-checks` passes (scan shift through all eight chains, no unknown control
-output after reset, accumulator loop and SLVT share, Vt share, final-layout
-floorplan, pin, layer and chain targets). Nothing stands in `signoff/pending`
-or `tb/pending`. The RTL is frozen at commit 59d7ef7 (see the specification's
-section on RTL freeze).
+Closed for both releases. At commit 5ee7d9f, the commit of release 1.1,
+`make signoff` in a clean checkout rebuilt release 1.0 to the same finished
+DEF and passed its sign-off run and `make checks` as at release 1.0, then
+built the ECO through finish and its views and passed the ECO's sign-off
+run, with the frozen check and the ECO's goals, and the same project checks
+on the ECO's layout (`make eco-checks`: scan shift through all eight chains,
+no unknown control output after reset, accumulator loop and SLVT share, Vt
+share, final-layout floorplan, pin, layer and chain targets).
+`signoff run signoff/bael_npu_symmetric_saturation.toml --release` passed on
+that build. Nothing stands in `signoff/pending` or `tb/pending`. The RTL of
+release 1.0 is frozen and locked; release 1.1 changes it only through the
+patch in `eco/symmetric_saturation/` (see the specification's section on
+RTL freeze).
 
 `make views` builds the hand-off views (GDS, LEF, Liberty at SS, FF and TT,
 the netlist with and without supplies, SPEF, and self-contained constraints
@@ -95,6 +121,22 @@ Open, and listed as weaknesses rather than failures:
   the test plan).
 - One port reset register gates both streams across the die (row C3 of the
   design review), with 148.5 ps of slack on that path.
+- In the release 1.1 ECO the router touched up four neighbouring nets near
+  the new cells, which the change list did not name (104 nets rerouted in
+  all, against 100 that the change creates, changes, removes or buffers).
+- The ECO stage repairs no hold. Hold did not move (+9.9 ps at FF), but it
+  is not padded for the new paths.
+- The derived change list copies 36 cells where a hand-written patch of the
+  byte's bit 0 would need fewer, because no released net carries the
+  saturated byte ahead of its load enable.
+- The mutant draw of the ECO's sign-off run holds no mutant on the changed
+  lines; the failing run of the new bench on release 1.0 shows that the
+  bench sees the change.
+- Release 1.1's hand-off constraints state the same budgets in other numbers,
+  because their script takes another reference register after the mean
+  clock arrival moved by 0.02 ps.
+- The functional ECO stage repeats two procedures of the timing ECO stage,
+  which is left as released.
 
 ## Building
 
@@ -104,22 +146,29 @@ and the installed sign-off command `signoff`, which judges every result. The
 synthesis, layout, simulation and equivalence tools, and which step runs
 which, are listed in [tools/README.rst](tools/README.rst).
 
-The test command, which CI runs with the other steps of `make ci`, is:
+The test commands, which CI runs with the other steps of `make ci`, are
+those of release 1.0 and of the symmetric saturation ECO (release 1.1),
+whose patched sources `make eco-sources` writes first:
 
     signoff run signoff/bael_npu.toml --only lock,design,bench
+    make eco-sources
+    signoff run signoff/bael_npu_symmetric_saturation.toml --only lock,design,bench
 
 | Target | What it builds or checks |
 |---|---|
 | `make synth`, `make lanes` | the netlist, and the cell counts at four, five and six lanes |
 | `make place` | floorplan, power grid, scan, placement (the default goal) |
 | `make route`, `make eco`, `make finish` | clock tree, routing, the routed timing ECO and fill, to the finished database |
-| `make eco-run ECO=NAME` | a change list from `eco/NAME/` through the ECO stage and finish, on a copy of the routed database |
+| `make eco-sources`, `make eco-synth` | the ECO's patched copies of `rtl/`, `tb/` and `model/` in `build/eco/NAME/src/`, and their synthesis (`ECO=symmetric_saturation` by default) |
+| `make eco-changes`, `make eco-changes-check`, `make eco-derive-self-test` | the ECO's change list derived from that netlist, the same compared with the committed list, and the derivation's check on damaged patches |
+| `make eco-run`, `make eco-views`, `make eco-checks` | the change list on the release's finished layout through the functional ECO stage and finish, the ECO's views (its LEF must equal the release's), and the project's checks on its layout |
+| `make eco-bench`, `make eco-mutants`, `make eco-bench-4state`, `make eco-bench-release` | the ECO's testbench runs and mutants, its runs in the four-state simulator, and its extremes run on the released RTL, which must fail |
 | `make timing-paths` | worst paths and hold slack by class of a sign-off run ([runs/closure_timing.rst](runs/closure_timing.rst)) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the constraints of each mode and corner, checked against the project's constraints and the model against flat timing ([runs/views_model.rst](runs/views_model.rst)) |
 | `make views-compare` | the model against flat timing alone |
 | `make bench`, `make mutants`, `make model` | testbench runs, mutant runs, the write-back models |
 | `make equiv`, `make early`, `make check-floorplan`, `make checks` | equivalence with the RTL, early sign-off, floorplan and scan targets, the project's own checks |
-| `make signoff` | everything above with the views, then the full sign-off run and `make checks` |
+| `make signoff` | everything above with both layouts' views, then the full sign-off run and `make checks` on release 1.0, and the same with `make eco-checks` on the ECO |
 | `make ci` | what CI runs on every landing |
 
 Every stage redoes itself when the content of its inputs changes. Results go
