@@ -63,29 +63,36 @@ $(SYNTH_DIR)/lanes.txt: $(foreach count,$(LANE_COUNTS),$(SYNTH_DIR)/lanes/$(coun
 # Layout stages, each from the one before
 # Each stage script reads FLOW_IN (or NETLIST for the first) and writes FLOW_OUT and its DEF.
 # A stage is redone when its input, its script, the shared setup or its hooks change.
+# The arguments are the stage, its input, its script and further inputs, then
+# the folder, netlist, flow SDC, SDC files and grade settings of the layout.
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl tools/tools.mk
 
 define flow_stage
-$(FLOW_DIR)/$(1).sha: FORCE $(2)
-	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(PNR_VERSION)" -- $(2) $(FLOW_COMMON) $(3) $(4) $(SDC_FILES)
+$(5)/$(1).sha: FORCE $(2)
+	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(PNR_VERSION)" -- $(2) $(FLOW_COMMON) $(3) $(4) $(8) $(9) $$(FLOW_INPUTS_EXTRA)
 
-$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
-	@echo "flow: $(1)"
-	@mkdir -p $(FLOW_DIR)
-	NETLIST=$(NETLIST) SDC=$(FLOW_SDC) LANES=$(LANES) THREADS=$(THREADS) \
-	  FLOW_IN=$(if $(filter $(NETLIST),$(2)),,$(2)) FLOW_OUT=$$@ \
-	  $$(PNR_CHECKED) $(3) 2>&1 | tee $(FLOW_DIR)/$(1).log
+$(5)/$(1).odb: $(5)/$(1).sha
+	@echo "flow: $(if $(9),$(5) )$(1)"
+	@mkdir -p $(5)
+	NETLIST=$(6) SDC=$(7) LANES=$(LANES) THREADS=$(THREADS) $(if $(9),GRADE_SETTINGS=$(9) )\
+	  FLOW_IN=$(if $(filter $(6),$(2)),,$(2)) FLOW_OUT=$$@ \
+	  $$(PNR_CHECKED) $(3) 2>&1 | tee $(5)/$(1).log
 endef
 
-$(eval $(call flow_stage,2_floorplan,$(NETLIST),flow/floorplan.tcl,tools/hooks/floorplan.tcl))
-$(eval $(call flow_stage,3_power_grid,$(FLOW_DIR)/2_floorplan.odb,flow/power_grid.tcl,tools/hooks/power_grid.tcl))
-$(eval $(call flow_stage,4_scan_swap,$(FLOW_DIR)/3_power_grid.odb,flow/scan_swap.tcl,flow/scan_chains.tcl tools/hooks/scan_swap.tcl))
-$(eval $(call flow_stage,5_global_place,$(FLOW_DIR)/4_scan_swap.odb,flow/global_place.tcl,flow/scan_chains.tcl tools/hooks/global_place.tcl))
-$(eval $(call flow_stage,6_detail_place,$(FLOW_DIR)/5_global_place.odb,flow/detail_place.tcl,tools/hooks/detail_place.tcl))
-$(eval $(call flow_stage,7_clock_tree,$(FLOW_DIR)/6_detail_place.odb,flow/clock_tree.tcl,tools/hooks/clock_tree.tcl tools/hooks/scenes.tcl))
-$(eval $(call flow_stage,8_1_route,$(FLOW_DIR)/7_clock_tree.odb,flow/route.tcl,tools/hooks/route.tcl tools/hooks/scenes.tcl))
-$(eval $(call flow_stage,8_2_eco,$(FLOW_DIR)/8_1_route.odb,flow/eco.tcl,tools/hooks/eco.tcl tools/hooks/routed_repair.tcl tools/hooks/scenes.tcl))
-$(eval $(call flow_stage,9_finish,$(FLOW_DIR)/8_2_eco.odb,flow/finish.tcl,tools/hooks/finish.tcl tools/hooks/scenes.tcl))
+# Stages of one layout, from the folder, netlist, flow SDC, SDC files and grade settings
+define flow_stages
+$(eval $(call flow_stage,2_floorplan,$(2),flow/floorplan.tcl,tools/hooks/floorplan.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(eval $(call flow_stage,3_power_grid,$(1)/2_floorplan.odb,flow/power_grid.tcl,tools/hooks/power_grid.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(eval $(call flow_stage,4_scan_swap,$(1)/3_power_grid.odb,flow/scan_swap.tcl,flow/scan_chains.tcl tools/hooks/scan_swap.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(eval $(call flow_stage,5_global_place,$(1)/4_scan_swap.odb,flow/global_place.tcl,flow/scan_chains.tcl tools/hooks/global_place.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(eval $(call flow_stage,6_detail_place,$(1)/5_global_place.odb,flow/detail_place.tcl,tools/hooks/detail_place.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(eval $(call flow_stage,7_clock_tree,$(1)/6_detail_place.odb,flow/clock_tree.tcl,tools/hooks/clock_tree.tcl tools/hooks/scenes.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(eval $(call flow_stage,8_1_route,$(1)/7_clock_tree.odb,flow/route.tcl,tools/hooks/route.tcl tools/hooks/scenes.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(eval $(call flow_stage,8_2_eco,$(1)/8_1_route.odb,flow/eco.tcl,tools/hooks/eco.tcl tools/hooks/routed_repair.tcl tools/hooks/scenes.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(eval $(call flow_stage,9_finish,$(1)/8_2_eco.odb,flow/finish.tcl,tools/hooks/finish.tcl tools/hooks/scenes.tcl,$(1),$(2),$(3),$(4),$(5)))
+endef
+
+$(eval $(call flow_stages,$(FLOW_DIR),$(NETLIST),$(FLOW_SDC),$(SDC_FILES),))
 
 PLACED = $(FLOW_DIR)/6_detail_place
 FINAL = $(FLOW_DIR)/9_finish
@@ -208,6 +215,86 @@ route: $(FLOW_DIR)/8_1_route.odb
 eco: $(FLOW_DIR)/8_2_eco.odb
 finish: $(FINAL).odb
 
+# Speed grade of release 1.1
+# The grade is a new implementation of release 1.1's sources (the ECO's
+# patched copies) at a faster core clock. It has its own flow and interface
+# constraints, settings over the release's, and its own folder, and keeps
+# release 1.0's outline and pins.
+GRADE = 1250mhz
+GRADE_NAME = $(TOP)_$(GRADE)
+GRADE_DIR = build/$(GRADE_NAME)
+GRADE_SRC = build/eco/symmetric_saturation/src
+GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_SETTINGS = flow/settings_$(GRADE).tcl
+GRADE_FLOW_SDC = constraints/$(GRADE_NAME)_flow.sdc
+GRADE_SDC_FILES = $(GRADE_FLOW_SDC) constraints/$(GRADE_NAME)_interfaces.sdc
+GRADE_FUNC_SDC = constraints/$(GRADE_NAME)_func.sdc
+GRADE_NETLIST = $(GRADE_DIR)/synth/$(TOP).v
+GRADE_FLOW = $(GRADE_DIR)/flow
+GRADE_PLACED = $(GRADE_FLOW)/6_detail_place
+GRADE_FINAL = $(GRADE_FLOW)/9_finish
+GRADE_CONFIG = signoff/$(GRADE_NAME).toml
+
+.PHONY: grade-synth grade-floorplan grade-place grade-clock-tree grade-route grade-eco grade-finish grade-views \
+  grade-checks grade-check-floorplan grade-equiv grade-early grade-bench
+
+grade-synth: $(GRADE_NETLIST)
+grade-floorplan: $(GRADE_FLOW)/4_scan_swap.odb
+grade-place: $(GRADE_PLACED).odb
+grade-clock-tree: $(GRADE_FLOW)/7_clock_tree.odb
+grade-route: $(GRADE_FLOW)/8_1_route.odb
+grade-eco: $(GRADE_FLOW)/8_2_eco.odb
+grade-finish: $(GRADE_FINAL).odb
+
+# Synthesis at the grade's period
+$(GRADE_DIR)/synth/inputs.sha: FORCE $(GRADE_SRC)/patched
+	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(LANES) "$(SYNTHESIS_VERSION)" -- design.json $(GRADE_RTL) tools/synth.tcl \
+	  $(GRADE_SDC_FILES)
+
+$(GRADE_NETLIST): $(GRADE_DIR)/synth/inputs.sha
+	@echo "grade-synth: $(GRADE), LANES=$(LANES)"
+	@mkdir -p $(GRADE_DIR)/synth
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SDC=$(GRADE_FLOW_SDC) SYNTH_OUT=$(GRADE_DIR)/synth \
+	  RTL_FILES="$(GRADE_RTL)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 | tee $(GRADE_DIR)/synth/synth.log
+
+# Layout stages, with release 1.0's pins
+$(eval $(call flow_stages,$(GRADE_FLOW),$(GRADE_NETLIST),$(GRADE_FLOW_SDC),$(GRADE_SDC_FILES),$(GRADE_SETTINGS)))
+
+$(GRADE_FLOW)/2_floorplan.sha: $(FLOW_DIR)/2_floorplan.odb
+$(GRADE_FLOW)/2_floorplan.sha: private FLOW_INPUTS_EXTRA = $(FLOW_DIR)/2_floorplan.def
+$(GRADE_FLOW)/2_floorplan.odb: private export PIN_REFERENCE_DEF = $(FLOW_DIR)/2_floorplan.def
+
+# Views of the grade, whose abstract must equal release 1.0's
+grade-views: views $(GRADE_FINAL).odb
+	$(MAKE) --no-print-directory views FINAL=$(GRADE_FINAL) VIEW_DIR=$(GRADE_DIR)/views MODE_SDC_func=$(GRADE_FUNC_SDC)
+
+# The project's checks on the grade's layout
+grade-checks: $(GRADE_FINAL).odb
+	$(MAKE) --no-print-directory checks FINAL=$(GRADE_FINAL) CHECKS_DIR=$(GRADE_DIR)/checks \
+	  CHECK_FLOORPLAN_DEF=$(GRADE_FLOW)/2_floorplan.def CHECK_LIMITS=signoff/$(GRADE_NAME).limits.toml \
+	  CHECK_FUNC_SDC=$(GRADE_FUNC_SDC)
+
+grade-check-floorplan: $(GRADE_PLACED).odb
+	CHECK_DEF=$(GRADE_PLACED).def FLOORPLAN_DEF=$(GRADE_FLOW)/2_floorplan.def LIMITS=signoff/$(GRADE_NAME).limits.toml \
+	  THREADS=$(THREADS) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(GRADE_FLOW)/check_floorplan.log
+
+# Equivalence of the grade's placed netlist with release 1.1's RTL
+grade-equiv: $(GRADE_DIR)/equiv/passed
+
+$(GRADE_DIR)/equiv/inputs.sha: FORCE $(GRADE_PLACED).odb
+	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(LANES) "$(EQUIVALENCE_VERSION)" -- $(GRADE_PLACED).odb $(GRADE_RTL) tools/equiv.sh
+
+$(GRADE_DIR)/equiv/passed: $(GRADE_DIR)/equiv/inputs.sha
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) DATABASE=$(GRADE_PLACED).odb STAGES=$(GRADE_DIR)/synth/stages \
+	  EQUIV_DIR=$(GRADE_DIR)/equiv RTL_FILES="$(GRADE_RTL)" MACROS="$(MACROS)" $(EQUIVALENCE)
+
+# Sign-off of the grade
+grade-early: $(GRADE_PLACED).odb
+	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED).def --out build/signoff-grade-early
+
+grade-bench: $(GRADE_SRC)/patched
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff-grade-bench
+
 # Hand-off views for chip integration
 # Each timer session reads the finished database and its SPEF at one corner
 # and writes one view: the constraints of a mode, the model, the abstract or
@@ -230,6 +317,8 @@ VIEW_CASES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mod
 VIEW_SDCS = $(foreach case,$(VIEW_CASES),$(VIEW_DIR)/$(TOP)_$(case).sdc)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
 view_mode = $(firstword $(subst _, ,$(1)))
+MODE_SDC_func ?= constraints/$(TOP)_func.sdc
+MODE_SDC_shift ?= constraints/$(TOP)_shift.sdc
 view_corner = $(lastword $(subst _, ,$(1)))
 
 # Largest difference in ps between flat and model timing of a port group
@@ -272,12 +361,12 @@ $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef: $(VIEW_DIR)/$(TOP).%: $(FINAL).odb
 
 # Netlist with supplies, for LVS at the top
 $(VIEW_DIR)/$(TOP)_lvs.v: $(VIEW_DIR)/views.sha
-	VIEW=lvs_netlist MODE=func CORNER=ss SDC=constraints/$(TOP)_func.sdc FLOW_OUT=$@ $(VIEW_SESSION) 2>&1 \
+	VIEW=lvs_netlist MODE=func CORNER=ss SDC=$(MODE_SDC_func) FLOW_OUT=$@ $(VIEW_SESSION) 2>&1 \
 	  | tee $(basename $@).log
 
 # LEF abstract, checked against the netlist's ports and the die
 $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/views.sha $(FINAL).v $(FINAL).def
-	VIEW=abstract MODE=func CORNER=ss SDC=constraints/$(TOP)_func.sdc FLOW_OUT=$@ $(VIEW_SESSION) 2>&1 \
+	VIEW=abstract MODE=func CORNER=ss SDC=$(MODE_SDC_func) FLOW_OUT=$@ $(VIEW_SESSION) 2>&1 \
 	  | tee $(VIEW_DIR)/$(TOP)_lef.log
 	python3 scripts/check_lef.py --lef $@ --netlist $(FINAL).v --def $(FINAL).def --macro $(TOP) \
 	  --power VDD --ground VSS --supply-layer $(SUPPLY_PIN_LAYER) 2>&1 | tee -a $(VIEW_DIR)/$(TOP)_lef.log
@@ -285,7 +374,7 @@ $(VIEW_DIR)/$(TOP).lef: $(VIEW_DIR)/views.sha $(FINAL).v $(FINAL).def
 # Constraints of each mode and corner, with the budgets as delays
 $(VIEW_DIR)/$(TOP)_%.sdc: $(VIEW_DIR)/views.sha
 	@mkdir -p $(VIEW_DIR)
-	VIEW=sdc MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SDC=constraints/$(TOP)_$(call view_mode,$*).sdc \
+	VIEW=sdc MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SDC=$(MODE_SDC_$(call view_mode,$*)) \
 	  FLOW_OUT=$@ $(VIEW_SESSION) 2>&1 | tee $(basename $@).log
 
 # Model of the functional mode at each corner
@@ -298,7 +387,7 @@ PORT_TIMING = THREADS=$(THREADS) $(PNR) scripts/port_timing.tcl
 $(VIEW_TIMING)/project_%.tsv: $(VIEW_DIR)/views.sha $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
 	@mkdir -p $(VIEW_TIMING)
 	CORNER=$(call view_corner,$*) TOP_CELL=$(TOP) NETLIST=$(VIEW_DIR)/$(TOP).v SPEF=$(VIEW_DIR)/$(TOP).spef \
-	  SDC=constraints/$(TOP)_$(call view_mode,$*).sdc OUT=$@ $(PORT_TIMING) 2>&1 | tee $(basename $@).log
+	  SDC=$(MODE_SDC_$(call view_mode,$*)) OUT=$@ $(PORT_TIMING) 2>&1 | tee $(basename $@).log
 
 $(VIEW_TIMING)/handoff_%.tsv: $(VIEW_DIR)/$(TOP)_%.sdc $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef
 	@mkdir -p $(VIEW_TIMING)
@@ -395,6 +484,9 @@ mutants:
 CHECKS_DIR = build/checks
 CHECK_DATABASE ?= $(FINAL).odb
 CHECK_SPEF ?= $(FINAL).spef
+CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/2_floorplan.def
+CHECK_LIMITS ?= signoff/$(TOP).limits.toml
+CHECK_FUNC_SDC ?= constraints/$(TOP)_func.sdc
 
 .PHONY: checks check-scan-shift check-reset-unknowns check-accumulator-loop check-vt-share check-final-layout checks-self-test
 
@@ -403,7 +495,7 @@ checks: check-scan-shift check-reset-unknowns check-accumulator-loop check-vt-sh
 # Floorplan, pin, macro, chain and layer targets, held to the finished layout
 check-final-layout: $(FINAL).odb
 	@mkdir -p $(CHECKS_DIR)
-	CHECK_DEF=$(FINAL).def FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def THREADS=$(THREADS) \
+	CHECK_DEF=$(FINAL).def FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) LIMITS=$(CHECK_LIMITS) THREADS=$(THREADS) \
 	  $(PNR_PLAIN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/final_layout.log
 
 $(CHECKS_DIR)/$(TOP).v: $(CHECK_DATABASE)
@@ -419,7 +511,7 @@ check-reset-unknowns: $(CHECKS_DIR)/$(TOP).v
 
 check-accumulator-loop: $(CHECK_DATABASE)
 	@mkdir -p $(CHECKS_DIR)
-	DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) REPORT_DIR=$(CHECKS_DIR)/accumulator_loop \
+	DATABASE=$(CHECK_DATABASE) SPEF=$(CHECK_SPEF) FUNC_SDC=$(CHECK_FUNC_SDC) REPORT_DIR=$(CHECKS_DIR)/accumulator_loop \
 	  $(CHECK_PNR) scripts/accumulator_loop.tcl 2>&1 | tee $(CHECKS_DIR)/accumulator_loop.log
 
 check-vt-share: $(CHECK_DATABASE)
@@ -475,13 +567,35 @@ eco-checks: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory checks FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_DIR)/checks
 
 # Full sign-off of the release and the ECO, each with the project's own checks
-signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST)
+signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views
 	status=0; \
+	$(MAKE) --no-print-directory release-defs-check || status=1; \
 	signoff run $(CONFIG) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-changes-check || status=1; \
 	signoff run $(ECO_CONFIG) --out build/signoff-eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	signoff run $(GRADE_CONFIG) --out build/signoff-grade || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+# Finished layouts of the releases, which the released stages must rebuild
+# byte for byte
+RELEASE_1_0_DEF_SHA256 = 76e4028a398690e1c9dd184e1e4c47a5d4218d1cf8432315f2c688ac01de7869
+RELEASE_1_1_DEF_SHA256 = a923467506ef7cfffbd26b0db0afb8d409176b3ff5048e1d005249db0f2ff6d9
+
+.PHONY: release-defs-check
+release-defs-check: $(FINAL).odb $(ECO_FINAL).odb
+	@status=0; \
+	for entry in "1.0 $(FINAL).def $(RELEASE_1_0_DEF_SHA256)" "1.1 $(ECO_FINAL).def $(RELEASE_1_1_DEF_SHA256)"; do \
+	  set -- $$entry; \
+	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
+	  if [ "$$found" = "$$3" ]; then \
+	    echo "release-defs-check: release $$1 $$2 has its recorded SHA-256 $$3"; \
+	  else \
+	    echo "release-defs-check: release $$1 $$2 has SHA-256 $$found, recorded $$3"; status=1; \
+	  fi; \
+	done; \
 	exit $$status
 
 # Test inputs from the reference model
@@ -495,7 +609,8 @@ build/cases/written: build/cases/inputs.sha
 	touch $@
 
 # Continuous integration
-CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv early check-floorplan checks-self-test
+CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv early check-floorplan checks-self-test \
+  grade-bench grade-place grade-equiv grade-early grade-check-floorplan
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 

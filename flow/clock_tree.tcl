@@ -314,7 +314,8 @@ unset_dont_use $slvt_cells
 set_dont_use $dont_use
 set hold_margin 10
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$repair_setup_options
+restore_scan_link_flops
 repair_timing -hold -hold_margin $hold_margin
 
 # Share of SLVT cells

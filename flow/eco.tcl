@@ -95,6 +95,7 @@ set port_slack [time_extracted "before, port margin"]
 # worse are taken back.
 set routed_hold_margin $repair_hold_margin
 run_hook routed_repair
+restore_scan_link_flops
 
 lappend port_slack {*}[time_extracted "after, port margin"]
 unset_clock_uncertainty -hold [get_pins $port_clock_pins]

@@ -70,6 +70,15 @@ if {$core_height < $column_height} {
   set die_width [expr {$core_width + 2.0 * $m}]
   set raised [format "  core raised to the %.3f um macro column" $column_height]
 }
+
+# Keep the outline of a grade that replaces the release in its slot
+# The grade's cell area would move the derived core by a width step, which
+# would change the outline and every pin, so the grade gives its core.
+if {[info exists core_outline]} {
+  lassign $core_outline core_width core_height
+  set die_width [expr {$core_width + 2.0 * $m}]
+  set raised [format "  core set to the released %.3f x %.3f um" $core_width $core_height]
+}
 set die_height [expr {$core_height + 2.0 * $m}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
@@ -170,6 +179,41 @@ set channel_llx [expr {$core_llx + $column_width(west)}]
 set channel_urx [expr {$core_urx - $column_width(east)}]
 puts [format "floorplan: channel %.3f to %.3f um, %.3f um wide" $channel_llx $channel_urx [expr {$channel_urx - $channel_llx}]]
 
+# Place every pin as a reference layout has it
+# A grade keeps the pins of the release, so that it drops into the same
+# slot. Each pin is read from the reference DEF's PINS section, and a pin
+# that it lacks, or one that it names and the design lacks, stops the run.
+proc place_reference_pins {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]
+      || ![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> count section]} {
+    error "floorplan: $path has no units or no PINS section"
+  }
+  set pattern {\n\s*- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  set placed {}
+  foreach {entry name layer x1 y1 x2 y2 x y} [regexp -all -inline $pattern $section] {
+    set name [string map {\\ ""} $name]
+    if {[get_ports -quiet $name] eq ""} {
+      error "floorplan: the design has no port $name of $path"
+    }
+    place_pin -pin_name $name -layer $layer -placed_status \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -pin_size [list [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}]]
+    dict set placed $name 1
+  }
+  if {[dict size $placed] != $count} {
+    error "floorplan: read [dict size $placed] of the $count pins of $path"
+  }
+  foreach port [get_ports *] {
+    if {![dict exists $placed [get_full_name $port]]} {
+      error "floorplan: $path places no pin [get_full_name $port]"
+    }
+  }
+  puts "floorplan: [dict size $placed] pins placed as in $path"
+}
+
 # Pins by interface, over the channel
 lassign $pin_north_split west_share east_share
 set north_west_end [expr {$channel_llx + $west_share * ($channel_urx - $channel_llx)}]
@@ -182,8 +226,12 @@ set_io_pin_constraint -region top:[format %.3f-%.3f $north_east_start $channel_u
   -pin_names [get_ports $pins_north_east]
 set_io_pin_constraint -region bottom:[format %.3f-%.3f $channel_llx $channel_urx] \
   -pin_names [get_ports $pins_south]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $pin_corner_keepout -exclude left:* -exclude right:*
+if {[info exists ::env(PIN_REFERENCE_DEF)] && $::env(PIN_REFERENCE_DEF) ne ""} {
+  place_reference_pins $::env(PIN_REFERENCE_DEF)
+} else {
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance $pin_corner_keepout -exclude left:* -exclude right:*
+}
 
 # Taps and macro keep-outs
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -59,7 +59,8 @@ report_slack "global route"
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$repair_setup_options
+restore_scan_link_flops
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt

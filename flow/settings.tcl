@@ -127,6 +127,11 @@ set repair_hold_margin 5
 set repair_port_inputs {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in*}
 set repair_port_hold_uncertainty 25
 
+# Setup repair options
+# The release repairs setup to zero slack. A grade may ask every setup
+# repair for a margin.
+set repair_setup_options {}
+
 # Scan
 set scan_chains 8
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -2,6 +2,12 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# Settings of a speed grade, over the release's
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+  puts "flow: grade settings from $::env(GRADE_SETTINGS)"
+}
+
 proc flow_env {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -117,6 +123,7 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
 
 read_sdc [flow_env SDC]
 run_hook constraints
+puts [format "flow: timed at a core_clk period of %.0f ps from %s" [get_property [get_clocks core_clk] period] [flow_env SDC]]
 
 # Wire parasitics
 # The platform gives M8 and M9 no resistance, which stops any drop analysis,
@@ -133,3 +140,34 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
 }
 set_dont_use $dont_use
 set_dont_use $slvt_cells
+
+# Keep SLVT off the flops that drive a direct scan link
+# An SLVT flop's faster clock-to-output shortens the hold path to the next
+# flop's scan input by a few ps, where hold is thinnest. A grade that sets
+# scan_link_flavour swaps such flops back to that flavour after each setup
+# repair, before hold is repaired.
+proc restore_scan_link_flops {} {
+  if {![info exists ::scan_link_flavour]} {
+    return
+  }
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(SDFH[A-Za-z0-9]*)_ASAP7_75t_SL$} $master_name -> kind]} {
+      continue
+    }
+    set output [$inst findITerm QN]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[[$load getMTerm] getName] eq "SI"} {
+        $inst swapMaster [$db findMaster ${kind}_ASAP7_75t_$::scan_link_flavour]
+        incr swapped
+        break
+      }
+    }
+  }
+  puts "flow: $swapped SLVT flops on direct scan links swapped to $::scan_link_flavour"
+}
