@@ -518,7 +518,7 @@ check-vt-share: $(CHECK_DATABASE)
 	@mkdir -p $(CHECKS_DIR)
 	DATABASE=$(CHECK_DATABASE) $(CHECK_PNR) scripts/vt_share.tcl 2>&1 | tee $(CHECKS_DIR)/vt_share.log
 
-# Worst paths and hold by class of a sign-off run, one mode and corner a session
+# Worst paths and setup and hold slack by class of a sign-off run, one mode and corner a session
 # OpenROAD's timer stands in for the router's here, because the router's net
 # delays differ slightly from sign-off's, and the reports must reproduce
 # sign-off's worst slacks to 0.1 ps.

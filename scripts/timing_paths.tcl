@@ -1,4 +1,4 @@
-# Worst paths and hold by class
+# Worst paths and slack by class
 
 set check_name timing_paths
 set check_title "timing paths"
@@ -128,12 +128,13 @@ proc describe {facts side} {
   }
 
   # Add the setup time at the endpoint
-  if {$side eq "max"} {
-    if {![$finish is_top_level_port] && [macro_cell [$finish instance]]} {
-      set macro [expr {$macro + $check}]
-    } else {
-      set cell [expr {$cell + $check}]
-    }
+  # At an output port the check is the port's external delay, which stays
+  # out of the data path.
+  set setup [expr {$side eq "max" && ![$finish is_top_level_port] ? $check : 0.0}]
+  if {![$finish is_top_level_port] && [macro_cell [$finish instance]]} {
+    set macro [expr {$macro + $setup}]
+  } else {
+    set cell [expr {$cell + $setup}]
   }
 
   # Take the launching clock edge and the clock-to-output arc
@@ -160,7 +161,7 @@ proc describe {facts side} {
   set launch [expr {$launch - [ps [lindex [$clock waveform] 0]]}]
 
   set data [expr {$wire + $macro + $cell}]
-  set arrival [expr {[lindex $points end 1] - $origin + ($side eq "max" ? $check : 0.0)}]
+  set arrival [expr {[lindex $points end 1] - $origin + $setup}]
   if {abs($data - $arrival) > 0.01} {
     error "the arcs to [name $finish] add up to $data ps, not $arrival ps"
   }
@@ -276,17 +277,21 @@ if {[catch {
       }
     }
 
-    # Report the worst paths of this mode and corner
-    # The loop registers are found as the accumulator loop check finds them.
-    set path_sets {}
-    if {$mode eq "func" && $corner eq "SS"} {
+    # Find the loop registers as the accumulator loop check finds them
+    if {$corner eq "SS"} {
       set accumulators [get_cells -quiet -regexp {u_mac_array\.g_lane\[\d+\]\.g_channel\[\d+\]\.u_mac\.accumulator_(sum|carry)\[\d+\].*}]
       set controls [get_cells -quiet -regexp {u_mac_array\.g_lane\[\d+\]\.(valid|first)_6\[\d+\].*}]
       if {[llength $accumulators] == 0 || [llength $controls] == 0} {
         check_fail "found [llength $accumulators] accumulator and [llength $controls] valid or first registers"
       }
-      lappend path_sets setup max {} loop max [list -from [concat $accumulators $controls] \
-        -to [get_pins -of_objects $accumulators -filter "lib_pin_name == D"]]
+      set loop_starts [concat $accumulators $controls]
+      set accumulator_d [get_pins -of_objects $accumulators -filter "lib_pin_name == D"]
+    }
+
+    # Report the worst paths of this mode and corner
+    set path_sets {}
+    if {$mode eq "func" && $corner eq "SS"} {
+      lappend path_sets setup max {} loop max [list -from $loop_starts -to $accumulator_d]
     }
     if {$corner eq "FF"} {
       lappend path_sets hold min {}
@@ -476,6 +481,227 @@ if {[catch {
       set worst [ps [sta::worst_slack_cmd min]]
       if {abs([tcl::mathfunc::min {*}$class_worst] - $worst) > 0.001} {
         puts "$tag the classes' worst hold slack is [tcl::mathfunc::min {*}$class_worst] ps, the mode's $worst ps"
+        set failed 1
+      }
+    }
+
+    # Sort the core registers for the setup classes
+    # The requantizer's last stage is named by the registers that its
+    # saturation writes (bytes_q and result_pixel), which both releases share.
+    if {$corner eq "SS"} {
+      set loop_names {}
+      foreach register $loop_starts {
+        dict set loop_names [name $register] 1
+      }
+      set accumulator_names {}
+      foreach register $accumulators {
+        dict set accumulator_names [name $register] 1
+      }
+      set core_kinds {accumulators {} mac_sums {} requantizer_last {} requantizer {} core_registers {}}
+      foreach register $core_plain {
+        set register_name [name $register]
+        if {[dict exists $accumulator_names $register_name]} {
+          set kind accumulators
+        } elseif {[regexp {^u_mac_array\.g_lane\[\d+\]\.g_channel\[\d+\]\.u_mac\.(sum|carry|product)_q\[} $register_name]} {
+          set kind mac_sums
+        } elseif {[regexp {^u_requant\.(bytes_q|result_pixel)\[} $register_name]} {
+          set kind requantizer_last
+        } elseif {[string match u_requant.* $register_name]} {
+          set kind requantizer
+        } else {
+          set kind core_registers
+        }
+        dict lappend core_kinds $kind $register
+      }
+      set kind_d {}
+      dict for {kind members} $core_kinds {
+        if {[llength $members] == 0} {
+          check_fail "found no core registers of kind $kind"
+        }
+        dict set kind_d $kind [get_pins -of_objects $members -filter "lib_pin_name == D"]
+      }
+      set other_starts {}
+      foreach register $core_plain {
+        if {![dict exists $loop_names [name $register]]} {
+          lappend other_starts $register
+        }
+      }
+      set core_d [get_pins -of_objects $core_plain -filter "lib_pin_name == D"]
+      set apb_d [get_pins -of_objects $apb_plain -filter "lib_pin_name == D"]
+      set scan_inputs [get_ports {scan_in[*]}]
+      set scan_outputs [get_ports {scan_out[*]}]
+
+      # Take the worst setup path of every endpoint
+      set endpoint_worst {}
+      foreach end [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1] {
+        set endpoint [name [$end pin]]
+        set slack [ps [$end slack]]
+        if {![dict exists $endpoint_worst $endpoint] || $slack < [lindex [dict get $endpoint_worst $endpoint] 0]} {
+          set start [get_property $end startpoint]
+          dict set endpoint_worst $endpoint [list $slack [expr {[$start is_top_level_port] ? [name $start] : [name [$start instance]]}]]
+        }
+      }
+      puts "$tag [dict size $endpoint_worst] endpoints with a timed setup check"
+
+      # Count each endpoint once, by its worst setup path
+      # Endpoints on macros, synchronizers, clock gates and output ports go by
+      # the endpoint, scan inputs and data inputs of plain flops by the start.
+      # A reset path that the test-mode case analysis stops inside a gate
+      # ends at that gate's input, which counts under the reset inputs.
+      set end_kind {}
+      foreach {kind pins} [list macro_inputs $macro_pins synchronizers $sync_d clock_gate_enables $gate_pins \
+        input_stream_out $stream_ready_out output_stream_out $stream_out apb_out $apb_out scan_out $scan_outputs \
+        scan $plain_si apb_registers $apb_d {*}$kind_d] {
+        foreach pin $pins {
+          dict set end_kind [name $pin] $kind
+        }
+      }
+      set start_kind {}
+      foreach {kind objects} [list input_stream_in $stream_in output_stream_in $stream_ready_in apb_in $apb_in \
+        scan_in $scan_inputs reset_inputs $resets macro_outputs $macros synchronizer_outputs $syncs] {
+        foreach object $objects {
+          dict set start_kind [name $object] $kind
+        }
+      }
+      foreach register $plain {
+        dict set start_kind [name $register] [dict get $domain [name $register]]
+      }
+      set counts {}
+      set class_least {}
+      set unclassified {}
+      set stopped {}
+      dict for {endpoint worst} $endpoint_worst {
+        lassign $worst slack startpoint
+        set ending [expr {[dict exists $end_kind $endpoint] ? [dict get $end_kind $endpoint] : ""}]
+        set launch [expr {[dict exists $start_kind $startpoint] ? [dict get $start_kind $startpoint] : ""}]
+        set class ""
+        if {$ending eq ""} {
+          if {$launch eq "reset_inputs"} {
+            set class reset_inputs
+            lappend stopped [get_pins $endpoint]
+          }
+        } elseif {$ending eq "scan"} {
+          if {$launch eq "scan_in"} {
+            set class scan_in
+          } elseif {$launch in {core_clk apb_clk macro_outputs synchronizer_outputs}} {
+            set class scan_shift
+          }
+        } elseif {$ending in {macro_inputs synchronizers clock_gate_enables input_stream_out output_stream_out apb_out scan_out}} {
+          set class $ending
+        } else {
+          set capture [expr {$ending eq "apb_registers" ? "apb_clk" : "core_clk"}]
+          if {$launch in {input_stream_in output_stream_in apb_in reset_inputs macro_outputs synchronizer_outputs}} {
+            set class $launch
+          } elseif {$launch in {core_clk apb_clk} && $launch ne $capture} {
+            set class crossings
+          } elseif {$launch eq $capture && $ending eq "accumulators"} {
+            set class [expr {[dict exists $loop_names $startpoint] ? "accumulator_loop" : "core_registers"}]
+          } elseif {$launch eq $capture} {
+            set class $ending
+          }
+        }
+        if {$class eq ""} {
+          lappend unclassified "$startpoint to $endpoint"
+          continue
+        }
+        dict incr counts $class
+        if {![dict exists $class_least $class] || $slack < [lindex [dict get $class_least $class] 0]} {
+          dict set class_least $class [list $slack $endpoint]
+        }
+      }
+      set untimed {}
+      foreach pin [sta::endpoints] {
+        if {![dict exists $endpoint_worst [name $pin]]} {
+          lappend untimed [name $pin]
+        }
+      }
+      dict for {class count} $counts {
+        puts $fragment [list setup_count $class $count]
+        puts "$tag $class $count setup endpoints"
+      }
+      puts $fragment [list setup_untimed $untimed]
+      puts "$tag [llength $untimed] endpoints with no timed setup check"
+      foreach path $unclassified {
+        puts "$tag unclassified setup endpoint: $path"
+      }
+      puts $fragment [list setup_unclassified [llength $unclassified]]
+      if {[llength $unclassified] > 0} {
+        set failed 1
+      }
+
+      # Name each setup class by its starts and ends
+      set setup_classes [list \
+        core_registers [list [list -from $core_plain -to [dict get $kind_d core_registers]] \
+          [list -from $other_starts -to $accumulator_d]] \
+        mac_sums [list [list -from $core_plain -to [dict get $kind_d mac_sums]]] \
+        accumulator_loop [list [list -from $loop_starts -to $accumulator_d]] \
+        requantizer [list [list -from $core_plain -to [dict get $kind_d requantizer]]] \
+        requantizer_last [list [list -from $core_plain -to [dict get $kind_d requantizer_last]]] \
+        apb_registers [list [list -from $apb_plain -to $apb_d]] \
+        crossings [list [list -from $core_plain -to $apb_d] [list -from $apb_plain -to $core_d]] \
+        input_stream_in [list [list -from $stream_in -to $plain_d]] \
+        output_stream_in [list [list -from $stream_ready_in -to $plain_d]] \
+        input_stream_out [list [list -to $stream_ready_out]] \
+        output_stream_out [list [list -to $stream_out]] \
+        apb_in [list [list -from $apb_in -to $plain_d]] \
+        apb_out [list [list -to $apb_out]] \
+        scan_in [list [list -from $scan_inputs -to $plain_si]] \
+        scan_shift [list [list -from $registers -to $plain_si]] \
+        scan_out [list [list -to $scan_outputs]] \
+        macro_outputs [list [list -from $macros -to $plain_d]] \
+        macro_inputs [list [list -to $macro_pins]] \
+        synchronizers [list [list -to $sync_d]] \
+        synchronizer_outputs [list [list -from $syncs -to $plain_d]] \
+        clock_gate_enables [list [list -to $gate_pins]] \
+        reset_inputs [list [list -from $resets -to $plain_d] [list -from $resets -to $stopped]]]
+
+      # Find the worst setup path of each class
+      set setup_worst {}
+      foreach {class option_sets} $setup_classes {
+        set worst_facts {}
+        foreach options $option_sets {
+          set empty 0
+          foreach {option objects} $options {
+            if {[llength $objects] == 0} {
+              set empty 1
+            }
+          }
+          if {$empty} {
+            continue
+          }
+          set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$options]
+          if {[llength $ends] > 0} {
+            set facts [path_facts [lindex $ends 0]]
+            if {$worst_facts eq "" || [dict get $facts slack] < [dict get $worst_facts slack]} {
+              set worst_facts $facts
+            }
+          }
+        }
+        if {$worst_facts eq ""} {
+          puts $fragment [list setup_class $class untimed]
+          puts "$tag $class has no timed setup path"
+          continue
+        }
+        set path [describe $worst_facts max]
+        dict set setup_worst $class [dict get $path slack]
+        puts $fragment [list setup_class $class timed $path]
+        puts [format "%s %s worst setup %.1f ps at %s" $tag $class [dict get $path slack] [dict get $path end]]
+      }
+
+      # See that each class's paths reach the endpoints counted under it
+      dict for {class least} $class_least {
+        lassign $least slack endpoint
+        if {![dict exists $setup_worst $class] || [dict get $setup_worst $class] > $slack + 0.001} {
+          puts "$tag the paths of $class miss $endpoint, whose worst setup slack is $slack ps"
+          set failed 1
+        }
+      }
+
+      # See that the classes hold the worst setup path of the mode
+      set worst [ps [sta::worst_slack_cmd max]]
+      set least [tcl::mathfunc::min {*}[dict values $setup_worst]]
+      if {abs($least - $worst) > 0.001} {
+        puts "$tag the classes' worst setup slack is $least ps, the mode's $worst ps"
         set failed 1
       }
     }
@@ -683,7 +909,145 @@ if {[catch {
       "therefore end at an endpoint that is counted under another class."
     } \n]
     close $file
-    puts "timing_paths: wrote agreement.txt, worst_paths.txt and hold_classes.txt in $report_dir"
+
+    # Write the setup slack by class
+    set labels {
+      core_registers "Register to register, other core_clk"
+      mac_sums "MAC product sums"
+      accumulator_loop "Accumulator loop"
+      requantizer "Requantizer, before the last stage"
+      requantizer_last "Requantizer, last stage"
+      apb_registers "Register to register, apb_clk"
+      crossings "Clock crossings"
+      input_stream_in "Input stream in (s_axis_t*)"
+      output_stream_in "Output stream in (m_axis_tready)"
+      input_stream_out "Input stream out (s_axis_tready)"
+      output_stream_out "Output stream out (m_axis_t*)"
+      apb_in "APB in"
+      apb_out "APB out"
+      scan_in "Scan in (scan_in[7:0])"
+      scan_shift "Scan shift, flop to flop"
+      scan_out "Scan out (scan_out[7:0])"
+      macro_outputs "Macro reads"
+      macro_inputs "Macro input pins"
+      synchronizers "Synchronizer stages"
+      synchronizer_outputs "Synchronizer outputs"
+      clock_gate_enables "Clock-gate enables"
+      reset_inputs "Reset inputs"
+    }
+    set columns [lsearch -all -inline $sessions *_SS]
+    if {[llength $columns] == 0} {
+      check_fail "none of the sessions $sessions is at SS"
+    }
+    set titles [lmap session $columns { join [lreverse [split $session _]] " " }]
+    set worst {}
+    set counts {}
+    set untimed {}
+    foreach session $columns {
+      foreach record $records($session) {
+        switch [lindex $record 0] {
+          setup_class { dict set worst [lindex $record 1] $session [lrange $record 2 end] }
+          setup_count { dict set counts [lindex $record 1] $session [lindex $record 2] }
+          setup_untimed { dict set untimed $session [lindex $record 1] }
+        }
+      }
+      if {![dict exists $untimed $session]} {
+        check_fail "the report of $session holds no setup classes"
+      }
+      dict for {class label} $labels {
+        if {![dict exists $worst $class $session]} {
+          check_fail "the report of $session holds no setup slack of class $class"
+        }
+      }
+    }
+    set first [lindex $columns 0]
+    set file [open $report_dir/setup_classes.txt w]
+    puts $file "Setup slack by class\n\n$header\n"
+    set row "%-36s[string repeat { %10s} [llength $columns]] %10s  %s"
+    puts $file [format $row Class {*}$titles Endpoints "Worst endpoint, [lindex $titles 0]"]
+    dict for {class label} $labels {
+      set cells {}
+      foreach session $columns {
+        set result [dict get $worst $class $session]
+        lappend cells [expr {[lindex $result 0] eq "timed" ? [format %.1f [dict get [lindex $result 1] slack]] : "not timed"}]
+      }
+      set count [expr {[dict exists $counts $class $first] ? [dict get $counts $class $first] : 0}]
+      set result [dict get $worst $class $first]
+      set where [expr {[lindex $result 0] eq "timed" ? [dict get [lindex $result 1] end] : ""}]
+      puts $file [format $row $label {*}$cells $count $where]
+    }
+    puts $file "\nEndpoints by class\n"
+    set row "%-36s[string repeat { %10s} [llength $columns]]"
+    puts $file [format $row Class {*}$titles]
+    dict for {class label} [dict merge $labels {untimed "Other: no timed setup check"}] {
+      set cells {}
+      foreach session $columns {
+        if {$class eq "untimed"} {
+          lappend cells [llength [dict get $untimed $session]]
+        } elseif {[dict exists $counts $class $session]} {
+          lappend cells [dict get $counts $class $session]
+        } else {
+          lappend cells 0
+        }
+      }
+      puts $file [format $row $label {*}$cells]
+    }
+    set cells {}
+    foreach session $columns {
+      set total [llength [dict get $untimed $session]]
+      dict for {class sessions} $counts {
+        if {[dict exists $sessions $session]} {
+          incr total [dict get $sessions $session]
+        }
+      }
+      lappend cells $total
+    }
+    puts $file [format $row "All endpoints" {*}$cells]
+    puts $file "\nWorst path of each class\n"
+    puts $file [format "%-11s %7s %5s %3s %3s %6s %6s %6s %6s" "" Slack Depth Buf Inv Data Wire Macro Cell]
+    dict for {class label} $labels {
+      puts $file $label
+      foreach session $columns title $titles {
+        set result [dict get $worst $class $session]
+        if {[lindex $result 0] ne "timed"} {
+          puts $file [format "  %-9s no timed setup path" $title]
+          continue
+        }
+        set path [lindex $result 1]
+        puts $file [format "  %-9s %7.1f %5d %3d %3d %6.1f %6.1f %6.1f %6.1f  %s to %s" $title \
+          {*}[lmap key {slack depth buffers inverters data wire macro cell} { dict get $path $key }] \
+          [dict get $path start] [dict get $path end]]
+      }
+    }
+    puts $file "\nEndpoints with no timed setup check\n"
+    foreach session $columns title $titles {
+      puts $file "  $title: [join [lsort [dict get $untimed $session]] {, }]"
+    }
+    puts $file [join {
+      ""
+      "Slack in ps, the worst setup path of each class. The core_clk classes"
+      "have plain flops at both ends and go by the capturing flop. The MAC"
+      "product sums end at the sum_q, carry_q and product_q flops of the MACs."
+      "The requantizer's last stage is the bytes_q and result_pixel flops,"
+      "which its saturation writes, and the class before it holds every other"
+      "u_requant flop. The accumulator loop runs from the accumulator, valid_6"
+      "and first_6 flops to an accumulator's D pin, and every other path to an"
+      "accumulator is register to register. The crossings are the max delay"
+      "paths between plain flops of the two clocks. The stream, APB, reset and"
+      "macro read classes go by the start of the path and end at the data pins"
+      "of plain flops. The scan classes end at the SI pins and scan_out ports."
+      "Output ports, macro inputs, synchronizer stages and clock gates go by the"
+      "endpoint. A reset path that the test-mode case analysis stops inside a"
+      "gate ends at that gate's input and counts under the reset inputs."
+      ""
+      "Each endpoint of the timer is counted once, under the class of the path"
+      "that sets its setup slack, so a class's worst path may end at an endpoint"
+      "that is counted under another class. Depth, Buf, Inv, Data, Wire, Macro"
+      "and Cell are as in worst_paths.txt, except that the data time to an"
+      "output port leaves out the port's external delay."
+    } \n]
+    close $file
+    puts "timing_paths: wrote agreement.txt, worst_paths.txt, hold_classes.txt and setup_classes.txt in $report_dir"
   }
 
   if {$failed} {

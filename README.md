@@ -163,7 +163,7 @@ whose patched sources `make eco-sources` writes first:
 | `make eco-changes`, `make eco-changes-check`, `make eco-derive-self-test` | the ECO's change list derived from that netlist, the same compared with the committed list, and the derivation's check on damaged patches |
 | `make eco-run`, `make eco-views`, `make eco-checks` | the change list on the release's finished layout through the functional ECO stage and finish, the ECO's views (its LEF must equal the release's), and the project's checks on its layout |
 | `make eco-bench`, `make eco-mutants`, `make eco-bench-4state`, `make eco-bench-release` | the ECO's testbench runs and mutants, its runs in the four-state simulator, and its extremes run on the released RTL, which must fail |
-| `make timing-paths` | worst paths and hold slack by class of a sign-off run ([runs/closure_timing.rst](runs/closure_timing.rst)) |
+| `make timing-paths` | worst paths, and setup and hold slack by class, of a sign-off run ([runs/closure_timing.rst](runs/closure_timing.rst)) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the constraints of each mode and corner, checked against the project's constraints and the model against flat timing ([runs/views_model.rst](runs/views_model.rst)) |
 | `make views-compare` | the model against flat timing alone |
 | `make bench`, `make mutants`, `make model` | testbench runs, mutant runs, the write-back models |
