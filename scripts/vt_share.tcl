@@ -33,6 +33,8 @@ if {[catch {
   # Macros and the physical cells (taps, fillers, decaps) are counted apart,
   # because they carry no logic and would dilute the share.
   set counts [dict create R 0 L 0 SL 0]
+  set unit_counts {}
+  set unit_slvt {}
   set macros 0
   set physical 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -51,6 +53,16 @@ if {[catch {
       check_fail "instance [$inst getName] has master $name, which names no known Vt"
     }
     dict incr counts $vt
+
+    # Count by unit, from the cell's name
+    # Cells that repair or the clock tree added carry no unit prefix and are
+    # counted under the top level.
+    set unit top
+    regexp {^(u_[a-z0-9_]+)[.]} [$inst getName] -> unit
+    dict incr unit_counts $unit
+    if {$vt eq "SL"} {
+      dict incr unit_slvt $unit
+    }
   }
   set cells [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
   if {$cells == 0} {
@@ -64,6 +76,12 @@ if {[catch {
     puts [format "vt_share_cells %s %d" $label [dict get $counts $vt]]
   }
   puts [format "vt_share_cells total %d" $cells]
+  foreach unit [lsort [dict keys $unit_counts]] {
+    set unit_total [dict get $unit_counts $unit]
+    set unit_share [expr {[dict exists $unit_slvt $unit] ? [dict get $unit_slvt $unit] : 0}]
+    puts [format "vt_share_unit %s %d cells, %d SLVT, %.2f%%" $unit $unit_total $unit_share \
+      [expr {100.0 * $unit_share / $unit_total}]]
+  }
   puts [format "vt_share_slvt_pct %.2f" $share]
   if {$share > $limit} {
     puts [format "vt_share: SLVT is %.2f%% of the cells, over the limit of %.0f%%" $share $limit]
