@@ -13,6 +13,20 @@ bael_npu,setup_slack_ns,0.064797
 bael_npu,synth_cells,43862
 bael_npu,timed_endpoints,48029
 bael_npu,wire_length_um,546980
+bael_npu_1250mhz,bench_tile_cycles,9216
+bael_npu_1250mhz,cell_area_um2,8268.04
+bael_npu_1250mhz,core_area_um2,32943.6
+bael_npu_1250mhz,die_area_um2,34865.3
+bael_npu_1250mhz,excepted_endpoints,2688
+bael_npu_1250mhz,exceptions,16
+bael_npu_1250mhz,hold_slack_ns,0.008536
+bael_npu_1250mhz,max_delays_ns,6.689
+bael_npu_1250mhz,period_ns,0.8
+bael_npu_1250mhz,power_mw,81.9993
+bael_npu_1250mhz,setup_slack_ns,0.02495
+bael_npu_1250mhz,synth_cells,43973
+bael_npu_1250mhz,timed_endpoints,48029
+bael_npu_1250mhz,wire_length_um,554347
 bael_npu_symmetric_saturation,bench_tile_cycles,9216
 bael_npu_symmetric_saturation,cell_area_um2,8060.77
 bael_npu_symmetric_saturation,core_area_um2,32943.6
