@@ -224,3 +224,83 @@ cases worked through them. Three faults were found.
      - None, because sign-off measures the worse path, to ``m_axis_tvalid``,
        with 148.5 ps to spare at SS. The RTL stays frozen.
      - Sign-off slack, output setup at SS
+
+Review of the 1.25 GHz grade
+----------------------------
+
+The plan of the 1.25 GHz grade (the specification's section Speed grade at
+1.25 GHz) was reviewed once against the budgets, with the requirements, the
+plan, the grade's limits and release 1.0's closure record. The review
+worked the grade's period through the flow's constraints, the outline
+derivation, the stream input budgets, the budget's base and the hold of the
+scan links. Five faults were found, each fixed in the plan before the
+grade's sign-off runs. The covering runs are those of the run record
+*1.25 GHz grade*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Synthesis and every layout stage read the flow constraints, which fix
+       the core period and the bounds of scan enable, the reset inputs and
+       the crossings at 889 ps. With only a functional file at 800 ps the
+       flow would repair to 889 ps, and sign-off would read about -24 ps on
+       the stream inputs and -3 ps on the MAC sums.
+     - High
+     - The grade has its own flow, functional and interface constraints
+       with the core period and every one-period bound at 800 ps. Each
+       stage's log states the period that it timed.
+     - The grade's stage logs (``timed at a core_clk period of 800 ps``) and
+       its sign-off timing, run 1: +24.9 ps setup at SS
+   * - G2
+     - The floorplan derives the outline from the synthesized cell area at
+       53%, and about 1.6% more cell area moves the core up one width step
+       to 100.224 x 350.73 um (35,152 um2), over the outline goal and off
+       release 1.0's pins.
+     - High
+     - The grade sets release 1.0's core (95.472 x 345.060 um) and places
+       every pin as release 1.0's floorplan has it. The floorplan reports
+       the utilization reached (53.1%).
+     - Goal ``die_area_um2`` (34,865 um2), and the grade's LEF, which
+       ``make grade-views`` finds equal to release 1.0's
+   * - G3
+     - Balancing the reference and capture clocks recovers at most about
+       15 ps of the 49 ps gap under the 5% derate, and moving the stream
+       capture registers later costs their hold at FF (23.7 ps to about
+       9 ps), under the 17 ps allowance for port paths. The routed repair's
+       25 ps margin covers only the APB and scan inputs.
+     - Medium
+     - At most 15 ps is budgeted from clock balancing, and every input-port
+       class must keep 17 ps of hold at FF, with the repair margin extended
+       to any port class that needs it. No balancing was needed, and no
+       class needed the margin.
+     - Hold by class at FF, run 1: input stream 18.1 ps, ``m_axis_tready``
+       22.9 ps, APB 31.2 ps, scan 33.1 ps
+   * - G4
+     - The plan's budget started from release 1.0's paths, but the grade
+       builds release 1.1's RTL, whose new saturation stage met 889 ps only
+       after threshold swaps.
+     - Medium
+     - The budget is taken from release 1.1's database by path class, with
+       the requantizer's last stage as its own class (-6.6 ps at 800 ps,
+       against +32.1 ps for release 1.0).
+     - Setup by class, run 1: requantizer last stage +54.0 ps
+   * - G5
+     - The worst hold paths are direct scan links at 9.9 ps at FF. An SLVT
+       scan flop cuts about 3.7 ps, which leaves about 6 ps, and a flat chip
+       run moves hold by 4 to 6 ps.
+     - Medium
+     - The flow swaps every SLVT flop that drives a direct scan link back
+       to LVT after each setup repair, and every internal class must keep
+       6 ps at FF.
+     - Run 1: 70 and 2 flops swapped back, none SLVT at finish, scan shift
+       8.5 ps at FF
+
+Not changed: the scaled estimate of the 128x64 file is 1.34 mW, since the
+three estimates are rounded up from the ratio 889/800 (1.3335 mW exact).

@@ -90,6 +90,53 @@ The ports, pins, pin order, outline, clock tree and placement of every
 release 1.0 cell are unchanged, which the ECO's sign-off run checks against
 the release's finished layout.
 
+Release 1.2 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 is the 1.25 GHz grade of release 1.1: the same function, laid
+out again with ``core_clk`` at 800 ps in the same outline, with the same
+pins and macros, for the faster product's slot. ``make grade-views`` writes
+its views into ``build/bael_npu_1250mhz/views/`` with the same names. Its
+constraints of the functional mode are written from
+``constraints/bael_npu_1250mhz_func.sdc``, and those of the shift mode from
+the release's. The figures below come from the grade's sign-off run (run
+record *1.25 GHz grade*, run 1).
+
+.. list-table:: Release 1.2 views against release 1.1
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Release 1.2
+   * - ``bael_npu.lef``
+     - Equal to release 1.0's, byte for byte (SHA-256 7a3d5ae2), so the
+       footprint, pins and blockages are those of release 1.0 and 1.1.
+       ``make grade-views`` fails if it is not.
+   * - ``bael_npu.gds``, ``bael_npu.v``, ``bael_npu_lvs.v``,
+       ``bael_npu.spef``
+     - Changed: a new layout inside the outline, 52,154 cells
+   * - ``bael_npu_ss.lib``, ``bael_npu_ff.lib``, ``bael_npu_tt.lib``
+     - Changed: the timing of the new layout. ``make grade-views`` compares
+       them with flat timing of the grade's layout, with the same tolerance
+       as for release 1.0.
+   * - ``bael_npu_func_*.sdc``
+     - Changed: the core period is 800 ps and the crossings and reset inputs
+       are bounded to 800 ps. The port budgets are the same.
+   * - ``bael_npu_shift_*.sdc``
+     - The same constraints at 10 ns, with the new layout's arrivals
+
+Hold at the ports is thinner than in release 1.1. At ff the sign-off run
+reads 18.1 ps on the input stream (19.3 ps in the views' port timing), 22.9
+ps on ``m_axis_tready``, 31.2 ps on the APB inputs and 33.1 ps on the scan
+inputs, and the views read 41.5 ps on the output stream's outputs. The
+window for the chip's ``core_clk`` registers is therefore at most 18.1 ps
+earlier and 41.5 ps later than the block's mean arrival, and that of the
+``apb_clk`` registers at most 28.7 ps earlier. The mean arrival of
+``core_clk`` at sign-off is 347.2 ps at ss (clock skew 21.5 ps, port
+registers within 12.5 ps of the mean). The static drop with the scaled SRAM
+estimates is 2.37% on VDD and 2.51% on VSS, which leaves the chip grid 0.5
+points of the 3% on VSS.
+
 Outline
 -------
 

@@ -1069,7 +1069,8 @@ Release 1.0 is commit 7261b0f. Since then its RTL and testbench are locked,
 and later changes of function are made as ECOs on its layout. Release 1.1 is
 release 1.0 with one functional ECO, ``symmetric_saturation``, which
 saturates every requantizer result to -127..127 (*Bael-NPU interface*,
-section Convolution).
+section Convolution). Release 1.2 is release 1.1's RTL laid out again at
+1.25 GHz (section Speed grade at 1.25 GHz) and changes no RTL.
 
 ECO stage
 ---------
@@ -1104,3 +1105,176 @@ slack before and after at ss and ff. With an empty change list the two
 stages rebuild the release's finished DEF byte for byte. Every ECO has a
 sign-off configuration of its own, ``signoff/bael_npu_NAME.toml``, with the
 same limits, a ``[frozen]`` table and goals on the frozen figures.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+Release 1.2 is a faster grade of release 1.1 for the SoC's faster product. It
+implements release 1.1's RTL and testbench again at a core period of 800 ps
+(1.25 GHz), in release 1.0's outline and with its pins and macros, so that it
+drops into the same slot between its sibling engines. Its RTL is release
+1.1's sources as ``make eco-sources`` writes them, and no RTL changes. Its
+limits are release 1.1's with the functional core period at 800 ps and the
+SRAM power estimates scaled by 889/800 and rounded up (2.78 mW for each
+256x128, 1.67 mW for the 256x64 and 1.34 mW for the 128x64). The scan shift
+mode, the APB clock, the uncertainties, the I/O delays and every other limit
+are unchanged. The grade's sign-off configuration is
+``signoff/bael_npu_1250mhz.toml``, and it builds in ``build/bael_npu_1250mhz/``
+(``make grade-finish``, ``make grade-views``, ``make grade-checks``). The
+released stages, constraints and settings are unchanged and still rebuild
+release 1.0 and release 1.1 byte for byte.
+
+Budget
+~~~~~~
+
+The budget is taken from release 1.1's signed-off database by path class,
+with the requantizer's last stage, whose saturation logic changed in release
+1.1, as a class of its own. The worst setup slack of each class at SS in the
+functional mode comes from ``make timing-paths`` on release 1.1's sign-off
+run. Every core-clock budget is absolute or one core period, so each of these
+classes loses 89 ps at 800 ps. The APB classes keep their slack, because the
+APB clock and its budgets do not change.
+
+.. list-table:: Setup budget at SS, functional mode (ps)
+   :header-rows: 1
+
+   * - Path class
+     - Release 1.1 at 889 ps
+     - At 800 ps
+     - Measure in the grade
+   * - Output stream in (``m_axis_tready``)
+     - +63.9
+     - -25.1
+     - Repair margin, padding on short branches, clock balance
+   * - Input stream in (``s_axis_t*``)
+     - +81.2
+     - -7.8
+     - Repair margin, clock balance
+   * - Requantizer, last stage
+     - +82.4
+     - -6.6
+     - Synthesis at 800 ps, repair margin
+   * - MAC product sums
+     - +86.3
+     - -2.7
+     - Synthesis at 800 ps
+   * - Requantizer, before the last stage
+     - +87.0
+     - -2.0
+     - Synthesis at 800 ps
+   * - Other core registers
+     - +116.3
+     - +27.3
+     -
+   * - Output stream out (``m_axis_t*``)
+     - +134.6
+     - +45.6
+     -
+   * - Clock-gate enables
+     - +150.8
+     - +61.8
+     -
+   * - Macro input pins
+     - +155.9
+     - +66.9
+     -
+   * - Accumulator loop
+     - +195.0
+     - +106.0
+     - No SLVT planned
+
+Five classes fall short at 800 ps, by 2 to 25 ps. The stream input paths
+count from the reference register's late clock arrival, about 50 ps after
+their capture registers' early arrival, and about 33 ps of that gap is the
+5% derate on the part of the tree that the two do not share. Balancing the
+two arrivals can therefore recover at most about 15 ps, and the budget takes
+no more from it. The rest must come from synthesis at the grade's period and
+from repair with a margin.
+
+Constraints and synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis and every layout stage read the flow constraints, so the grade has
+its own: ``constraints/bael_npu_1250mhz_flow.sdc``,
+``constraints/bael_npu_1250mhz_func.sdc`` and
+``constraints/bael_npu_1250mhz_interfaces.sdc``. They are the release's with
+the core period and every bound of one core period at 800 ps (the crossings,
+the reset inputs and scan enable). The shift mode keeps the release's file.
+Each stage's log states the period that it timed (``flow: timed at a
+core_clk period of 800 ps from constraints/bael_npu_1250mhz_flow.sdc``).
+
+Synthesis uses the release's script at the grade's period, so the adders and
+the requantizer are built for 800 ps. It maps to RVT and LVT only, keeps
+every register under its RTL name, and keeps the clock gates of the RTL, and
+the layout swaps the same flops for scan flops and stitches the same eight
+chains. The netlist must stay within the cell ceiling of 96,000.
+
+Floorplan
+~~~~~~~~~
+
+The release derives the outline from the synthesized cell area at 53%, and
+about 1.6% more cell area would move the core up one width step to
+100.224 x 350.73 um (35,152 um2), over the outline goal and off the pins. The
+grade therefore sets release 1.0's core (95.472 x 345.060 um, die
+99.792 x 349.380 um) in ``flow/settings_1250mhz.tcl``, and places every pin
+where release 1.0's floorplan has it. The floorplan log reports the
+utilization that the grade reaches. Macro placement and orientation, the
+power grid, the placement region of the MAC array and the scan structure are
+the release's, and the grade's abstract must equal release 1.0's
+(``make grade-views`` fails otherwise).
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Vt plan
+   :header-rows: 1
+
+   * - Step
+     - Flavours
+     - Where
+   * - Synthesis
+     - RVT, LVT
+     - Every unit
+   * - Repair after the clock tree and on routes
+     - RVT, LVT, SLVT
+     - Paths with less than 15 ps of setup slack at SS, in any unit
+   * - Flops that drive a direct scan link
+     - RVT, LVT
+     - Swapped back from SLVT after each setup repair
+
+Every setup repair of the grade aims 15 ps beyond zero slack, because the
+flow's extraction and sign-off differ by a few ps, in either direction from
+class to class. SLVT is budgeted at 10% of the cells at most, which keeps 15
+points of the 25% cap in reserve. The accumulator loop keeps about 106 ps at
+800 ps without SLVT, so none is planned on it, and its report gives its SLVT
+share as for release 1.0. An SLVT scan flop would cut about 3.7 ps from the
+thinnest hold paths, the direct scan links, so the flow swaps every SLVT flop
+whose output drives a scan input back to LVT before hold is repaired.
+
+Hold
+~~~~
+
+Hold is met at FF in both modes with the same 8 ps uncertainty. Every
+internal class must keep at least 6 ps, the movement of a flat chip run, and
+every input-port class at least 17 ps, the 6 ps of a flat run and up to 11 ps
+of clock arrival with the chip's drive at the clock pins (see *Bael-NPU
+integration*). The routed repair raises the hold uncertainty to 25 ps at the
+registers that capture a port class that would otherwise fall under 17 ps.
+In release 1.0 those were the APB and scan inputs, and in the grade they are
+the same, because the stream inputs keep 18.1 and 22.9 ps without it.
+
+Hold padding belongs on the short branches of a port rather than on the
+trunk that its setup paths share. The grade's routed repair put one pad on
+the trunk of ``m_axis_tready``, 27 ps at SS on its worst setup path. A
+trial that held both trunk nets of ``m_axis_tready`` and ``s_axis_tvalid``
+free of padding moved the pads onto the next shared net and the registers'
+data pins, and lost 7 ps, so the grade keeps the repair's placement (see the
+grade's run record). Only the RTL change named there would free these paths
+of padding.
+
+Power
+~~~~~
+
+Power is reported at 1.25 GHz on the sustained workload at TT and split as
+for release 1.0. Static IR drop is reported per rail with the scaled SRAM
+estimates.

@@ -156,6 +156,31 @@ this file.
      -
      - 0
      - 8061
+   * - `grade_1250mhz <grade_1250mhz.rst>`_ run 0 (trial after c2dc237)
+     - 1.25 GHz grade, finish; sign-off slack, clocks, electrical and
+       constraint checks at 800 ps
+     - 8.4
+     - 0
+     - 11.2
+     - 0
+     - 0
+     - 8154
+   * - `grade_1250mhz <grade_1250mhz.rst>`_ run 1 (92ba3e3)
+     - 1.25 GHz grade, GDS; whole sign-off run at 800 ps with --record
+     - 24.9
+     - 0
+     - 8.5
+     - 0
+     - 0
+     - 8268
+   * - `grade_1250mhz <grade_1250mhz.rst>`_ run 2 (trial, not committed)
+     - 1.25 GHz grade, finish; rejected on the flow's own report
+     - 15.1 (flow)
+     - 0
+     - 10.8 (flow)
+     - 0
+     - 0
+     - 8263
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

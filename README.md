@@ -7,9 +7,10 @@ of its eight instances runs the first two fused 3x3 convolution layers of the
 camera's denoising network on one 480-pixel stripe of a 3840-pixel frame,
 tile by tile, with the halo that neighbouring tiles share kept in row and
 column caches. This repository holds one hard macro, `bael_npu`, in ASAP7 at
-1.125 GHz (889 ps), with nine SRAM macros and four MAC lanes: its RTL and
-testbench, constraints by mode, the layout flow from synthesis to GDS, the
-sign-off configuration and the records of its runs.
+1.125 GHz (889 ps), with nine SRAM macros and four MAC lanes, and its
+1.25 GHz grade (800 ps) in the same outline: its RTL and testbench,
+constraints by mode, the layout flow from synthesis to GDS, the sign-off
+configurations and the records of its runs.
 
 ## Releases
 
@@ -31,40 +32,56 @@ byte for byte (SHA-256 76e4028a). The ECO, its failing test run on release
 [runs/eco_symmetric_saturation.rst](runs/eco_symmetric_saturation.rst), and
 the release runs in [runs/release_1_1.rst](runs/release_1_1.rst).
 
+Release 1.2 is the 1.25 GHz grade of release 1.1, for the SoC's faster
+product: release 1.1's RTL and testbench laid out again with the core clock
+at 800 ps, in release 1.0's outline and with its pins and macros, so that it
+drops into the same slot. It has its own constraints
+(`constraints/bael_npu_1250mhz_*.sdc`), settings over the release's
+(`flow/settings_1250mhz.tcl`), build folder (`build/bael_npu_1250mhz/`) and
+sign-off configuration (`signoff/bael_npu_1250mhz.toml`). Its LEF equals
+release 1.0's byte for byte. The plan and budget are in the specification's
+section Speed grade at 1.25 GHz, and the runs in
+[runs/grade_1250mhz.rst](runs/grade_1250mhz.rst).
+
 The picture is release 1.0's layout, generated from its finished DEF by
 `scripts/floorplan_picture.py` (`make picture`, then `make record-picture`).
 It shows the macros by instance, the standard cells shaded by unit, the
 placement region of the MAC array dashed and the signal pins in red. The
 same layout with its routing is [runs/layout_routed.png](runs/layout_routed.png).
-Release 1.1 keeps every pin, macro and start cell in its place.
+Release 1.1 keeps every pin, macro and start cell in its place. Release 1.2
+has the same macros, pins and placement region, and its units fall in the
+same places, so it is not drawn apart.
 
 The release 1.0 figures come from `make signoff` at commit 7261b0f, and the
 release 1.1 figures from `make signoff` at commit 5ee7d9f in a clean
 checkout, with the ECO's sign-off configuration
-`signoff/bael_npu_symmetric_saturation.toml`.
+`signoff/bael_npu_symmetric_saturation.toml`. The release 1.2 figures come
+from the grade's sign-off run with `--record` on the layout of the flow at
+commit 92ba3e3 (run 1 of [runs/grade_1250mhz.rst](runs/grade_1250mhz.rst)),
+and the project's checks on that layout.
 
-| Target | Specification | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps, slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path |
-| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path |
-| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps |
-| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop |
-| Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 |
-| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 |
-| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline |
-| SLVT share of the cells | at most 25% | 2.51% | 2.53% |
-| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) |
-| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed |
-| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) |
-| Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check |
-| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean |
-| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW |
-| ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 |
-| ECO nets rerouted | goal of the ECO: at most 110 | | 104 |
-| Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 |
+|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path |
+| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register |
+| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps |
+| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) |
+| Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 | -127..127 |
+| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 | 9,216 |
+| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline | the same outline, 34,865 um2 |
+| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% |
+| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS), with the SRAM estimates scaled to 1.25 GHz |
+| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed |
+| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) |
+| Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check |
+| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 |
+| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean |
+| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate |
+| ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 | |
+| ECO nets rerouted | goal of the ECO: at most 110 | | 104 | |
+| Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change | |
 
 The stream input paths set the clock, and the hold margin of each endpoint
 class at FF, before and after the input-port margin of the routed repair,
@@ -78,7 +95,14 @@ arrival, and the macros' clock pins lead the register leaves by at least
 
 ## Status
 
-Closed for both releases. At commit 5ee7d9f, the commit of release 1.1,
+Closed for all three releases. The 1.25 GHz grade (release 1.2) passed its
+whole sign-off run with `--record` (SIGNOFF PASS, 28 checks) and the
+project's checks on its layout (scan shift through all eight chains, no
+unknown control output after reset, accumulator loop +142.7 ps at 800 ps,
+Vt share 2.06%, final-layout floorplan, pin, layer and chain targets), and
+its LEF equals release 1.0's.
+
+For releases 1.0 and 1.1, at commit 5ee7d9f, the commit of release 1.1,
 `make signoff` in a clean checkout rebuilt release 1.0 to the same finished
 DEF and passed its sign-off run and `make checks` as at release 1.0, then
 built the ECO through finish and its views and passed the ECO's sign-off
@@ -99,6 +123,15 @@ team's guide is [doc/integration.rst](doc/integration.rst), and the model
 against flat timing is in [runs/views_model.rst](runs/views_model.rst).
 
 Open, and listed as weaknesses rather than failures:
+
+- Release 1.2's input stream keeps 18.1 ps of hold at FF, 1.1 ps over the
+  17 ps allowance for port paths at a flat chip, and its scan links keep
+  8.5 ps, 2.5 ps over the 6 ps allowance inside the block.
+- Release 1.2's worst setup path, from `m_axis_tready`, carries a hold buffer
+  on the port's trunk (27 ps at SS). Holding the trunk free moved the
+  padding one gate further and lost 7 ps (run 2 of the grade's record). A
+  register at the stream inputs, an RTL change that no release has made,
+  would free these paths of padding.
 
 - Hold at FF inside the block is thin: 9.9 ps on scan shift paths, 11.3 ps
   at the synchronizers and 16.7 ps register to register. A flat chip run has
@@ -147,12 +180,14 @@ synthesis, layout, simulation and equivalence tools, and which step runs
 which, are listed in [tools/README.rst](tools/README.rst).
 
 The test commands, which CI runs with the other steps of `make ci`, are
-those of release 1.0 and of the symmetric saturation ECO (release 1.1),
-whose patched sources `make eco-sources` writes first:
+those of release 1.0, of the symmetric saturation ECO (release 1.1), whose
+patched sources `make eco-sources` writes first, and of the 1.25 GHz grade
+(release 1.2), which runs on the same sources:
 
     signoff run signoff/bael_npu.toml --only lock,design,bench
     make eco-sources
     signoff run signoff/bael_npu_symmetric_saturation.toml --only lock,design,bench
+    signoff run signoff/bael_npu_1250mhz.toml --only lock,design,bench
 
 | Target | What it builds or checks |
 |---|---|
@@ -163,12 +198,15 @@ whose patched sources `make eco-sources` writes first:
 | `make eco-changes`, `make eco-changes-check`, `make eco-derive-self-test` | the ECO's change list derived from that netlist, the same compared with the committed list, and the derivation's check on damaged patches |
 | `make eco-run`, `make eco-views`, `make eco-checks` | the change list on the release's finished layout through the functional ECO stage and finish, the ECO's views (its LEF must equal the release's), and the project's checks on its layout |
 | `make eco-bench`, `make eco-mutants`, `make eco-bench-4state`, `make eco-bench-release` | the ECO's testbench runs and mutants, its runs in the four-state simulator, and its extremes run on the released RTL, which must fail |
+| `make grade-synth`, `make grade-place`, `make grade-finish` | the 1.25 GHz grade's synthesis and layout stages, in `build/bael_npu_1250mhz/` |
+| `make grade-views`, `make grade-checks`, `make grade-equiv`, `make grade-early`, `make grade-check-floorplan`, `make grade-bench` | the grade's views (its LEF must equal release 1.0's), the project's checks on its layout, its equivalence proof and early sign-off on the placed layout, its floorplan and scan targets, and its testbench runs |
+| `make release-defs-check` | the finished DEFs of release 1.0 and 1.1 against their recorded SHA-256 |
 | `make timing-paths` | worst paths, and setup and hold slack by class, of a sign-off run ([runs/closure_timing.rst](runs/closure_timing.rst)) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the constraints of each mode and corner, checked against the project's constraints and the model against flat timing ([runs/views_model.rst](runs/views_model.rst)) |
 | `make views-compare` | the model against flat timing alone |
 | `make bench`, `make mutants`, `make model` | testbench runs, mutant runs, the write-back models |
 | `make equiv`, `make early`, `make check-floorplan`, `make checks` | equivalence with the RTL, early sign-off, floorplan and scan targets, the project's own checks |
-| `make signoff` | everything above with both layouts' views, then the full sign-off run and `make checks` on release 1.0, and the same with `make eco-checks` on the ECO |
+| `make signoff` | everything above with the three layouts' views, the check of the released DEFs, then the full sign-off run and `make checks` on release 1.0, the same with `make eco-checks` on the ECO, and with `make grade-checks` on the grade |
 | `make ci` | what CI runs on every landing |
 
 Every stage redoes itself when the content of its inputs changes. Results go
