@@ -324,6 +324,24 @@ The static drop, which loads each macro with both, is 2.37% on VDD
 2.26% for release 1.1. These figures are estimates, because the macros have
 typical-only views.
 
+Released layouts
+----------------
+
+The grade changed shared stage scripts (the setup's grade settings and
+period line, the floorplan's fixed outline and reference pins, the repair
+options and the scan-link rule), each of which does nothing unless a grade's
+settings ask for it. After each change release 1.0 and 1.1 were rebuilt, and
+``make release-defs-check`` found both finished DEFs with their recorded
+SHA-256 (76e4028a and a9234675). The check was seen to fail once, with the
+recorded hash of release 1.1 altered in its last digit on the command line::
+
+    release-defs-check: release 1.1 build/eco/symmetric_saturation/11_finish.def has SHA-256 a923467506ef7cff...f2ff6d9, recorded a923467506ef7cff...f2ff6d8
+    make: *** [Makefile:589: release-defs-check] Error 1
+
+The floorplan picture of run 1, drawn by ``scripts/floorplan_picture.py``
+from its finished DEF, shows every unit in the same place as release 1.0's
+picture, so it is not committed.
+
 What failed and what was not run
 --------------------------------
 
