@@ -225,8 +225,10 @@ cells by the suffix of their master (``_R``, ``_L``, ``_SL``) and fails on a
 master with none of them. Macros, taps, fillers and decaps are counted apart
 and left out of the share, because they carry no logic. The limit is the
 specification's 25%, read from ``slvt_max_share`` in ``flow/settings.tcl``.
-The script prints ``vt_share_cells`` for each Vt and ``vt_share_slvt_pct``.
-It counts cells, not area or leakage.
+The script prints ``vt_share_cells`` for each Vt, ``vt_share_unit`` with the
+cells and SLVT cells of each unit (cells without a unit prefix, such as
+repair and clock buffers, count as ``top``) and ``vt_share_slvt_pct``. It
+counts cells, not area or leakage.
 
 Failing inputs
 --------------
@@ -299,3 +301,15 @@ layout is held to the region's box from the floorplan, and at most 5% of the
 array's cells may lie outside it (19 of 17,623 did on the current layout).
 The routing layers are read from the routed nets of the DEF. A copy of the
 finished DEF with one signal wire moved from M3 to M8 failed the layer check.
+
+The 1.25 GHz grade
+------------------
+
+``make grade-checks`` runs every check above on the grade's finished layout
+(``build/bael_npu_1250mhz/flow/9_finish.odb``). The accumulator loop is timed
+with the grade's functional constraints at 800 ps, and the floorplan check
+reads the grade's limits and its own floorplan. ``make grade-check-floorplan``
+holds the grade's placed layout to the same targets, as CI does. The grade
+sets release 1.0's core instead of deriving it, so its starting utilization
+is what the fixed core gives (53.1%), which the check holds to 53% within
+half a point like the release's.

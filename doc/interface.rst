@@ -24,7 +24,7 @@ rising edge of their clock.
    * - ``core_clk``
      - in
      -
-     - Engine clock, 889 ps nominal
+     - Engine clock, 889 ps nominal (800 ps in release 1.2)
    * - ``core_rst_n``
      - in
      - async

@@ -298,6 +298,22 @@ column-cache survivor as release 1.0. That draw holds no mutant on the
 changed saturation lines, so the failing run on release 1.0 is what shows
 that the testbench sees the change.
 
+Release 1.2 testbench
+---------------------
+
+The 1.25 GHz grade implements release 1.1's RTL, so it runs release 1.1's
+testbench and cases unchanged (``designs/bael_npu_1250mhz.json``). Only the
+core period differs: the runs get ``+period_ns=0.8`` from the grade's design
+file, and the sustained workload still takes 9,216 cycles a tile::
+
+    make eco-sources
+    signoff run signoff/bael_npu_1250mhz.toml --only lock,design,bench
+
+In the grade's sign-off run all twelve runs passed on the RTL and in the
+gate simulation of its synthesized and final netlists, and coverage and
+mutants were those of release 1.1 (100% of lines, 99.1% of branches, 29 of
+30 mutants and 20 of 20 in control logic).
+
 Review findings
 ---------------
 
