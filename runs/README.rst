@@ -181,6 +181,15 @@ this file.
      - 0
      - 0
      - 8263
+   * - `release_1_2 <release_1_2.rst>`_ (e5138ae)
+     - GDS of the three releases; make signoff and the grade's --release
+       run from a clean checkout
+     - 24.9
+     - 0
+     - 8.5
+     -
+     - 0
+     - 8268
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

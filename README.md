@@ -32,10 +32,10 @@ byte for byte (SHA-256 76e4028a). The ECO, its failing test run on release
 [runs/eco_symmetric_saturation.rst](runs/eco_symmetric_saturation.rst), and
 the release runs in [runs/release_1_1.rst](runs/release_1_1.rst).
 
-Release 1.2 is the 1.25 GHz grade of release 1.1, for the SoC's faster
-product: release 1.1's RTL and testbench laid out again with the core clock
-at 800 ps, in release 1.0's outline and with its pins and macros, so that it
-drops into the same slot. It has its own constraints
+Release 1.2 is commit e5138ae, the 1.25 GHz grade of release 1.1, for the
+SoC's faster product: release 1.1's RTL and testbench laid out again with
+the core clock at 800 ps, in release 1.0's outline and with its pins and
+macros, so that it drops into the same slot. It has its own constraints
 (`constraints/bael_npu_1250mhz_*.sdc`), settings over the release's
 (`flow/settings_1250mhz.tcl`), build folder (`build/bael_npu_1250mhz/`) and
 sign-off configuration (`signoff/bael_npu_1250mhz.toml`). Its LEF equals
@@ -56,9 +56,9 @@ The release 1.0 figures come from `make signoff` at commit 7261b0f, and the
 release 1.1 figures from `make signoff` at commit 5ee7d9f in a clean
 checkout, with the ECO's sign-off configuration
 `signoff/bael_npu_symmetric_saturation.toml`. The release 1.2 figures come
-from the grade's sign-off run with `--record` on the layout of the flow at
-commit 92ba3e3 (run 1 of [runs/grade_1250mhz.rst](runs/grade_1250mhz.rst)),
-and the project's checks on that layout.
+from `make signoff` at commit e5138ae in a clean checkout, whose grade
+layout is run 1 of [runs/grade_1250mhz.rst](runs/grade_1250mhz.rst) (the
+same finished DEF as the run with `--record`).
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
@@ -95,12 +95,17 @@ arrival, and the macros' clock pins lead the register leaves by at least
 
 ## Status
 
-Closed for all three releases. The 1.25 GHz grade (release 1.2) passed its
-whole sign-off run with `--record` (SIGNOFF PASS, 28 checks) and the
-project's checks on its layout (scan shift through all eight chains, no
-unknown control output after reset, accumulator loop +142.7 ps at 800 ps,
-Vt share 2.06%, final-layout floorplan, pin, layer and chain targets), and
-its LEF equals release 1.0's.
+Closed for all three releases. At commit e5138ae, the commit of release
+1.2, `make signoff` in a clean checkout rebuilt release 1.0 and 1.1 to their
+recorded finished DEFs, built the 1.25 GHz grade, and passed the three
+sign-off runs and the project's checks on each layout
+([runs/release_1_2.rst](runs/release_1_2.rst)).
+`signoff run signoff/bael_npu_1250mhz.toml --release` passed on that build.
+The grade passed with 29 checks, and the project's checks on its layout
+passed too (scan shift through all eight chains, no unknown control output
+after reset, accumulator loop +142.7 ps at 800 ps, Vt share 2.06%,
+final-layout floorplan, pin, layer and chain targets). Its LEF equals
+release 1.0's.
 
 For releases 1.0 and 1.1, at commit 5ee7d9f, the commit of release 1.1,
 `make signoff` in a clean checkout rebuilt release 1.0 to the same finished
