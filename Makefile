@@ -583,11 +583,13 @@ signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views
 # byte for byte
 RELEASE_1_0_DEF_SHA256 = 76e4028a398690e1c9dd184e1e4c47a5d4218d1cf8432315f2c688ac01de7869
 RELEASE_1_1_DEF_SHA256 = a923467506ef7cfffbd26b0db0afb8d409176b3ff5048e1d005249db0f2ff6d9
+RELEASE_1_2_DEF_SHA256 = 55ba9c60d75214bf945dd0210b29eecad1902c5e89944330a7684fd3599f54eb
 
 .PHONY: release-defs-check
-release-defs-check: $(FINAL).odb $(ECO_FINAL).odb
+release-defs-check: $(FINAL).odb $(ECO_FINAL).odb $(GRADE_FINAL).odb
 	@status=0; \
-	for entry in "1.0 $(FINAL).def $(RELEASE_1_0_DEF_SHA256)" "1.1 $(ECO_FINAL).def $(RELEASE_1_1_DEF_SHA256)"; do \
+	for entry in "1.0 $(FINAL).def $(RELEASE_1_0_DEF_SHA256)" "1.1 $(ECO_FINAL).def $(RELEASE_1_1_DEF_SHA256)" \
+	  "1.2 $(GRADE_FINAL).def $(RELEASE_1_2_DEF_SHA256)"; do \
 	  set -- $$entry; \
 	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
 	  if [ "$$found" = "$$3" ]; then \
