@@ -64,7 +64,7 @@ $(SYNTH_DIR)/lanes.txt: $(foreach count,$(LANE_COUNTS),$(SYNTH_DIR)/lanes/$(coun
 # Each stage script reads FLOW_IN (or NETLIST for the first) and writes FLOW_OUT and its DEF.
 # A stage is redone when its input, its script, the shared setup or its hooks change.
 # The arguments are the stage, its input, its script and further inputs, then
-# the folder, netlist, flow SDC, SDC files and grade settings of the layout.
+# the folder, netlist, flow SDC, SDC files and settings of a new implementation.
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl tools/tools.mk
 
 define flow_stage
@@ -74,12 +74,12 @@ $(5)/$(1).sha: FORCE $(2)
 $(5)/$(1).odb: $(5)/$(1).sha
 	@echo "flow: $(if $(9),$(5) )$(1)"
 	@mkdir -p $(5)
-	NETLIST=$(6) SDC=$(7) LANES=$(LANES) THREADS=$(THREADS) $(if $(9),GRADE_SETTINGS=$(9) )\
+	NETLIST=$(6) SDC=$(7) LANES=$(LANES) THREADS=$(THREADS) $(if $(9),LAYOUT_SETTINGS=$(9) )\
 	  FLOW_IN=$(if $(filter $(6),$(2)),,$(2)) FLOW_OUT=$$@ \
 	  $$(PNR_CHECKED) $(3) 2>&1 | tee $(5)/$(1).log
 endef
 
-# Stages of one layout, from the folder, netlist, flow SDC, SDC files and grade settings
+# Stages of one layout, from the folder, netlist, flow SDC, SDC files and settings of a new implementation
 define flow_stages
 $(eval $(call flow_stage,2_floorplan,$(2),flow/floorplan.tcl,tools/hooks/floorplan.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,3_power_grid,$(1)/2_floorplan.odb,flow/power_grid.tcl,tools/hooks/power_grid.tcl,$(1),$(2),$(3),$(4),$(5)))
@@ -215,85 +215,98 @@ route: $(FLOW_DIR)/8_1_route.odb
 eco: $(FLOW_DIR)/8_2_eco.odb
 finish: $(FINAL).odb
 
-# Speed grade of release 1.1
-# The grade is a new implementation of release 1.1's sources (the ECO's
-# patched copies) at a faster core clock. It has its own flow and interface
-# constraints, settings over the release's, and its own folder, and keeps
-# release 1.0's outline and pins.
-GRADE = 1250mhz
-GRADE_NAME = $(TOP)_$(GRADE)
-GRADE_DIR = build/$(GRADE_NAME)
-GRADE_SRC = build/eco/symmetric_saturation/src
-GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
-GRADE_SETTINGS = flow/settings_$(GRADE).tcl
-GRADE_FLOW_SDC = constraints/$(GRADE_NAME)_flow.sdc
-GRADE_SDC_FILES = $(GRADE_FLOW_SDC) constraints/$(GRADE_NAME)_interfaces.sdc
-GRADE_FUNC_SDC = constraints/$(GRADE_NAME)_func.sdc
-GRADE_NETLIST = $(GRADE_DIR)/synth/$(TOP).v
-GRADE_FLOW = $(GRADE_DIR)/flow
-GRADE_PLACED = $(GRADE_FLOW)/6_detail_place
-GRADE_FINAL = $(GRADE_FLOW)/9_finish
-GRADE_CONFIG = signoff/$(GRADE_NAME).toml
+# New implementations of release 1.1
+# Each is a new layout of release 1.1's sources (the ECO's patched copies),
+# with its constraints, settings over the release's, and a folder of its
+# own, and keeps release 1.0's outline and pins. The arguments are the
+# prefix of its targets, its name, its settings, its flow constraints, the
+# constraint files that synthesis reads, and its functional mode's file.
+RELEASE_1_1_SRC = build/eco/symmetric_saturation/src
+RELEASE_1_1_RTL = $(addprefix $(RELEASE_1_1_SRC)/,$(RTL_FILES))
 
-.PHONY: grade-synth grade-floorplan grade-place grade-clock-tree grade-route grade-eco grade-finish grade-views \
-  grade-checks grade-check-floorplan grade-equiv grade-early grade-bench
+define release_1_1_layout
+$(1)_DIR = build/$(2)
+$(1)_NETLIST = build/$(2)/synth/$(TOP).v
+$(1)_FLOW = build/$(2)/flow
+$(1)_PLACED = build/$(2)/flow/6_detail_place
+$(1)_FINAL = build/$(2)/flow/9_finish
+$(1)_CONFIG = signoff/$(2).toml
 
-grade-synth: $(GRADE_NETLIST)
-grade-floorplan: $(GRADE_FLOW)/4_scan_swap.odb
-grade-place: $(GRADE_PLACED).odb
-grade-clock-tree: $(GRADE_FLOW)/7_clock_tree.odb
-grade-route: $(GRADE_FLOW)/8_1_route.odb
-grade-eco: $(GRADE_FLOW)/8_2_eco.odb
-grade-finish: $(GRADE_FINAL).odb
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-clock-tree $(1)-route $(1)-eco $(1)-finish $(1)-views \
+  $(1)-checks $(1)-check-floorplan $(1)-equiv $(1)-early $(1)-bench
 
-# Synthesis at the grade's period
-$(GRADE_DIR)/synth/inputs.sha: FORCE $(GRADE_SRC)/patched
-	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(LANES) "$(SYNTHESIS_VERSION)" -- design.json $(GRADE_RTL) tools/synth.tcl \
-	  $(GRADE_SDC_FILES)
+$(1)-synth: build/$(2)/synth/$(TOP).v
+$(1)-floorplan: build/$(2)/flow/4_scan_swap.odb
+$(1)-place: build/$(2)/flow/6_detail_place.odb
+$(1)-clock-tree: build/$(2)/flow/7_clock_tree.odb
+$(1)-route: build/$(2)/flow/8_1_route.odb
+$(1)-eco: build/$(2)/flow/8_2_eco.odb
+$(1)-finish: build/$(2)/flow/9_finish.odb
 
-$(GRADE_NETLIST): $(GRADE_DIR)/synth/inputs.sha
-	@echo "grade-synth: $(GRADE), LANES=$(LANES)"
-	@mkdir -p $(GRADE_DIR)/synth
-	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SDC=$(GRADE_FLOW_SDC) SYNTH_OUT=$(GRADE_DIR)/synth \
-	  RTL_FILES="$(GRADE_RTL)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 | tee $(GRADE_DIR)/synth/synth.log
+# Synthesis with its constraints
+build/$(2)/synth/inputs.sha: FORCE $(RELEASE_1_1_SRC)/patched
+	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(SYNTHESIS_VERSION)" -- design.json $(RELEASE_1_1_RTL) tools/synth.tcl \
+	  $(5)
+
+build/$(2)/synth/$(TOP).v: build/$(2)/synth/inputs.sha
+	@echo "$(1)-synth: $(2), LANES=$(LANES)"
+	@mkdir -p build/$(2)/synth
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SDC=$(4) SYNTH_OUT=build/$(2)/synth \
+	  RTL_FILES="$(RELEASE_1_1_RTL)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 | tee build/$(2)/synth/synth.log
 
 # Layout stages, with release 1.0's pins
-$(eval $(call flow_stages,$(GRADE_FLOW),$(GRADE_NETLIST),$(GRADE_FLOW_SDC),$(GRADE_SDC_FILES),$(GRADE_SETTINGS)))
+$$(eval $$(call flow_stages,build/$(2)/flow,build/$(2)/synth/$(TOP).v,$(4),$(5),$(3)))
 
-$(GRADE_FLOW)/2_floorplan.sha: $(FLOW_DIR)/2_floorplan.odb
-$(GRADE_FLOW)/2_floorplan.sha: private FLOW_INPUTS_EXTRA = $(FLOW_DIR)/2_floorplan.def
-$(GRADE_FLOW)/2_floorplan.odb: private export PIN_REFERENCE_DEF = $(FLOW_DIR)/2_floorplan.def
+build/$(2)/flow/2_floorplan.sha: $(FLOW_DIR)/2_floorplan.odb
+build/$(2)/flow/2_floorplan.sha: private FLOW_INPUTS_EXTRA = $(FLOW_DIR)/2_floorplan.def
+build/$(2)/flow/2_floorplan.odb: private export PIN_REFERENCE_DEF = $(FLOW_DIR)/2_floorplan.def
 
-# Views of the grade, whose abstract must equal release 1.0's
-grade-views: views $(GRADE_FINAL).odb
-	$(MAKE) --no-print-directory views FINAL=$(GRADE_FINAL) VIEW_DIR=$(GRADE_DIR)/views MODE_SDC_func=$(GRADE_FUNC_SDC)
+# Views, whose abstract must equal release 1.0's
+$(1)-views: views build/$(2)/flow/9_finish.odb
+	$$(MAKE) --no-print-directory views FINAL=build/$(2)/flow/9_finish VIEW_DIR=build/$(2)/views MODE_SDC_func=$(6)
 
-# The project's checks on the grade's layout
-grade-checks: $(GRADE_FINAL).odb
-	$(MAKE) --no-print-directory checks FINAL=$(GRADE_FINAL) CHECKS_DIR=$(GRADE_DIR)/checks \
-	  CHECK_FLOORPLAN_DEF=$(GRADE_FLOW)/2_floorplan.def CHECK_LIMITS=signoff/$(GRADE_NAME).limits.toml \
-	  CHECK_FUNC_SDC=$(GRADE_FUNC_SDC)
+# The project's checks on the layout
+$(1)-checks: build/$(2)/flow/9_finish.odb
+	$$(MAKE) --no-print-directory checks FINAL=build/$(2)/flow/9_finish CHECKS_DIR=build/$(2)/checks \
+	  CHECK_FLOORPLAN_DEF=build/$(2)/flow/2_floorplan.def CHECK_LIMITS=signoff/$(2).limits.toml \
+	  CHECK_FUNC_SDC=$(6)
 
-grade-check-floorplan: $(GRADE_PLACED).odb
-	CHECK_DEF=$(GRADE_PLACED).def FLOORPLAN_DEF=$(GRADE_FLOW)/2_floorplan.def LIMITS=signoff/$(GRADE_NAME).limits.toml \
-	  THREADS=$(THREADS) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(GRADE_FLOW)/check_floorplan.log
+$(1)-check-floorplan: build/$(2)/flow/6_detail_place.odb
+	CHECK_DEF=build/$(2)/flow/6_detail_place.def FLOORPLAN_DEF=build/$(2)/flow/2_floorplan.def LIMITS=signoff/$(2).limits.toml \
+	  THREADS=$(THREADS) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee build/$(2)/flow/check_floorplan.log
 
-# Equivalence of the grade's placed netlist with release 1.1's RTL
-grade-equiv: $(GRADE_DIR)/equiv/passed
+# Equivalence of the placed netlist with release 1.1's RTL
+$(1)-equiv: build/$(2)/equiv/passed
 
-$(GRADE_DIR)/equiv/inputs.sha: FORCE $(GRADE_PLACED).odb
-	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(LANES) "$(EQUIVALENCE_VERSION)" -- $(GRADE_PLACED).odb $(GRADE_RTL) tools/equiv.sh
+build/$(2)/equiv/inputs.sha: FORCE build/$(2)/flow/6_detail_place.odb
+	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(EQUIVALENCE_VERSION)" -- build/$(2)/flow/6_detail_place.odb \
+	  $(RELEASE_1_1_RTL) tools/equiv.sh
 
-$(GRADE_DIR)/equiv/passed: $(GRADE_DIR)/equiv/inputs.sha
-	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) DATABASE=$(GRADE_PLACED).odb STAGES=$(GRADE_DIR)/synth/stages \
-	  EQUIV_DIR=$(GRADE_DIR)/equiv RTL_FILES="$(GRADE_RTL)" MACROS="$(MACROS)" $(EQUIVALENCE)
+build/$(2)/equiv/passed: build/$(2)/equiv/inputs.sha
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) DATABASE=build/$(2)/flow/6_detail_place.odb STAGES=build/$(2)/synth/stages \
+	  EQUIV_DIR=build/$(2)/equiv RTL_FILES="$(RELEASE_1_1_RTL)" MACROS="$(MACROS)" $(EQUIVALENCE)
 
-# Sign-off of the grade
-grade-early: $(GRADE_PLACED).odb
-	signoff run $(GRADE_CONFIG) --early $(GRADE_PLACED).def --out build/signoff-grade-early
+# Sign-off before routing, and of the bench
+$(1)-early: build/$(2)/flow/6_detail_place.odb
+	signoff run signoff/$(2).toml --early build/$(2)/flow/6_detail_place.def --out build/signoff-$(1)-early
 
-grade-bench: $(GRADE_SRC)/patched
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff-grade-bench
+$(1)-bench: $(RELEASE_1_1_SRC)/patched
+	signoff run signoff/$(2).toml --only lock,design,bench --out build/signoff-$(1)-bench
+endef
+
+# Speed grade: release 1.1 at a faster core clock, with its own flow and
+# interface constraints
+GRADE_NAME = $(TOP)_1250mhz
+GRADE_FUNC_SDC = constraints/$(GRADE_NAME)_func.sdc
+$(eval $(call release_1_1_layout,grade,$(GRADE_NAME),flow/settings_1250mhz.tcl,constraints/$(GRADE_NAME)_flow.sdc,\
+  constraints/$(GRADE_NAME)_flow.sdc constraints/$(GRADE_NAME)_interfaces.sdc,$(GRADE_FUNC_SDC)))
+
+# Low-power implementation: release 1.1 at its own clock and with the
+# released constraints, with less standard-cell power
+LOW_POWER_NAME ?= $(TOP)_low_power
+LOW_POWER_SETTINGS ?= flow/settings_low_power.tcl
+$(eval $(call release_1_1_layout,low-power,$(LOW_POWER_NAME),$(LOW_POWER_SETTINGS),$(FLOW_SDC),$(SDC_FILES),\
+  constraints/$(TOP)_func.sdc))
 
 # Hand-off views for chip integration
 # Each timer session reads the finished database and its SPEF at one corner
@@ -575,7 +588,7 @@ signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views
 	$(MAKE) --no-print-directory eco-changes-check || status=1; \
 	signoff run $(ECO_CONFIG) --out build/signoff-eco || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
-	signoff run $(GRADE_CONFIG) --out build/signoff-grade || status=1; \
+	signoff run $(grade_CONFIG) --out build/signoff-grade || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
@@ -586,10 +599,10 @@ RELEASE_1_1_DEF_SHA256 = a923467506ef7cfffbd26b0db0afb8d409176b3ff5048e1d005249d
 RELEASE_1_2_DEF_SHA256 = 55ba9c60d75214bf945dd0210b29eecad1902c5e89944330a7684fd3599f54eb
 
 .PHONY: release-defs-check
-release-defs-check: $(FINAL).odb $(ECO_FINAL).odb $(GRADE_FINAL).odb
+release-defs-check: $(FINAL).odb $(ECO_FINAL).odb $(grade_FINAL).odb
 	@status=0; \
 	for entry in "1.0 $(FINAL).def $(RELEASE_1_0_DEF_SHA256)" "1.1 $(ECO_FINAL).def $(RELEASE_1_1_DEF_SHA256)" \
-	  "1.2 $(GRADE_FINAL).def $(RELEASE_1_2_DEF_SHA256)"; do \
+	  "1.2 $(grade_FINAL).def $(RELEASE_1_2_DEF_SHA256)"; do \
 	  set -- $$entry; \
 	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
 	  if [ "$$found" = "$$3" ]; then \

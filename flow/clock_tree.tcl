@@ -159,18 +159,12 @@ repair_design
 detailed_placement
 
 # Build the register trees
-# LVT buffers keep the insertion delay near 300 ps at ss. Skew is bounded so
-# that port registers stay near the mean, and the slew at register clock
-# pins is held to 60 ps at ss, because sign-off allows 60 ps at typical.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_max_skew 25
-set clock_max_slew 60
-# The hook turns the two bounds into the tree builder's own options.
-set clock_tree_options {}
+# The buffers, skew and slew bounds come from the settings. The hook turns
+# the two bounds into the tree builder's own options.
+set clock_tree_options $clock_tree_extra_options
 run_hook clock_tree
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$clock_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -315,6 +309,15 @@ set_dont_use $dont_use
 set hold_margin 10
 repair_design
 repair_timing -setup {*}$repair_setup_options
+if {[llength $recover_power_options] > 0} {
+  foreach scene $corners {
+    puts [format "clock tree: before power recovery at %s, setup %.1f ps" $scene [sta::worst_slack -max -scene $scene]]
+  }
+  repair_timing {*}$recover_power_options
+  foreach scene $corners {
+    puts [format "clock tree: after power recovery at %s, setup %.1f ps" $scene [sta::worst_slack -max -scene $scene]]
+  }
+}
 restore_scan_link_flops
 repair_timing -hold -hold_margin $hold_margin
 

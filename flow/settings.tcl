@@ -97,6 +97,18 @@ set pins_north_middle {core_clk core_rst_n apb_clk apb_rst_n test_mode scan_en s
 set pins_north_east {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}
 set pins_south {m_axis_tdata* m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tuser scan_out*}
 
+# Clock tree
+# LVT buffers keep the register tree's insertion delay near 300 ps at ss.
+# Skew is bounded so that port registers stay near the mean, and the slew at
+# register clock pins is held to 60 ps at ss, because sign-off allows 60 ps
+# at typical. A new implementation may add options of the tree builder.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+set clock_tree_extra_options {}
+
 # Routing layers
 set signal_layers M2-M7
 set clock_layers M4-M7
@@ -128,9 +140,14 @@ set repair_port_inputs {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* s
 set repair_port_hold_uncertainty 25
 
 # Setup repair options
-# The release repairs setup to zero slack. A grade may ask every setup
-# repair for a margin.
+# The release repairs setup to zero slack. A new implementation may ask
+# every setup repair for a margin.
 set repair_setup_options {}
+
+# Power recovery
+# The release recovers no power. A new implementation may give options of
+# the recovery that runs after setup repair in the clock-tree stage.
+set recover_power_options {}
 
 # Scan
 set scan_chains 8
@@ -141,5 +158,8 @@ set scan_core_clock core_clk
 set scan_band 1.08
 
 # Placement
+# A new implementation may give optimization settings that the placement
+# and the later repairs follow.
 set place_density 0.60
 set place_seed 1
+set place_opt_config {}

@@ -2,10 +2,10 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-# Settings of a speed grade, over the release's
-if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
-  source $::env(GRADE_SETTINGS)
-  puts "flow: grade settings from $::env(GRADE_SETTINGS)"
+# Settings of a new implementation, over the release's
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+  puts "flow: layout settings from $::env(LAYOUT_SETTINGS)"
 }
 
 proc flow_env {name {default ""}} {
