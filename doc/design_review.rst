@@ -304,3 +304,66 @@ grade's sign-off runs. The covering runs are those of the run record
 
 Not changed: the scaled estimate of the 128x64 file is 1.34 mW, since the
 three estimates are rounded up from the ratio 889/800 (1.3335 mW exact).
+
+Review of the low-power implementation
+--------------------------------------
+
+The plan of the low-power implementation (the specification's section
+Low-power implementation) has five findings against its first form, worked
+from release 1.1's sign-off power run, its clock-tree stage reports and
+release 1.2's hold by class. Each was fixed in the plan before the
+implementation's sign-off runs. The covering runs are those of the run
+record *Low-power implementation*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A split of clock, sequential, combinational and leakage counts
+       leakage twice and gives the macros' 1.2 mW of leakage to the cells,
+       so threshold swaps look worth about half the budget when they give
+       about 0.1 mW.
+     - Medium
+     - The split takes internal, switching and leakage power of each cell
+       role from the instance table with the macros removed, and checks
+       that the roles add up to ``power_mw - macro_power_mw -
+       pad_power_mw``. The cells leak 0.030 mW at TT, so threshold swaps
+       are no measure.
+     - The split before and after in the run record
+   * - P2
+     - Fewer tree levels at the same macro lead add root delays: one level
+       fewer leaves about 34 ps of lead at FF and the fourth BUFx24 is
+       added; two fewer leave about 15 ps and the stage stops.
+     - Medium
+     - The clock tree's line of the budget counts the root delays with the
+       tree. The RVT tree is slower than the release's, so its own delay
+       gives the macro lead and no root delay is added.
+     - The clock-tree stage's lead report and the clock lines of the split
+   * - P3
+     - Nothing holds the stream inputs at 17 ps of hold at FF: release
+       1.2's fresh layout dropped them to 18.1 ps with no measure aimed
+       there, and cheaper padding or moved register clocks can leave them
+       between 5 and 17 ps while the flow and sign-off pass.
+     - Medium
+     - The routed repair's 25 ps port margin is extended to ``s_axis_t*``
+       and ``m_axis_tready`` in the implementation's settings.
+     - Hold by class at FF in the run record
+   * - P4
+     - 21.94 - 2.2 = 19.74 mW misses the goal of 19.7.
+     - Low
+     - The budget's floor is taken from release 1.1's own figures:
+       21.954 - 19.7 = 2.254 mW, with a reserve.
+     - The goal ``cell_power_mw`` in the sign-off run
+   * - P5
+     - Release 1.2's finished DEF has no full recorded SHA-256, so no check
+       proves it unchanged after a shared script changes.
+     - Low
+     - ``release-defs-check`` holds its full hash, and was seen failing on
+       a hash that differs in its last digit.
+     - ``make signoff``

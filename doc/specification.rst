@@ -1070,7 +1070,9 @@ and later changes of function are made as ECOs on its layout. Release 1.1 is
 release 1.0 with one functional ECO, ``symmetric_saturation``, which
 saturates every requantizer result to -127..127 (*Bael-NPU interface*,
 section Convolution). Release 1.2 is release 1.1's RTL laid out again at
-1.25 GHz (section Speed grade at 1.25 GHz) and changes no RTL.
+1.25 GHz (section Speed grade at 1.25 GHz) and changes no RTL. Release 1.3
+is release 1.1's RTL laid out again at its own clock with less standard-cell
+power (section Low-power implementation) and changes no RTL either.
 
 ECO stage
 ---------
@@ -1278,3 +1280,238 @@ Power
 Power is reported at 1.25 GHz on the sustained workload at TT and split as
 for release 1.0. Static IR drop is reported per rail with the scaled SRAM
 estimates.
+
+Low-power implementation
+------------------------
+
+Release 1.3 is release 1.1 laid out again with a tenth less standard-cell
+power at the same clock, in the same slot, for the SoC's power budget of its
+eight engines. It builds release 1.1's sources (the released ``rtl/`` with
+the ``symmetric_saturation`` patch, as ``make eco-sources`` writes them),
+with release 1.1's testbench and sustained workload and the released
+constraint files (functional, shift, interfaces and the flow's), unchanged.
+The RTL does not change. Its limits are the release's with one more goal,
+``cell_power_mw = power_mw - macro_power_mw`` at most 19.7 mW: release 1.1's
+21.95 mW less a tenth. Its sign-off configuration is
+``signoff/bael_npu_low_power.toml``, its settings over the release's are
+``flow/settings_low_power.tcl``, and it builds in ``build/bael_npu_low_power/``
+(``make low-power-finish``, ``make low-power-views``, ``make low-power-checks``).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The split comes from the sign-off power run on release 1.1's finished layout
+(DEF SHA-256 a9234675…, sustained workload, TT, 188,516 core cycles), summed
+by ``scripts/power_split.py`` from the run's report and instance table with
+the nine macros left out. Sign-off gives 73.641 mW in all and 51.687 mW of
+macro power (the macros' own Liberty, 31.5 mW, and this specification's
+estimates, 20.2 mW), so the standard cells take 21.954 mW. Its three groups,
+clock 4.940, sequential 12.744 and combinational 4.270 mW, add up to that
+figure and each holds its cells' leakage. Sign-off's leakage figure,
+1.190 mW, also holds the macros' (1.160 mW); the standard cells leak only
+0.030 mW at TT.
+
+.. list-table:: Standard-cell power of release 1.1 by role, TT (mW)
+   :header-rows: 1
+
+   * - Role
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Clock tree buffers (tree, macro spine and branches)
+     - 375
+     - 1.582
+     - 3.296
+     - 0.002
+     - 4.879
+   * - Root delays
+     - 3
+     - 0.038
+     - 0.015
+     - 0.000
+     - 0.053
+   * - Clock gates
+     - 9
+     - 0.006
+     - 0.001
+     - 0.000
+     - 0.007
+   * - Registers
+     - 11,440
+     - 11.567
+     - 1.172
+     - 0.005
+     - 12.744
+   * - Hold buffers
+     - 2,385
+     - 0.076
+     - 0.025
+     - 0.000
+     - 0.102
+   * - Repair and port buffers
+     - 3,840
+     - 0.079
+     - 0.630
+     - 0.013
+     - 0.722
+   * - Logic
+     - 32,089
+     - 1.223
+     - 2.214
+     - 0.009
+     - 3.447
+   * - Standard cells
+     - 50,141
+     - 14.572
+     - 7.352
+     - 0.030
+     - 21.954
+
+.. list-table:: Standard-cell power of release 1.1 by unit, TT (mW)
+   :header-rows: 1
+
+   * - Unit
+     - Clock tree
+     - Registers
+     - Logic
+     - Repair and hold
+     - Total
+   * - ``u_mac_array``
+     - 2.458
+     - 8.040
+     - 2.930
+     - 0.389
+     - 13.817
+   * - ``u_fetch``
+     - 0.920
+     - 2.170
+     - 0.138
+     - 0.279
+     - 3.507
+   * - ``u_writeback``
+     - 0.485
+     - 1.118
+     - 0.004
+     - 0.006
+     - 1.612
+   * - ``u_requant``
+     - 0.298
+     - 0.661
+     - 0.342
+     - 0.105
+     - 1.464 (with 0.057 of root delays and gates)
+   * - Other units and the macro branches
+     - 0.821
+     - 0.755
+     - 0.033
+     - 0.045
+     - 1.554
+
+A cell that the flow added takes the unit that most of the cells it drives
+belong to. The registers are 58% of the standard-cell power, and almost all
+of it is the internal power of their clock pins: 7,515 of the 11,440
+registers are on ungated branches, and each takes about 1.2 uW from its clock
+alone, whatever its data does, about 9 mW in all, while their clock pins add
+about 1.8 mW of switching to the tree's leaves. Liberty's internal energy of
+the scan flop's clock pin changes by under 1% between 20 and 80 ps of clock
+slew. That 11 mW moves only with the register's clock, that is with clock
+gating in the RTL. 3,528 of the ungated registers change in under 2% of the
+workload's cycles and take 4.6 mW: the bias registers of the MACs (736,
+0.95 mW), the write-back queue (540, 0.71 mW), the fetch unit's read
+registers (341, 0.44 mW) and the memory read and write data registers of
+fetch and write-back.
+
+What the layout can move is the rest: the clock tree's buffers, wires and
+buffer inputs (about 3.1 mW), the data wires and pins that the registers,
+logic and repair buffers drive (about 4.0 mW), the logic's internal power
+(1.2 mW) and the hold buffers (0.1 mW).
+
+Budget
+~~~~~~
+
+The goal needs at least 21.954 - 19.7 = 2.254 mW, and the plan keeps a
+reserve of 0.25 mW for the difference between layouts of the same settings,
+2.5 mW in all. Each measure's saving below is taken from the split.
+
+.. list-table:: Savings budget, standard cells at TT (mW)
+   :header-rows: 1
+
+   * - Measure
+     - Part of the split it acts on
+     - Expected saving
+   * - Registers lined up along their clock: placement and every later
+       repair price power at 1% of area for 1% of power
+     - Clock wire (about 1.2) and leaf buffers
+     - 0.4
+   * - Clock tree of RVT buffers whose leaves aim at 64 ps at SS (40 to
+       45 ps at TT, under sign-off's 60 ps), so that smaller buffers drive
+       the register clusters; the tree's own delay then gives the macro
+       lead, and no root delay is added
+     - Buffer internal power (1.6) and inputs; root delays (0.05)
+     - 0.3
+   * - Cells placed closer: placement density 0.80 against 0.60
+     - Data wires (about 2.4) and clock leaf wires
+     - 0.4
+   * - Leaf clusters of up to 64 registers within 60 um
+     - Leaf buffers and the tree above them
+     - 0.1
+   * - Repair buffers: fewer on shorter wires
+     - Their internal power (0.08) and inputs
+     - 0.05
+   * - Downsizing on paths with spare setup slack
+     - Logic internal power (1.2) and pins
+     - 0.1
+   * - Threshold swaps
+     - Leakage of the cells (0.03) and 3 to 5% of a cell's internal power
+     - 0.0
+   * - Cheaper hold padding (scan links by chain order, pads on the least
+       active branch)
+     - Hold buffers (0.10)
+     - 0.0
+   * - Sum
+     -
+     - 1.35
+
+The measures that the layout can take add up to about 1.35 mW, which would
+leave about 20.6 mW, 0.9 mW over the goal: the budget does not close without
+the registers' clock. The hold buffers take only 0.10 mW, so cheaper padding
+is not a measure, and the stream ports' hold margin below costs little. The
+next step is the RTL change that the split points to: clock gates, behind the
+``npu_clock_gate`` wrapper, over the ungated registers that hold their value
+in nearly every cycle (the MACs' bias registers, the write-back queue and the
+fetch unit's read and memory data registers), about 3,500 registers and up
+to 4.6 mW of clock-pin power with their leaf wires. That change is not made
+in this implementation. If three different, well-founded layouts miss the
+goal, it stays on the pending list with the best figure.
+
+What recovery must keep
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every setup class at least 15 ps from zero at SS in the functional mode at
+  sign-off, so every setup repair aims 15 ps beyond zero.
+- Every hold class at its allowance at FF: ports at least 17 ps, internal
+  classes at least 6 ps. The routed repair's 25 ps hold margin at the
+  registers that capture the APB and scan inputs is extended to ``s_axis_t*``
+  and ``m_axis_tready``, because release 1.2 showed a fresh layout of the
+  same RTL dropping the input stream from 23.7 to 18.1 ps with nothing aimed
+  at it.
+- The accumulator loop's slack non-negative in both modes.
+- The clock tree's targets: every macro clock leads the registers by at
+  least 45 ps at FF, the port registers stay within 5% of the period or
+  30 ps of the mean arrival, and the clock slew at register pins at most
+  60 ps at TT.
+- SLVT within the 25% cap.
+
+Floorplan
+~~~~~~~~~
+
+The outline, macro placement and orientation, pin positions, power grid,
+placement region and scan structure are release 1.0's: the implementation
+sets release 1.0's core (95.472 x 345.060 um) and places every pin where
+release 1.0's floorplan has it, and its LEF must equal release 1.0's
+(``make low-power-views`` fails otherwise). The MAC array takes 13.8 of the
+21.95 mW, so a region sized for 60% of its cells' area rather than 45% was
+tried; it saved 0.10 mW of logic power and cost as much in the clock tree
+and repair buffers (run record), so the region stays as it is.
