@@ -84,7 +84,7 @@ define flow_stages
 $(eval $(call flow_stage,2_floorplan,$(2),flow/floorplan.tcl,tools/hooks/floorplan.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,3_power_grid,$(1)/2_floorplan.odb,flow/power_grid.tcl,tools/hooks/power_grid.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,4_scan_swap,$(1)/3_power_grid.odb,flow/scan_swap.tcl,flow/scan_chains.tcl tools/hooks/scan_swap.tcl,$(1),$(2),$(3),$(4),$(5)))
-$(eval $(call flow_stage,5_global_place,$(1)/4_scan_swap.odb,flow/global_place.tcl,flow/scan_chains.tcl tools/hooks/global_place.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(eval $(call flow_stage,5_global_place,$(1)/4_scan_swap.odb,flow/global_place.tcl,flow/scan_chains.tcl tools/hooks/global_place.tcl tools/hooks/place_prices.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,6_detail_place,$(1)/5_global_place.odb,flow/detail_place.tcl,tools/hooks/detail_place.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,7_clock_tree,$(1)/6_detail_place.odb,flow/clock_tree.tcl,tools/hooks/clock_tree.tcl tools/hooks/scenes.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,8_1_route,$(1)/7_clock_tree.odb,flow/route.tcl,tools/hooks/route.tcl tools/hooks/scenes.tcl,$(1),$(2),$(3),$(4),$(5)))
@@ -305,8 +305,8 @@ $(eval $(call release_1_1_layout,grade,$(GRADE_NAME),flow/settings_1250mhz.tcl,c
 # released constraints, with less standard-cell power
 LOW_POWER_NAME ?= $(TOP)_low_power
 LOW_POWER_SETTINGS ?= flow/settings_low_power.tcl
-$(eval $(call release_1_1_layout,low-power,$(LOW_POWER_NAME),$(LOW_POWER_SETTINGS),$(FLOW_SDC),$(SDC_FILES),\
-  constraints/$(TOP)_func.sdc))
+LOW_POWER_FUNC_SDC = constraints/$(TOP)_func.sdc
+$(eval $(call release_1_1_layout,low-power,$(LOW_POWER_NAME),$(LOW_POWER_SETTINGS),$(FLOW_SDC),$(SDC_FILES),$(LOW_POWER_FUNC_SDC)))
 
 # Hand-off views for chip integration
 # Each timer session reads the finished database and its SPEF at one corner
@@ -579,8 +579,8 @@ eco-mutants: $(ECO_SRC)/patched
 eco-checks: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory checks FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_DIR)/checks
 
-# Full sign-off of the release and the ECO, each with the project's own checks
-signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views
+# Full sign-off of the releases, the ECO and the new implementations, each with the project's own checks
+signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-power-views
 	status=0; \
 	$(MAKE) --no-print-directory release-defs-check || status=1; \
 	signoff run $(CONFIG) --out build/signoff || status=1; \
@@ -590,6 +590,8 @@ signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	signoff run $(grade_CONFIG) --out build/signoff-grade || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	signoff run $(low-power_CONFIG) --out build/signoff-low-power || status=1; \
+	$(MAKE) --no-print-directory low-power-checks || status=1; \
 	exit $$status
 
 # Finished layouts of the releases, which the released stages must rebuild
@@ -625,7 +627,8 @@ build/cases/written: build/cases/inputs.sha
 
 # Continuous integration
 CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv early check-floorplan checks-self-test \
-  grade-bench grade-place grade-equiv grade-early grade-check-floorplan
+  grade-bench grade-place grade-equiv grade-early grade-check-floorplan \
+  low-power-bench low-power-place low-power-equiv low-power-early low-power-check-floorplan
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 

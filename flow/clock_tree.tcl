@@ -160,8 +160,8 @@ detailed_placement
 
 # Build the register trees
 # The buffers, skew and slew bounds come from the settings. The hook turns
-# the two bounds into the tree builder's own options.
-set clock_tree_options $clock_tree_extra_options
+# the bounds into the tree builder's own options.
+set clock_tree_options {}
 run_hook clock_tree
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
@@ -309,15 +309,6 @@ set_dont_use $dont_use
 set hold_margin 10
 repair_design
 repair_timing -setup {*}$repair_setup_options
-if {[llength $recover_power_options] > 0} {
-  foreach scene $corners {
-    puts [format "clock tree: before power recovery at %s, setup %.1f ps" $scene [sta::worst_slack -max -scene $scene]]
-  }
-  repair_timing {*}$recover_power_options
-  foreach scene $corners {
-    puts [format "clock tree: after power recovery at %s, setup %.1f ps" $scene [sta::worst_slack -max -scene $scene]]
-  }
-}
 restore_scan_link_flops
 repair_timing -hold -hold_margin $hold_margin
 

@@ -6,11 +6,8 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Optimization settings of a new implementation
-if {[llength $place_opt_config] > 0} {
-  set_opt_config {*}$place_opt_config
-  puts "global place: set_opt_config $place_opt_config"
-}
+# Prices of the placement and the later repairs
+run_hook place_prices
 
 # Place for scan order
 global_placement -density $place_density -random_seed $place_seed

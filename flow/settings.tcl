@@ -101,13 +101,13 @@ set pins_south {m_axis_tdata* m_axis_tvalid m_axis_tready m_axis_tlast m_axis_tu
 # LVT buffers keep the register tree's insertion delay near 300 ps at ss.
 # Skew is bounded so that port registers stay near the mean, and the slew at
 # register clock pins is held to 60 ps at ss, because sign-off allows 60 ps
-# at typical. A new implementation may add options of the tree builder.
+# at typical. The leaves of the tree aim at the tree builder's own slew
+# unless a new implementation sets clock_leaf_slew.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 60
-set clock_tree_extra_options {}
 
 # Routing layers
 set signal_layers M2-M7
@@ -144,11 +144,6 @@ set repair_port_hold_uncertainty 25
 # every setup repair for a margin.
 set repair_setup_options {}
 
-# Power recovery
-# The release recovers no power. A new implementation may give options of
-# the recovery that runs after setup repair in the clock-tree stage.
-set recover_power_options {}
-
 # Scan
 set scan_chains 8
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -158,8 +153,8 @@ set scan_core_clock core_clk
 set scan_band 1.08
 
 # Placement
-# A new implementation may give optimization settings that the placement
-# and the later repairs follow.
+# Placement and the later repairs price area and delay alone, unless a new
+# implementation sets place_power_weight, the area that 1% of power is worth
+# in percent.
 set place_density 0.60
 set place_seed 1
-set place_opt_config {}
