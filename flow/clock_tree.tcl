@@ -155,7 +155,7 @@ puts "scan enable: [dict size $tiles] leaf buffers under [dict size $bands] band
 # placement leaves about a hundred ports without one.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 detailed_placement
 
 # Build the register trees
@@ -307,7 +307,7 @@ foreach scene $corners {
 unset_dont_use $slvt_cells
 set_dont_use $dont_use
 set hold_margin 10
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup {*}$repair_setup_options
 restore_scan_link_flops
 repair_timing -hold -hold_margin $hold_margin

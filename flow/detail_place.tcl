@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 global_connect
 
 # Repair setup on the placement, with SLVT still barred

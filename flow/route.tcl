@@ -58,7 +58,7 @@ report_slack "global route"
 
 # Repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup {*}$repair_setup_options
 restore_scan_link_flops
 repair_timing -hold -hold_margin 5

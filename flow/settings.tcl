@@ -144,6 +144,11 @@ set repair_port_hold_uncertainty 25
 # every setup repair for a margin.
 set repair_setup_options {}
 
+# Repair of slew and capacitance
+# The release repairs to the Liberty limits. A new implementation may keep
+# a margin under them in every repair of limits.
+set repair_design_options {}
+
 # Scan
 set scan_chains 8
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

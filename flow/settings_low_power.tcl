@@ -18,13 +18,14 @@ set place_power_weight 1
 # Clock tree
 # Sign-off allows 60 ps of clock slew at typical, and the release's tree,
 # whose leaves aimed at 37.5 ps at ss, read 28 ps there. The register tree
-# is built of RVT buffers whose leaves aim at 77 ps at ss, within a bound of
-# 95 ps, so that fewer and smaller buffers drive the register clusters; a
-# trial layout read 50.6 ps at typical with these aims.
+# is built of RVT buffers whose leaves aim at 100 ps at ss, within a bound of
+# 125 ps, so that fewer and smaller buffers drive the register clusters. A
+# trial layout read 51.3 ps at typical with these aims, and 59.0 ps with
+# leaves aimed at 120 ps.
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
                    BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
-set clock_max_slew 95
-set clock_leaf_slew 77
+set clock_max_slew 125
+set clock_leaf_slew 100
 
 # A leaf buffer drives up to 64 registers within 60 um.
 set clock_leaf_fanout 64
@@ -33,6 +34,12 @@ set clock_leaf_span 60
 # Setup repair
 # Every setup repair aims 15 ps beyond zero slack.
 set repair_setup_options {-setup_margin 15}
+
+# Repair of slew and capacitance
+# Power pricing leaves small drivers on long nets, and sign-off's extraction
+# read one such net 5% over the slew limit where the flow's read it under,
+# so every repair of limits keeps 10% in hand.
+set repair_design_options {-slew_margin 10}
 
 # Routed repair
 # The input stream and m_axis_tready get the 25 ps hold margin of the APB
