@@ -313,3 +313,24 @@ holds the grade's placed layout to the same targets, as CI does. The grade
 sets release 1.0's core instead of deriving it, so its starting utilization
 is what the fixed core gives (53.1%), which the check holds to 53% within
 half a point like the release's.
+
+The low-power implementation
+----------------------------
+
+``make low-power-checks`` runs every check above on the low-power
+implementation's finished layout
+(``build/bael_npu_low_power/flow/9_finish.odb``), with the released
+functional constraints, its own limits file and its own floorplan, and
+``make low-power-check-floorplan`` holds its placed layout to the same
+targets, as CI does. Like the grade it sets release 1.0's core, and its
+placement region of the MAC array is the release's.
+
+``scripts/power_split.py`` sums a sign-off power run's instance table by
+cell role and by unit for the implementation's record; it judges nothing,
+but fails when a file or figure is missing or when the roles do not add up
+to the report's standard-cell power within 0.01 mW. A copy of release 1.1's
+run with one clock-tree buffer (41 uW) taken out of the instance table
+failed::
+
+    power split: the table sums to 21.913 mW, the report's standard cells to 21.954 mW
+

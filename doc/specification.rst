@@ -1300,8 +1300,9 @@ The RTL does not change. Its limits are the release's with one more goal,
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
-The split comes from the sign-off power run on release 1.1's finished layout
-(DEF SHA-256 a9234675…, sustained workload, TT, 188,516 core cycles), summed
+The split comes from a sign-off run of release 1.1's configuration with
+``--only power,ir`` on its finished layout, rebuilt at commit 309e0b8 (DEF
+SHA-256 a9234675…, sustained workload, TT, 188,516 core cycles), summed
 by ``scripts/power_split.py`` from the run's report and instance table with
 the nine macros left out. Sign-off gives 73.641 mW in all and 51.687 mW of
 macro power (the macros' own Liberty, 31.5 mW, and this specification's
@@ -1411,15 +1412,17 @@ figure and each holds its cells' leakage. Sign-off's leakage figure,
 
 A cell that the flow added takes the unit that most of the cells it drives
 belong to. The registers are 58% of the standard-cell power, and almost all
-of it is the internal power of their clock pins: 7,515 of the 11,440
-registers are on ungated branches, and each takes about 1.2 uW from its clock
-alone, whatever its data does, about 9 mW in all, while their clock pins add
-about 1.8 mW of switching to the tree's leaves. Liberty's internal energy of
+of it is the internal power of their clock pins: 7,537 of the 11,440
+registers take over 1 uW each (11.2 mW together), which only a clock that
+runs in nearly every cycle gives. Those that hold their data, such as the
+write-back registers, take about 1.3 uW each from the clock alone, about
+9 mW for all of them, and their clock pins add about 1.8 mW of switching
+to the tree's leaves. Liberty's internal energy of
 the scan flop's clock pin changes by under 1% between 20 and 80 ps of clock
 slew. That 11 mW moves only with the register's clock, that is with clock
 gating in the RTL. 3,528 of the ungated registers change in under 2% of the
 workload's cycles and take 4.6 mW: the bias registers of the MACs (736,
-0.95 mW), the write-back queue (540, 0.71 mW), the fetch unit's read
+0.96 mW), the write-back queue (540, 0.71 mW), the fetch unit's read
 registers (341, 0.44 mW) and the memory read and write data registers of
 fetch and write-back.
 
@@ -1445,10 +1448,10 @@ reserve of 0.25 mW for the difference between layouts of the same settings,
        repair price power at 1% of area for 1% of power
      - Clock wire (about 1.2) and leaf buffers
      - 0.4
-   * - Clock tree of RVT buffers whose leaves aim at 64 ps at SS (40 to
-       45 ps at TT, under sign-off's 60 ps), so that smaller buffers drive
-       the register clusters; the tree's own delay then gives the macro
-       lead, and no root delay is added
+   * - Clock tree of RVT buffers whose leaves aim at 100 ps at SS (about
+       51 ps at TT in a trial, under sign-off's 60 ps), so that smaller
+       buffers drive the register clusters; the tree's own delay then
+       gives most of the macro lead, and at most one root delay is added
      - Buffer internal power (1.6) and inputs; root delays (0.05)
      - 0.3
    * - Cells placed closer: placement density 0.80 against 0.60
@@ -1460,7 +1463,8 @@ reserve of 0.25 mW for the difference between layouts of the same settings,
    * - Repair buffers: fewer on shorter wires
      - Their internal power (0.08) and inputs
      - 0.05
-   * - Downsizing on paths with spare setup slack
+   * - Downsizing on paths with spare setup slack (power recovery after
+       setup repair, or slack spent on area and power)
      - Logic internal power (1.2) and pins
      - 0.1
    * - Threshold swaps
@@ -1515,3 +1519,32 @@ release 1.0's floorplan has it, and its LEF must equal release 1.0's
 21.95 mW, so a region sized for 60% of its cells' area rather than 45% was
 tried; it saved 0.10 mW of logic power and cost as much in the clock tree
 and repair buffers (run record), so the region stays as it is.
+
+Implementation and result
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/settings_low_power.tcl`` holds the measures that the runs kept:
+
+- Placement at a density of 0.80 (0.60 in the release), with 1% of power
+  worth 1% of area in placement and in every later repair, which lines
+  registers up along their clock.
+- A register tree of RVT buffers whose leaves aim at 100 ps of slew at SS
+  within a bound of 125 ps, in clusters of up to 64 registers within 60 um.
+  The tree's own delay gives the macro lead (61.9 ps at FF at finish), so
+  no root delay is added.
+- Every setup repair aims 15 ps beyond zero slack, and every repair of
+  limits keeps 10% of the slew limit in hand, because the power-priced
+  repair left small drivers on long nets that sign-off read over the limit.
+- The routed repair's 25 ps port hold margin covers the stream inputs and
+  ``m_axis_tready`` as well as the APB and scan inputs.
+
+Power recovery after setup repair, spending setup slack on area and power,
+a higher weight of power, density 0.85 and 0.90 and a denser MAC array
+region were tried and not kept (run record *Low-power implementation*).
+
+The layout (run 20 of that record) takes 20.763 mW of standard-cell power
+on the sustained workload at TT, 1.191 mW (5.4%) under release 1.1's
+21.954 mW and 1.063 mW over the goal of 19.7 mW. The clock tree fell from
+4.93 to 3.93 mW, the logic and repair buffers by 0.26 mW, and the registers'
+12.7 mW did not move. The goal stays open in ``signoff/pending``, and the
+RTL change above is the next step.

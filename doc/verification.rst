@@ -314,6 +314,18 @@ gate simulation of its synthesized and final netlists, and coverage and
 mutants were those of release 1.1 (100% of lines, 99.1% of branches, 29 of
 30 mutants and 20 of 20 in control logic).
 
+Release 1.3 testbench
+---------------------
+
+The low-power implementation builds release 1.1's RTL at release 1.1's
+clock, so its sign-off configuration names release 1.1's design file
+(``designs/bael_npu_symmetric_saturation.json``): the same testbench, cases,
+plusargs and core period of 889 ps, and the same sustained workload for
+power::
+
+    make eco-sources
+    signoff run signoff/bael_npu_low_power.toml --only lock,design,bench
+
 Review findings
 ---------------
 

@@ -190,6 +190,24 @@ this file.
      -
      - 0
      - 8268
+   * - `low_power <low_power.rst>`_ runs 1 to 19 (trials)
+     - low-power implementation, finish; judged by sign-off's power check
+       (20.69 to 22.76 mW of standard cells), run 14 stopped at global route
+     - 23.3 to 69.9 (flow)
+     - 0
+     - 9.6 to 13.0 (flow)
+     - 0 (run 14: 2)
+     - 0
+     - 8039 to 8400
+   * - `low_power <low_power.rst>`_ run 20 (168e428)
+     - low-power implementation, GDS; whole sign-off run with --record,
+       20.76 mW of standard cells against the goal of 19.7
+     - 45.0
+     - 0
+     - 12.1
+     - 0
+     - 0
+     - 8124
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

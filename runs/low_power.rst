@@ -1,0 +1,633 @@
+Low-power implementation
+========================
+
+Release 1.3 lays out release 1.1's RTL again at 889 ps, in release 1.0's
+outline and with its pins, to cut the standard-cell power on the sustained
+workload at TT from 21.954 mW to at most 19.7 mW (see the specification's
+section Low-power implementation). Every run below used eight threads. Each
+was judged by sign-off's power check alone (``signoff run CONFIG --only
+power`` on its finished DEF, with a copy of ``signoff/bael_npu_low_power.toml``
+whose files point at the run's folder), and split by
+``scripts/power_split.py``. Runs 1 to 8 and 10 to 15 were trials with a
+settings file in ``build/`` that sources the committed settings of the time
+and sets what the table names; run 9 and run 16 are the committed settings
+built by ``make low-power-finish``. The flow's figures are those of its
+finish stage (extracted wires, both corners).
+
+Runs
+----
+
+.. list-table:: Standard-cell power by run, TT (mW)
+   :header-rows: 1
+
+   * - Run
+     - Settings over the release's
+     - Cells
+     - Clock tree
+     - Registers
+     - Hold
+     - Repair
+     - Logic
+     - Standard cells
+   * - Release 1.1
+     - (the release)
+     - 50,141
+     - 4.932
+     - 12.744
+     - 0.102
+     - 0.722
+     - 3.447
+     - 21.954
+   * - 1
+     - RVT tree buffers, sink slew bound 80 ps at SS, 15 ps setup margin,
+       stream hold margin
+     - 51,827
+     - 5.646
+     - 12.775
+     - 0.142
+     - 0.684
+     - 3.503
+     - 22.756
+   * - 2
+     - run 1 and power recovery after setup repair at 30 ps margin (taken
+       back by the repair)
+     - 52,035
+     - 5.649
+     - 12.773
+     - 0.139
+     - 0.682
+     - 3.502
+     - 22.751
+   * - 3
+     - run 1 with the leaves aimed at 64 ps at SS, and power recovery at
+       20 ps margin
+     - 53,785
+     - 4.583
+     - 12.753
+     - 0.240
+     - 0.719
+     - 3.473
+     - 21.774
+   * - 4
+     - run 3 without power recovery
+     - 53,742
+     - 4.579
+     - 12.735
+     - 0.240
+     - 0.686
+     - 3.499
+     - 21.745
+   * - 5
+     - run 4 with the release's LVT tree buffers, leaves aimed at 48 ps
+     - 50,738
+     - 4.793
+     - 12.756
+     - 0.133
+     - 0.694
+     - 3.500
+     - 21.883
+   * - 6
+     - run 3 and placement priced by power (1% of power worth 1% of area)
+     - 52,329
+     - 4.207
+     - 12.730
+     - 0.191
+     - 0.706
+     - 3.518
+     - 21.359
+   * - 7
+     - run 6 with power worth 3% and period 6% of area
+     - 51,990
+     - 4.328
+     - 12.840
+     - 0.143
+     - 0.732
+     - 3.528
+     - 21.577
+   * - 8
+     - run 6 and placement density 0.70
+     - 51,565
+     - 4.197
+     - 12.765
+     - 0.190
+     - 0.641
+     - 3.430
+     - 21.230
+   * - 9
+     - run 8 without power recovery (committed at the time)
+     - 51,534
+     - 4.194
+     - 12.745
+     - 0.191
+     - 0.621
+     - 3.463
+     - 21.220
+   * - 10
+     - run 9 and setup slack beyond the margin spent on area and power
+     - 51,082
+     - 4.217
+     - 12.751
+     - 0.192
+     - 0.626
+     - 3.461
+     - 21.260
+   * - 11
+     - run 9 and leaf clusters of up to 64 registers within 60 um
+     - 52,339
+     - 4.156
+     - 12.730
+     - 0.195
+     - 0.607
+     - 3.442
+     - 21.135
+   * - 12
+     - run 9 with placement density 0.80
+     - 50,522
+     - 4.187
+     - 12.748
+     - 0.111
+     - 0.582
+     - 3.334
+     - 20.968
+   * - 13
+     - run 9 with placement density 0.85
+     - 51,598
+     - 4.135
+     - 12.727
+     - 0.185
+     - 0.560
+     - 3.333
+     - 20.947
+   * - 14
+     - run 9 with placement density 0.90
+     - global route overflowed on 2 gcell edges; the stage stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 15
+     - run 12 and the MAC array's region sized for 60% of its cells' area
+     - 50,515
+     - 4.197
+     - 12.748
+     - 0.131
+     - 0.636
+     - 3.235
+     - 20.953
+   * - 16
+     - run 12 and leaf clusters of up to 64 registers within 60 um
+       (committed at the time, ``make low-power-finish``); sign-off's
+       electrical check failed on four pins of one net
+     - 50,943
+     -
+     -
+     -
+     -
+     -
+     - 20.915 (instance table; the run was stopped after its power check)
+   * - 17
+     - run 16 with the leaves aimed at 77 ps at SS within a bound of 95 ps;
+       clock slew at TT 50.6 ps
+     - 50,523
+     - 3.873
+     - 12.748
+     - 0.201
+     - 0.587
+     - 3.334
+     - 20.749
+   * - 18
+     - run 16 with the leaves aimed at 100 ps within 125 ps; clock slew at
+       TT 51.3 ps
+     - 50,023
+     - 3.902
+     - 12.731
+     - 0.132
+     - 0.588
+     - 3.327
+     - 20.686
+   * - 19
+     - run 16 with the leaves aimed at 120 ps within 150 ps; clock slew at
+       TT 59.0 ps
+     - 50,827
+     -
+     -
+     -
+     -
+     -
+     - 20.829
+   * - 20
+     - run 18 and every repair of limits with 10% of the slew limit in hand
+       (``flow/settings_low_power.tcl`` at commit 168e428), the
+       implementation's layout
+     - 51,176
+     - 3.933
+     - 12.732
+     - 0.185
+     - 0.588
+     - 3.319
+     - 20.763
+
+The clock-tree column holds the tree's buffers, the macro spine and
+branches, and the root delays. Run 20 is the layout of release 1.3. Its
+sign-off run passed every check but the power goal (27 passed; failed:
+goals; not applicable: frozen, antenna, rebuilt, levels, faults)::
+
+    fail cell_power_mw: 20.763 (at most 19.7)
+    figures: ... power_mw=72.468 period_ns=0.889 setup_slack_ns=0.04499 hold_slack_ns=0.012143 ... cell_power_mw=20.763
+
+Three layouts of different kinds decided the result, and each missed
+19.7 mW:
+
+- The clock tree alone (runs 1 to 5): RVT buffers and leaves aimed at a
+  slower slew took the tree from 4.93 to 4.58 mW (run 4), but the slower
+  edges cost setup repair and 3,000 more hold buffers, 21.75 mW in all.
+  With RVT buffers and only the bound on the sink slew raised (run 1) the
+  leaves kept the libraries' aim of 37.5 ps and drove 18 registers each
+  instead of 46, and the tree rose to 5.65 mW. The release's LVT buffers
+  with leaves at 48 ps (run 5) gave 21.88 mW.
+- Placement priced by power (runs 6 to 11): with 1% of power worth 1% of
+  area, placement lines registers up along their clock, and the clock wire
+  fell from 17.1 to 14.2 mm at the tree stage, the tree to 4.21 mW and the
+  cells to 21.36 mW (run 6). Density 0.70 gave 21.22 mW (run 9). A higher
+  weight of power (run 7) cost more than it saved.
+- Denser placement and slower leaves (runs 12 to 20): density 0.80 took the
+  data wires' switching down (logic 3.33, repair 0.58 mW), and leaves aimed
+  at 100 ps took the tree to 3.90 mW (run 18, 20.69 mW). Density 0.90
+  overflowed global routing, and 0.85 gave the same as 0.80.
+
+The RTL change that the split points to is the next step: clock gates over
+the ungated registers that hold their value in nearly every cycle (below).
+
+Split before and after
+----------------------
+
+Standard-cell power on the sustained workload at TT in mW, from
+``scripts/power_split.py`` on release 1.1's sign-off power run and on run
+20's sign-off run. The groups of sign-off's report are clock 4.940 and
+3.939, sequential 12.744 and 12.732, combinational 4.270 and 4.092.
+
+.. list-table:: By role
+   :header-rows: 1
+
+   * - Role
+     - Release 1.1 cells
+     - Run 20 cells
+     - Release 1.1 internal / switching
+     - Run 20 internal / switching
+     - Release 1.1
+     - Run 20
+     - Change
+   * - Clock tree buffers, spine and branches
+     - 375
+     - 357
+     - 1.582 / 3.296
+     - 0.986 / 2.947
+     - 4.879
+     - 3.933
+     - -0.946
+   * - Root delays
+     - 3
+     - 0
+     - 0.038 / 0.015
+     - 0 / 0
+     - 0.053
+     - 0.000
+     - -0.053
+   * - Clock gates
+     - 9
+     - 9
+     - 0.006 / 0.001
+     - 0.005 / 0.001
+     - 0.007
+     - 0.006
+     - -0.001
+   * - Registers
+     - 11,440
+     - 11,440
+     - 11.567 / 1.172
+     - 11.515 / 1.212
+     - 12.744
+     - 12.732
+     - -0.012
+   * - Hold buffers
+     - 2,385
+     - 3,701
+     - 0.076 / 0.025
+     - 0.141 / 0.044
+     - 0.102
+     - 0.185
+     - +0.083
+   * - Repair and port buffers
+     - 3,840
+     - 3,470
+     - 0.079 / 0.630
+     - 0.063 / 0.514
+     - 0.722
+     - 0.588
+     - -0.134
+   * - Logic
+     - 32,089
+     - 32,199
+     - 1.223 / 2.214
+     - 1.230 / 2.083
+     - 3.447
+     - 3.319
+     - -0.128
+   * - Standard cells
+     - 50,141
+     - 51,176
+     - 14.572 / 7.352
+     - 13.941 / 6.801
+     - 21.954
+     - 20.763
+     - -1.191
+
+The cells leak 0.030 and 0.022 mW. Sign-off's leakage figure (1.190 and
+1.182 mW) is almost all the macros'.
+
+.. list-table:: By unit (all roles)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Run 20
+     - Change
+   * - ``u_mac_array``
+     - 13.817
+     - 13.168
+     - -0.649
+   * - ``u_fetch``
+     - 3.507
+     - 3.316
+     - -0.191
+   * - ``u_writeback``
+     - 1.612
+     - 1.479
+     - -0.133
+   * - ``u_requant``
+     - 1.464
+     - 1.400
+     - -0.064
+   * - ``u_axis_in``
+     - 0.394
+     - 0.367
+     - -0.027
+   * - ``u_axis_out``
+     - 0.386
+     - 0.341
+     - -0.045
+   * - Other units, macro branches and ports
+     - 0.774
+     - 0.692
+     - -0.082
+
+Each measure's saving
+---------------------
+
+Differences of the standard-cell power between runs that differ in one
+setting, in mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Runs compared
+     - Saving
+   * - RVT tree, leaves aimed at 64 ps
+     - release 1.1 and run 4
+     - 0.21 (tree 0.35, less 0.14 of hold buffers)
+   * - Power recovery after setup repair
+     - run 4 and run 3
+     - none (-0.03)
+   * - Placement priced by power at a weight of 1
+     - run 3 and run 6
+     - 0.42
+   * - Placement density 0.70, then 0.80
+     - runs 6 and 8, runs 9 and 12
+     - 0.13, then 0.25
+   * - Setup slack spent on area and power
+     - run 9 and run 10
+     - none (-0.04)
+   * - Leaf clusters of up to 64 within 60 um
+     - run 9 and run 11
+     - 0.09
+   * - The MAC array's region at 60%
+     - run 12 and run 15
+     - 0.02
+   * - Leaves aimed at 100 ps instead of 64 ps
+     - run 16 and run 18
+     - 0.23
+   * - 10% slew margin in every repair of limits
+     - run 18 and run 20
+     - -0.08 (a cost)
+
+The budget in the specification expected 1.35 mW; the layout gave
+1.19 mW. Threshold swaps were not tried: the cells leak 0.03 mW in all.
+
+Setup by class
+--------------
+
+Worst setup slack at SS in the functional mode in ps, from
+``make timing-paths`` on run 20's sign-off run (``SIGNOFF_DIR`` set to it),
+which reproduces sign-off's worst slack to 0.1 ps. Release 1.1's column is
+its sign-off run's, as in the 1.25 GHz grade's record. Every class keeps
+the 15 ps that the plan asks for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.1
+     - Run 20
+     - Worst endpoint, run 20
+   * - Requantizer, before the last stage
+     - +87.0
+     - +45.0
+     - ``u_requant.low_3[27]``
+   * - Input stream in (``s_axis_t*``)
+     - +81.2
+     - +50.8
+     - ``u_axis_in.entry[1][12]``
+   * - Other core registers
+     - +116.3
+     - +53.1
+     - ``u_fetch.read_q[0][21]``
+   * - MAC product sums
+     - +86.3
+     - +54.6
+     - ``...g_channel[7].u_mac.sum_q[7]``
+   * - Output stream in (``m_axis_tready``)
+     - +63.9
+     - +57.0
+     - ``u_axis_out.port_flags[1]``
+   * - Requantizer, last stage
+     - +82.4
+     - +74.8
+     - ``u_requant.result_pixel[57]``
+   * - Clock-gate enables
+     - +150.8
+     - +76.5
+     - ``u_regs.u_gate_setup.u_icg/ENA``
+   * - Macro input pins
+     - +155.9
+     - +117.4
+     - ``u_rc1_0.u_macro/wd_in[107]``
+   * - Output stream out
+     - +134.6
+     - +166.0
+     - ``m_axis_tvalid``
+   * - Accumulator loop
+     - +195.0
+     - +233.4
+     - ``...u_mac.accumulator_sum[23]``
+
+The power-priced placement and repair spent the slack that release 1.1
+kept in most classes; the repairs' 15 ps margin held each class above it.
+The slower leaves of the clock tree lengthen the registers' clock-to-output
+delay, which the clock-tree stage's setup repair made up (-152.6 ps before
+repair at SS, +41.6 ps after, against -93.3 and +5.4 ps for release 1.0's
+tree).
+
+Hold by class
+-------------
+
+Worst hold slack at FF in the functional mode in ps, from the same
+sessions. Release 1.1's column is as in the 1.25 GHz grade's record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Allowance
+     - Release 1.1
+     - Run 20
+   * - Register to register, core_clk
+     - 6
+     - 16.7
+     - 18.0
+   * - Register to register, apb_clk
+     - 6
+     - 51.4
+     - 50.5
+   * - Input stream in (``s_axis_t*``)
+     - 17
+     - 23.7
+     - 23.9
+   * - Output stream in (``m_axis_tready``)
+     - 17
+     - 37.7
+     - 29.2
+   * - APB in
+     - 17
+     - 38.7
+     - 27.9
+   * - Macro input pins
+     - 6
+     - 23.5
+     - 30.6
+   * - Scan shift, flop to flop
+     - 6
+     - 9.9
+     - 12.1
+   * - Synchronizer stages
+     - 6
+     - 11.4
+     - 19.1
+   * - Output stream out
+     -
+     - 63.9
+     - 58.8
+   * - APB out
+     -
+     - 69.4
+     - 76.2
+   * - Clock-gate enables
+     - 6
+     - 128.6
+     - 160.0
+
+Every class keeps its allowance. The input stream, which release 1.2's
+fresh layout left at 18.1 ps, keeps 23.9 ps under the 25 ps port margin of
+the routed repair, which the implementation extends to ``s_axis_t*`` and
+``m_axis_tready``. The thinnest path is a direct scan link inside the
+requantizer::
+
+    u_requant.scale_2[6]/QN to u_requant.scale_2[7]/SI, 12.1 ps
+
+The slower clock tree took 3,701 hold buffers against release 1.1's 2,385;
+they take 0.19 mW.
+
+Threshold voltages, loop and clock tree
+---------------------------------------
+
+The Vt share check on run 20's finished layout (``make low-power-checks``)
+counts 1.53% SLVT cells, against release 1.1's 2.53%: 549 of the 7,560
+cells that the flow added (7.3%) and under 1.1% in every unit but
+``u_sched`` (26 of 464). The accumulator loop keeps +221.0 ps in the
+functional mode and +9,332.0 ps in shift mode in the project's loop check,
+with no SLVT cell on it, and +233.4 ps in sign-off's class table.
+
+In the clock-tree stage's log, run 20's register tree has 293 leaf
+buffers, a latency of 343.8 to 364.1 ps at SS, 20.2 ps of skew, at most
+80.8 ps of slew at a register and 11,402 um of wire, against 294 leaves,
+244.6 to 263.0 ps, 18.4 ps, 37.8 ps and 16,738 um for release 1.0's tree,
+which then needed three root delays. Run 20
+needed none: the macros lead the registers by 61.9 ps at FF at finish (at
+least 45 ps asked). Sign-off reads 54.0 ps of clock slew at TT (at most 60;
+release 1.1: 28 ps), the port registers within 10.8 ps of the mean arrival
+of 358.3 ps at SS, and no port register over its bound.
+
+Power and static drop
+---------------------
+
+Sign-off's power run of run 20 on the sustained workload at TT gives
+72.468 mW: 51.705 mW of macro power (the macros' own Liberty and the
+specification's estimate) and 20.763 mW of standard cells. The static drop
+is 2.14% on VDD (15.0 mV) and 2.26% on VSS (15.8 mV), both at ``u_cc``, as
+for release 1.1. These figures are estimates, because the macros have
+typical-only views.
+
+What limits the result
+----------------------
+
+The registers take 12.73 of the 20.76 mW, and that part did not move in
+any run: 7,516 registers take over 1 uW each (11.1 mW together), about
+1.3 uW of it from the clock alone where the data hold, and their clock pins
+add about 2 mW of switching at the tree's leaves. 3,528 of them change in under 2% of the workload's cycles and
+take 4.6 mW: the MACs' bias registers (736, 0.95 mW), the write-back queue
+(540, 0.71 mW), the fetch unit's read registers (341, 0.44 mW) and the
+memory read and write data registers of fetch and write-back (about
+1,100). The next step is an RTL change, not made in this job: clock gates
+behind the ``npu_clock_gate`` wrapper over those registers, whose enables
+the RTL already has.
+
+The synthesis tool can also insert clock gates of its own, but its gates
+would stand outside the wrapper and under the MAC array, whose
+accumulator loop the specification keeps on one ungated branch, and would
+change the clock structure that the specification and the scan plan
+describe, so it was not used.
+
+Released layouts
+----------------
+
+Before any shared stage script changed, release 1.0, 1.1 and 1.2 were
+rebuilt from the unchanged scripts at commit 309e0b8, and release 1.2's
+finished DEF had SHA-256 55ba9c60d75214bf…3599f54eb, whose prefix its run
+record gives. ``make release-defs-check`` now holds that full hash beside
+those of release 1.0 and 1.1, and was seen to fail once, with release 1.2's
+recorded hash altered in its last digit on the command line::
+
+    release-defs-check: release 1.2 build/bael_npu_1250mhz/flow/9_finish.def has SHA-256 55ba9c60...3599f54eb, recorded 55ba9c60...3599f54ea
+    make: *** [Makefile:590: release-defs-check] Error 1
+
+The implementation changed shared stage scripts (the settings' clock-tree
+buffers and bounds, the leaf slew aim, cluster size and span, the placement
+prices, the margin under the slew limits, and the name of the settings
+file's variable), each of which does nothing unless a new implementation's
+settings ask for it. The three released layouts were rebuilt after the
+first of these changes (commit 7859336) and after the last (commit 168e428),
+and ``make release-defs-check`` found their recorded SHA-256 each time
+(76e4028a, a9234675, 55ba9c60).
+

@@ -7,8 +7,9 @@ of its eight instances runs the first two fused 3x3 convolution layers of the
 camera's denoising network on one 480-pixel stripe of a 3840-pixel frame,
 tile by tile, with the halo that neighbouring tiles share kept in row and
 column caches. This repository holds one hard macro, `bael_npu`, in ASAP7 at
-1.125 GHz (889 ps), with nine SRAM macros and four MAC lanes, and its
-1.25 GHz grade (800 ps) in the same outline: its RTL and testbench,
+1.125 GHz (889 ps), with nine SRAM macros and four MAC lanes, its
+1.25 GHz grade (800 ps) in the same outline, and a low-power layout of the
+same RTL at 1.125 GHz: its RTL and testbench,
 constraints by mode, the layout flow from synthesis to GDS, the sign-off
 configurations and the records of its runs.
 
@@ -43,14 +44,26 @@ release 1.0's byte for byte. The plan and budget are in the specification's
 section Speed grade at 1.25 GHz, and the runs in
 [runs/grade_1250mhz.rst](runs/grade_1250mhz.rst).
 
+Release 1.3 is release 1.1's RTL, testbench, constraints and workload laid
+out again at 889 ps with less standard-cell power, for the SoC's power
+budget of its eight engines, in release 1.0's outline and with its pins and
+macros. It has its own settings over the release's
+(`flow/settings_low_power.tcl`), build folder (`build/bael_npu_low_power/`)
+and sign-off configuration (`signoff/bael_npu_low_power.toml`), whose limits
+add the goal of at most 19.7 mW of standard-cell power. Its LEF equals
+release 1.0's. It cut the standard cells from 21.95 to 20.76 mW, 1.06 mW
+short of the goal, which stays open (see Status). The plan, the split and
+the budget are in the specification's section Low-power implementation, and
+the runs in [runs/low_power.rst](runs/low_power.rst).
+
 The picture is release 1.0's layout, generated from its finished DEF by
 `scripts/floorplan_picture.py` (`make picture`, then `make record-picture`).
 It shows the macros by instance, the standard cells shaded by unit, the
 placement region of the MAC array dashed and the signal pins in red. The
 same layout with its routing is [runs/layout_routed.png](runs/layout_routed.png).
-Release 1.1 keeps every pin, macro and start cell in its place. Release 1.2
-has the same macros, pins and placement region, and its units fall in the
-same places, so it is not drawn apart.
+Release 1.1 keeps every pin, macro and start cell in its place. Releases
+1.2 and 1.3 have the same macros, pins and placement region, and their units
+fall in the same places, so they are not drawn apart.
 
 The release 1.0 figures come from `make signoff` at commit 7261b0f, and the
 release 1.1 figures from `make signoff` at commit 5ee7d9f in a clean
@@ -58,30 +71,34 @@ checkout, with the ECO's sign-off configuration
 `signoff/bael_npu_symmetric_saturation.toml`. The release 1.2 figures come
 from `make signoff` at commit e5138ae in a clean checkout, whose grade
 layout is run 1 of [runs/grade_1250mhz.rst](runs/grade_1250mhz.rst) (the
-same finished DEF as the run with `--record`).
+same finished DEF as the run with `--record`). The release 1.3 figures come
+from its sign-off run with `--record` at commit 168e428 (run 20 of
+[runs/low_power.rst](runs/low_power.rst)), the project's checks on that
+layout and `make timing-paths` on that run.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 |
-|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path |
-| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register |
-| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps |
-| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) |
-| Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 | -127..127 |
-| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 | 9,216 |
-| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline | the same outline, 34,865 um2 |
-| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% |
-| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS), with the SRAM estimates scaled to 1.25 GHz |
-| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed |
-| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) |
-| Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check |
-| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean |
-| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate |
-| ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 | |
-| ECO nets rerouted | goal of the ECO: at most 110 | | 104 | |
-| Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change | |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
+|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path | +45.0 ps, on a requantizer path (`u_requant.low_3[27]`) |
+| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register | +12.1 ps, scan input of a requantizer register |
+| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps | +596.4 ps |
+| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) | +221.0 ps and +9,332 ps, no SLVT cell on the loop |
+| Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 | -127..127 | -127..127 |
+| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 | 9,216 | 9,216 |
+| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline | the same outline, 34,865 um2 | the same outline, 34,865 um2 |
+| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% | 1.53% |
+| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS), with the SRAM estimates scaled to 1.25 GHz | 2.14% (VDD), 2.26% (VSS) |
+| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed | 53.0% at the floorplan (outline set to release 1.0's) |
+| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) | 51,176 (43,970 synthesized) |
+| Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check |
+| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 |
+| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean | 0 markers beyond the 57,069 stock ones, LVS clean |
+| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate | 72.5 mW: 20.8 mW of standard cells and 51.7 mW of macro power, as release 1.1's |
+| Standard-cell power on the sustained workload, TT | at most 19.7 mW for release 1.3 | 21.9 mW | 21.95 mW | 24.7 mW at 1.25 GHz | 20.76 mW, 1.06 mW over the goal (open) |
+| ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 | | |
+| ECO nets rerouted | goal of the ECO: at most 110 | | 104 | | |
+| Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change | | |
 
 The stream input paths set the clock, and the hold margin of each endpoint
 class at FF, before and after the input-port margin of the routed repair,
@@ -95,7 +112,23 @@ arrival, and the macros' clock pins lead the register leaves by at least
 
 ## Status
 
-Closed for all three releases. At commit e5138ae, the commit of release
+Release 1.3 is open on one item: its standard cells take 20.763 mW on the
+sustained workload at TT, 1.063 mW over the goal of 19.7 mW, after three
+kinds of layout measure (the clock tree, placement priced by power, denser
+placement) that took 1.191 mW off release 1.1's 21.954 mW. The goal stands
+in `signoff/pending` with that reason, so its sign-off run ends
+`SIGNOFF OPEN` with every other check passed, and its `--release` run
+cannot pass. 12.7 mW of its standard-cell power is in the registers and did
+not move in any run; the next step is an RTL change, clock gates over the
+ungated registers that hold their value in nearly every cycle (see the
+specification's section Low-power implementation and
+[runs/low_power.rst](runs/low_power.rst)). Its other targets are met:
+setup +45.0 ps and hold +12.1 ps, every setup class at least 45 ps and
+every hold class within its allowance, 1.53% SLVT, static drop 2.14% and
+2.26%, and its LEF equals release 1.0's. `make signoff` now also checks the
+finished DEF of release 1.2 against its full SHA-256 (55ba9c60…).
+
+Closed for releases 1.0, 1.1 and 1.2. At commit e5138ae, the commit of release
 1.2, `make signoff` in a clean checkout rebuilt release 1.0 and 1.1 to their
 recorded finished DEFs, built the 1.25 GHz grade, and passed the three
 sign-off runs and the project's checks on each layout
@@ -116,7 +149,8 @@ on the ECO's layout (`make eco-checks`: scan shift through all eight chains,
 no unknown control output after reset, accumulator loop and SLVT share, Vt
 share, final-layout floorplan, pin, layer and chain targets).
 `signoff run signoff/bael_npu_symmetric_saturation.toml --release` passed on
-that build. Nothing stands in `signoff/pending` or `tb/pending`. The RTL of
+that build. Nothing for releases 1.0 to 1.2 stands in `signoff/pending` or
+`tb/pending`. The RTL of
 release 1.0 is frozen and locked; release 1.1 changes it only through the
 patch in `eco/symmetric_saturation/` (see the specification's section on
 RTL freeze).
@@ -187,12 +221,14 @@ which, are listed in [tools/README.rst](tools/README.rst).
 The test commands, which CI runs with the other steps of `make ci`, are
 those of release 1.0, of the symmetric saturation ECO (release 1.1), whose
 patched sources `make eco-sources` writes first, and of the 1.25 GHz grade
-(release 1.2), which runs on the same sources:
+(release 1.2) and the low-power implementation (release 1.3), which run on
+the same sources:
 
     signoff run signoff/bael_npu.toml --only lock,design,bench
     make eco-sources
     signoff run signoff/bael_npu_symmetric_saturation.toml --only lock,design,bench
     signoff run signoff/bael_npu_1250mhz.toml --only lock,design,bench
+    signoff run signoff/bael_npu_low_power.toml --only lock,design,bench
 
 | Target | What it builds or checks |
 |---|---|
@@ -205,13 +241,15 @@ patched sources `make eco-sources` writes first, and of the 1.25 GHz grade
 | `make eco-bench`, `make eco-mutants`, `make eco-bench-4state`, `make eco-bench-release` | the ECO's testbench runs and mutants, its runs in the four-state simulator, and its extremes run on the released RTL, which must fail |
 | `make grade-synth`, `make grade-place`, `make grade-finish` | the 1.25 GHz grade's synthesis and layout stages, in `build/bael_npu_1250mhz/` |
 | `make grade-views`, `make grade-checks`, `make grade-equiv`, `make grade-early`, `make grade-check-floorplan`, `make grade-bench` | the grade's views (its LEF must equal release 1.0's), the project's checks on its layout, its equivalence proof and early sign-off on the placed layout, its floorplan and scan targets, and its testbench runs |
-| `make release-defs-check` | the finished DEFs of release 1.0 and 1.1 against their recorded SHA-256 |
+| `make low-power-synth`, `make low-power-place`, `make low-power-finish` | the low-power implementation's synthesis and layout stages, in `build/bael_npu_low_power/` |
+| `make low-power-views`, `make low-power-checks`, `make low-power-equiv`, `make low-power-early`, `make low-power-check-floorplan`, `make low-power-bench` | its views (its LEF must equal release 1.0's), the project's checks on its layout, its equivalence proof and early sign-off on the placed layout, its floorplan and scan targets, and its testbench runs |
+| `make release-defs-check` | the finished DEFs of releases 1.0, 1.1 and 1.2 against their recorded SHA-256 |
 | `make timing-paths` | worst paths, and setup and hold slack by class, of a sign-off run ([runs/closure_timing.rst](runs/closure_timing.rst)) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the constraints of each mode and corner, checked against the project's constraints and the model against flat timing ([runs/views_model.rst](runs/views_model.rst)) |
 | `make views-compare` | the model against flat timing alone |
 | `make bench`, `make mutants`, `make model` | testbench runs, mutant runs, the write-back models |
 | `make equiv`, `make early`, `make check-floorplan`, `make checks` | equivalence with the RTL, early sign-off, floorplan and scan targets, the project's own checks |
-| `make signoff` | everything above with the three layouts' views, the check of the released DEFs, then the full sign-off run and `make checks` on release 1.0, the same with `make eco-checks` on the ECO, and with `make grade-checks` on the grade |
+| `make signoff` | everything above with the four layouts' views, the check of the released DEFs, then the full sign-off run and `make checks` on release 1.0, the same with `make eco-checks` on the ECO, with `make grade-checks` on the grade and with `make low-power-checks` on the low-power implementation |
 | `make ci` | what CI runs on every landing |
 
 Every stage redoes itself when the content of its inputs changes. Results go
