@@ -94,7 +94,7 @@ layout and `make timing-paths` on that run.
 | DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean | 0 markers beyond the 57,069 stock ones, LVS clean |
 | Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate | 72.5 mW: 20.8 mW of standard cells and 51.7 mW of macro power, as release 1.1's |
+| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW: 21.95 mW of standard cells and 51.7 mW of macro power | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate | 72.5 mW: 20.8 mW of standard cells and 51.7 mW of macro power, as release 1.1's |
 | Standard-cell power on the sustained workload, TT | at most 19.7 mW for release 1.3 | 21.9 mW | 21.95 mW | 24.7 mW at 1.25 GHz | 20.76 mW, 1.06 mW over the goal (open) |
 | ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 | | |
 | ECO nets rerouted | goal of the ECO: at most 110 | | 104 | | |
