@@ -324,6 +324,27 @@ The static drop, which loads each macro with both, is 2.37% on VDD
 2.26% for release 1.1. These figures are estimates, because the macros have
 typical-only views.
 
+Exceptions
+----------
+
+The grade's sign-off counts 16 exceptions against the release's 12, and
+``max_delays_ns`` sums to 6.689 against 5.889. Sign-off's timing audit
+(``timing/MODE/SS/audit.tsv`` of each run, read from the clean
+``make signoff`` at commit 1a73bc3) names each exception by the file and
+line it stands on, and the count takes each once over the modes' files and
+the flow constraints. The release's functional, shift and flow files all
+read ``constraints/bael_npu_interfaces.sdc``, so its four crossing
+exceptions (two bounds and their hold false paths) count once: four, two
+for the reset inputs in each mode file and four for scan enable and the
+reset inputs in the flow file, 12 in all. The grade's functional and flow
+files read its own ``constraints/bael_npu_1250mhz_interfaces.sdc``, with the
+crossing bounds at 800 ps, while its shift mode keeps the release's file and
+its interface file at 889 ps, so both interface files' four exceptions
+count, 16 in all. ``max_delays_ns`` sums the distinct bounds: 0.889 and
+5.0 ns in the release, and 0.8, 0.889 and 5.0 ns in the grade. No exception
+was added or widened: each mode holds the release's exceptions, with the
+functional mode's crossing and reset bounds at one core period of 800 ps.
+
 Released layouts
 ----------------
 
