@@ -208,6 +208,15 @@ this file.
      - 0
      - 0
      - 8124
+   * - `low_power <low_power.rst>`_ clean sign-off (1a73bc3)
+     - GDS of the four layouts; make signoff from a clean checkout: three
+       releases signed off, release 1.3 open on its power goal
+     - 45.0
+     - 0
+     - 12.1
+     -
+     - 0
+     - 8124
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

@@ -631,3 +631,24 @@ first of these changes (commit 7859336) and after the last (commit 168e428),
 and ``make release-defs-check`` found their recorded SHA-256 each time
 (76e4028a, a9234675, 55ba9c60).
 
+Clean sign-off
+--------------
+
+In a clean checkout of commit 1a73bc3 beside the project, with ``build/``
+an empty link, ``make signoff`` took 73 min 13 s at eight threads. It
+rebuilt the three released layouts to their recorded SHA-256, built the
+low-power layout to the same finished DEF as run 20 (SHA-256
+e96d254aea1faec3…), and ended with::
+
+    SIGNOFF PASS bael_npu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_symmetric_saturation: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bael_npu_low_power (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks passed on all four layouts (``check: all passed``).
+``signoff run signoff/bael_npu_low_power.toml --release`` on that build
+failed, as it must while the power goal is open::
+
+    fail cell_power_mw: 20.763 (at most 19.7) [open: ...]
+    SIGNOFF FAIL bael_npu_low_power (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+

@@ -125,8 +125,12 @@ specification's section Low-power implementation and
 [runs/low_power.rst](runs/low_power.rst)). Its other targets are met:
 setup +45.0 ps and hold +12.1 ps, every setup class at least 45 ps and
 every hold class within its allowance, 1.53% SLVT, static drop 2.14% and
-2.26%, and its LEF equals release 1.0's. `make signoff` now also checks the
-finished DEF of release 1.2 against its full SHA-256 (55ba9c60…).
+2.26%, and its LEF equals release 1.0's. At commit 1a73bc3, `make signoff`
+in a clean checkout rebuilt releases 1.0, 1.1 and 1.2 to their recorded
+finished DEFs (it now holds release 1.2's full SHA-256, 55ba9c60…), passed
+their three sign-off runs and the project's checks on all four layouts, and
+ended the low-power run with `SIGNOFF OPEN bael_npu_low_power: 28 passed;
+open: goals` ([runs/low_power.rst](runs/low_power.rst)).
 
 Closed for releases 1.0, 1.1 and 1.2. At commit e5138ae, the commit of release
 1.2, `make signoff` in a clean checkout rebuilt release 1.0 and 1.1 to their
