@@ -1420,11 +1420,22 @@ write-back registers, take about 1.3 uW each from the clock alone, about
 to the tree's leaves. Liberty's internal energy of
 the scan flop's clock pin changes by under 1% between 20 and 80 ps of clock
 slew. That 11 mW moves only with the register's clock, that is with clock
-gating in the RTL. 3,528 of the ungated registers change in under 2% of the
+gates. 3,528 of the ungated registers change in under 2% of the
 workload's cycles and take 4.6 mW: the bias registers of the MACs (736,
 0.96 mW), the write-back queue (540, 0.71 mW), the fetch unit's read
 registers (341, 0.44 mW) and the memory read and write data registers of
 fetch and write-back.
+
+Most of these load by an enable that the RTL already writes. Outside the
+RTL's own clock gates, 2,289 registers load only under an enable: the
+write-back queue and its even-pixel register, the fetch unit's read, cache
+read, weight read and memory address and data registers, the output skid
+and port registers, the requantizer's queue and result registers, and small
+sets in the scheduler and the input stream. In run 20 of the run record
+they take 3.05 mW, clock pin and data together. Synthesis can turn such an
+enable into a clock gate without a change to the RTL. The MACs' bias
+registers load in every cycle and have no enable, so they need the RTL
+change below.
 
 What the layout can move is the rest: the clock tree's buffers, wires and
 buffer inputs (about 3.1 mW), the data wires and pins that the registers,
@@ -1474,21 +1485,38 @@ reserve of 0.25 mW for the difference between layouts of the same settings,
        active branch)
      - Hold buffers (0.10)
      - 0.0
+   * - Clock gates from synthesis over the 2,289 registers that load by an
+       enable outside the RTL's gates (4 to 32 bits a gate, none over the
+       accumulators)
+     - Those registers' clock pins and leaf wires (3.05)
+     - 2.0
    * - Sum
      -
-     - 1.35
+     - 3.35
 
-The measures that the layout can take add up to about 1.35 mW, which would
-leave about 20.6 mW, 0.9 mW over the goal: the budget does not close without
-the registers' clock. The hold buffers take only 0.10 mW, so cheaper padding
-is not a measure, and the stream ports' hold margin below costs little. The
-next step is the RTL change that the split points to: clock gates, behind the
-``npu_clock_gate`` wrapper, over the ungated registers that hold their value
-in nearly every cycle (the MACs' bias registers, the write-back queue and the
-fetch unit's read and memory data registers), about 3,500 registers and up
-to 4.6 mW of clock-pin power with their leaf wires. That change is not made
-in this implementation. If three different, well-founded layouts miss the
-goal, it stays on the pending list with the best figure.
+The measures that the layout alone can take add up to about 1.35 mW, which
+would leave about 20.6 mW, 0.9 mW over the goal, so the budget closes only
+with the registers' clock. The gates from synthesis are expected to save
+2.0 mW of the 3.05 mW that their registers take: the read registers load in
+about one sample of eight and a queue entry in one result pair of four, and
+the gates and the deeper leaves take some back. The hold buffers take only
+0.10 mW, so cheaper padding is not a measure, and the stream ports' hold
+margin below costs little.
+
+The gates from synthesis keep the architecture's clocking. Their test
+enable is ``scan_en``, as for the RTL's gates: synthesis ties it low and the
+scan swap connects it, so every register still shifts. The accumulators
+keep their enable, so the loop and its stall share one clock branch. No
+register behind an RTL gate gets a second one, and the APB side and the
+configuration registers keep their enables, so the crossings stay as
+released. A
+register with a synchronous reset loads in reset, so its gate opens in
+reset. The equivalence proof takes the gates as enables.
+
+The RTL change that remains is clock gates, behind the ``npu_clock_gate``
+wrapper, over the MACs' bias registers, which hold their value in nearly
+every cycle (736 registers, 0.96 mW). That change is not made in this
+implementation.
 
 What recovery must keep
 ~~~~~~~~~~~~~~~~~~~~~~~
