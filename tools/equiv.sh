@@ -54,6 +54,17 @@ done
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" $RTL_FILES) > "$work/ref.log" 2>&1
 cp -r "$root/$STAGES" "$work/in/stages"
 
+# Take the hints of a synthesis with clock gating, and the keys that they need
+hints=stages
+needed=()
+if [ -n "${HINTS:-}" ]; then
+    cp -r "$root/$HINTS" "$work/in/hints"
+    hints=hints
+    while read -r line; do
+        needed+=("${line#\# the job needs }")
+    done < <(grep '^# the job needs ' "$work/in/hints/hints.lec")
+fi
+
 # Prove from reset with scan enable off
 # The RTL's unused case arms are x, which the netlist may fill either way.
 {
@@ -71,7 +82,10 @@ cp -r "$root/$STAGES" "$work/in/stages"
     echo "clock: ['core_clk', 'apb_clk']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
-    echo "hints: ['in/stages']"
+    echo "hints: ['in/$hints']"
+    for key in "${needed[@]}"; do
+        echo "$key"
+    done
     echo "threads: $threads"
     echo "budget_wall_s: 1800"
     echo "report_json: 'report.json'"

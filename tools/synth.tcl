@@ -49,8 +49,23 @@ read_sdc -read_dir /opt/signoff $sdc
 unset_path_exceptions -from [get_ports {core_rst_n apb_rst_n}]
 unset_path_exceptions -hold -from [get_ports {core_rst_n apb_rst_n}]
 
+# Gate the clocks of registers that load by an enable, for the low-power implementation
+# Registers behind the RTL's clock gates get no second gate, and the
+# accumulators keep their enable so that the loop and its stall share one
+# branch. Test enables are tied low here and moved to scan_en by the scan swap.
+set clock_gating [expr {[info exists env(CLOCK_GATING)] ? $env(CLOCK_GATING) : "off"}]
+if {$clock_gating eq "inferred"} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -not_behind_gates -min_bits $env(CLOCK_GATE_MIN_BITS) \
+        -max_bits $env(CLOCK_GATE_MAX_BITS) -except {u_mac_array/* u_apb/* u_regs/*}
+} elseif {$clock_gating ne "off"} {
+    error "synthesis: CLOCK_GATING is '$clock_gating', not off or inferred"
+}
+
 # Build
 synthesize -stages $out/stages
+if {$clock_gating eq "inferred"} {
+    write_hints $out/hints
+}
 report_results > $out/results.txt
 report_estimate > $out/estimate.txt
 report_cell_usage -flat > $out/cells.txt
