@@ -245,13 +245,13 @@ $(1)-finish: build/$(2)/flow/9_finish.odb
 
 # Synthesis with its constraints
 build/$(2)/synth/inputs.sha: FORCE $(RELEASE_1_1_SRC)/patched
-	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(SYNTHESIS_VERSION)" -- design.json $(RELEASE_1_1_RTL) tools/synth.tcl \
-	  $(5)
+	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) $$($(1)_SYNTHESIS_OPTIONS) "$(SYNTHESIS_VERSION)" -- design.json \
+	  $(RELEASE_1_1_RTL) tools/synth.tcl $(5)
 
 build/$(2)/synth/$(TOP).v: build/$(2)/synth/inputs.sha
 	@echo "$(1)-synth: $(2), LANES=$(LANES)"
 	@mkdir -p build/$(2)/synth
-	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SDC=$(4) SYNTH_OUT=build/$(2)/synth \
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SDC=$(4) SYNTH_OUT=build/$(2)/synth $$($(1)_SYNTHESIS_OPTIONS) \
 	  RTL_FILES="$(RELEASE_1_1_RTL)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 | tee build/$(2)/synth/synth.log
 
 # Layout stages, with release 1.0's pins
@@ -284,7 +284,7 @@ build/$(2)/equiv/inputs.sha: FORCE build/$(2)/flow/6_detail_place.odb
 
 build/$(2)/equiv/passed: build/$(2)/equiv/inputs.sha
 	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) DATABASE=build/$(2)/flow/6_detail_place.odb STAGES=build/$(2)/synth/stages \
-	  EQUIV_DIR=build/$(2)/equiv RTL_FILES="$(RELEASE_1_1_RTL)" MACROS="$(MACROS)" $(EQUIVALENCE)
+	  $(if $(filter CLOCK_GATING=inferred,$($(1)_SYNTHESIS_OPTIONS)),HINTS=build/$(2)/synth/hints )EQUIV_DIR=build/$(2)/equiv RTL_FILES="$(RELEASE_1_1_RTL)" MACROS="$(MACROS)" $(EQUIVALENCE)
 
 # Sign-off before routing, and of the bench
 $(1)-early: build/$(2)/flow/6_detail_place.odb
@@ -306,6 +306,7 @@ $(eval $(call release_1_1_layout,grade,$(GRADE_NAME),flow/settings_1250mhz.tcl,c
 LOW_POWER_NAME ?= $(TOP)_low_power
 LOW_POWER_SETTINGS ?= flow/settings_low_power.tcl
 LOW_POWER_FUNC_SDC = constraints/$(TOP)_func.sdc
+low-power_SYNTHESIS_OPTIONS = CLOCK_GATING=inferred CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=32
 $(eval $(call release_1_1_layout,low-power,$(LOW_POWER_NAME),$(LOW_POWER_SETTINGS),$(FLOW_SDC),$(SDC_FILES),$(LOW_POWER_FUNC_SDC)))
 
 # Hand-off views for chip integration

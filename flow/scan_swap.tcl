@@ -69,8 +69,39 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   incr swapped
 }
+
+# Move the test enables of synthesized clock gates to scan_en
+# Synthesis ties them low, which would hold their registers still in shift.
+set test_enables 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $scan_en_net} {
+    continue
+  }
+  set tie ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      set tie [$iterm getInst]
+    }
+  }
+  if {$tie eq ""} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_en_net
+  incr test_enables
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
 global_connect
 
+puts "scan: $test_enables clock gate test enables moved to scan_en"
 puts "scan: $swapped flops swapped to scan flops"
 puts "scan: [llength $kept] synchronizer stages kept"
 foreach name $kept {

@@ -11,8 +11,10 @@ set core_outline {95.472 345.060}
 # Placement
 # Cells stand closer, so that data and clock wires are shorter, and 1% of
 # power is worth 1% of area in placement and in every later repair, which
-# lines registers up along their clock.
-set place_density 0.80
+# lines registers up along their clock. With the clock gates of synthesis
+# the cells shrink, and at 0.80 global routing overflowed by a track on four
+# gcell edges of the fetch unit beside the macro spine, so the density is 0.76.
+set place_density 0.76
 set place_power_weight 1
 
 # Clock tree
