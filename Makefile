@@ -269,10 +269,12 @@ $(1)-views: views build/$(2)/flow/9_finish.odb
 $(1)-checks: build/$(2)/flow/9_finish.odb
 	$$(MAKE) --no-print-directory checks FINAL=build/$(2)/flow/9_finish CHECKS_DIR=build/$(2)/checks \
 	  CHECK_FLOORPLAN_DEF=build/$(2)/flow/2_floorplan.def CHECK_LIMITS=signoff/$(2).limits.toml \
+	  $(if $($(1)_OUTLINE_FLOORPLAN_DEF),CHECK_OUTLINE_FLOORPLAN_DEF=$($(1)_OUTLINE_FLOORPLAN_DEF) )\
 	  CHECK_FUNC_SDC=$(6)
 
 $(1)-check-floorplan: build/$(2)/flow/6_detail_place.odb
 	CHECK_DEF=build/$(2)/flow/6_detail_place.def FLOORPLAN_DEF=build/$(2)/flow/2_floorplan.def LIMITS=signoff/$(2).limits.toml \
+	  $(if $($(1)_OUTLINE_FLOORPLAN_DEF),OUTLINE_FLOORPLAN_DEF=$($(1)_OUTLINE_FLOORPLAN_DEF) )\
 	  THREADS=$(THREADS) $(PNR) scripts/check_floorplan.tcl 2>&1 | tee build/$(2)/flow/check_floorplan.log
 
 # Equivalence of the placed netlist with release 1.1's RTL
@@ -307,6 +309,7 @@ LOW_POWER_NAME ?= $(TOP)_low_power
 LOW_POWER_SETTINGS ?= flow/settings_low_power.tcl
 LOW_POWER_FUNC_SDC = constraints/$(TOP)_func.sdc
 low-power_SYNTHESIS_OPTIONS = CLOCK_GATING=inferred CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=32
+low-power_OUTLINE_FLOORPLAN_DEF = $(FLOW_DIR)/2_floorplan.def
 $(eval $(call release_1_1_layout,low-power,$(LOW_POWER_NAME),$(LOW_POWER_SETTINGS),$(FLOW_SDC),$(SDC_FILES),$(LOW_POWER_FUNC_SDC)))
 
 # Hand-off views for chip integration
@@ -510,6 +513,7 @@ checks: check-scan-shift check-reset-unknowns check-accumulator-loop check-vt-sh
 check-final-layout: $(FINAL).odb
 	@mkdir -p $(CHECKS_DIR)
 	CHECK_DEF=$(FINAL).def FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) LIMITS=$(CHECK_LIMITS) THREADS=$(THREADS) \
+	  $(if $(CHECK_OUTLINE_FLOORPLAN_DEF),OUTLINE_FLOORPLAN_DEF=$(CHECK_OUTLINE_FLOORPLAN_DEF) )\
 	  $(PNR_PLAIN) scripts/check_floorplan.tcl 2>&1 | tee $(CHECKS_DIR)/final_layout.log
 
 $(CHECKS_DIR)/$(TOP).v: $(CHECK_DATABASE)

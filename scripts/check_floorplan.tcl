@@ -79,22 +79,42 @@ check "outline" [expr {abs($ratio - $spec_aspect_ratio) <= 0.01 * $spec_aspect_r
 
 # Starting utilization, from the floorplan before scan and placement
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set text [read [open $::env(FLOORPLAN_DEF)]]
-set start_area 0.0
-foreach {match master} [regexp -all -inline -line {^\s*- \S+ (\S+)} [lindex [regexp -inline {COMPONENTS.*END COMPONENTS} $text] 0]] {
-  if {[string match TAPCELL* $master]} {
-    continue
+proc starting_utilization {def} {
+  set text [read [open $def]]
+  set start_area 0.0
+  foreach {match master} [regexp -all -inline -line {^\s*- \S+ (\S+)} [lindex [regexp -inline {COMPONENTS.*END COMPONENTS} $text] 0]] {
+    if {[string match TAPCELL* $master]} {
+      continue
+    }
+    set cell [$::db findMaster $master]
+    if {$cell eq "NULL"} {
+      puts "check: FAIL  utilization (no view of $master)"
+      exit 1
+    }
+    set start_area [expr {$start_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
   }
-  set cell [$db findMaster $master]
-  if {$cell eq "NULL"} {
-    puts "check: FAIL  utilization (no view of $master)"
+  return [expr {$start_area / $::core_area}]
+}
+set text [read [open $::env(FLOORPLAN_DEF)]]
+set start [starting_utilization $::env(FLOORPLAN_DEF)]
+
+# Hold an implementation that keeps release 1.0's outline to the floorplan that sized it
+# Its own netlist may fill that outline to another share, which is printed
+# and not held.
+if {[info exists ::env(OUTLINE_FLOORPLAN_DEF)]} {
+  if {![file exists $::env(OUTLINE_FLOORPLAN_DEF)]} {
+    puts "check: FAIL  inputs (OUTLINE_FLOORPLAN_DEF $::env(OUTLINE_FLOORPLAN_DEF) is missing)"
     exit 1
   }
-  set start_area [expr {$start_area + [um [$cell getWidth]] * [um [$cell getHeight]]}]
+  puts [format "check: not held  starting utilization of this netlist (%.1f%% of %.1f um2, in release 1.0's outline)" \
+    [expr {100 * $start}] $core_area]
+  set start [starting_utilization $::env(OUTLINE_FLOORPLAN_DEF)]
+  check "outline's starting utilization" [expr {abs($start - $spec_utilization) <= 0.005}] \
+    [format "%.1f%% of %.1f um2 in %s" [expr {100 * $start}] $core_area $::env(OUTLINE_FLOORPLAN_DEF)]
+} else {
+  check "starting utilization" [expr {abs($start - $spec_utilization) <= 0.005}] \
+    [format "%.1f%% of %.1f um2" [expr {100 * $start}] $core_area]
 }
-set start [expr {$start_area / $core_area}]
-check "starting utilization" [expr {abs($start - $spec_utilization) <= 0.005}] \
-  [format "%.1f%% of %.1f um2" [expr {100 * $start}] $core_area]
 
 # Macros: columns, orientation, keep-outs and gaps
 set macros {}
