@@ -28,20 +28,20 @@ bael_npu_1250mhz,synth_cells,43973
 bael_npu_1250mhz,timed_endpoints,48029
 bael_npu_1250mhz,wire_length_um,554347
 bael_npu_low_power,bench_tile_cycles,9216
-bael_npu_low_power,cell_area_um2,8123.67
-bael_npu_low_power,cell_power_mw,20.7631
+bael_npu_low_power,cell_area_um2,7801.47
+bael_npu_low_power,cell_power_mw,18.3694
 bael_npu_low_power,core_area_um2,32943.6
 bael_npu_low_power,die_area_um2,34865.3
-bael_npu_low_power,excepted_endpoints,2690
+bael_npu_low_power,excepted_endpoints,2688
 bael_npu_low_power,exceptions,12
-bael_npu_low_power,hold_slack_ns,0.012143
+bael_npu_low_power,hold_slack_ns,0.01058
 bael_npu_low_power,max_delays_ns,5.889
 bael_npu_low_power,period_ns,0.889
-bael_npu_low_power,power_mw,72.4677
-bael_npu_low_power,setup_slack_ns,0.04499
-bael_npu_low_power,synth_cells,43970
-bael_npu_low_power,timed_endpoints,48030
-bael_npu_low_power,wire_length_um,513634
+bael_npu_low_power,power_mw,70.0734
+bael_npu_low_power,setup_slack_ns,0.053367
+bael_npu_low_power,synth_cells,40996
+bael_npu_low_power,timed_endpoints,48207
+bael_npu_low_power,wire_length_um,506185
 bael_npu_symmetric_saturation,bench_tile_cycles,9216
 bael_npu_symmetric_saturation,cell_area_um2,8060.77
 bael_npu_symmetric_saturation,core_area_um2,32943.6
