@@ -343,7 +343,8 @@ record *Low-power implementation*.
      - Medium
      - The clock tree's line of the budget counts the root delays with the
        tree. The RVT tree is slower than the release's, so its own delay
-       gives the macro lead and no root delay is added.
+       gives most of the macro lead and at most one root delay is added
+       (run 20 needed none, run 24 one, 0.025 mW).
      - The clock-tree stage's lead report and the clock lines of the split
    * - P3
      - Nothing holds the stream inputs at 17 ps of hold at FF: release

@@ -144,7 +144,7 @@ Release 1.3 is release 1.1's RTL laid out again at 889 ps with less
 standard-cell power, for the same slot. ``make low-power-views`` writes its
 views into ``build/bael_npu_low_power/views/`` with the same names, from the
 released constraint files of both modes. The figures below come from its
-sign-off run (run record *Low-power implementation*, run 20).
+sign-off run (run record *Low-power implementation*, run 24).
 
 .. list-table:: Release 1.3 views against release 1.1
    :header-rows: 1
@@ -158,26 +158,36 @@ sign-off run (run record *Low-power implementation*, run 20).
        fails if it is not.
    * - ``bael_npu.gds``, ``bael_npu.v``, ``bael_npu_lvs.v``,
        ``bael_npu.spef``
-     - Changed: a new layout inside the outline, 51,176 cells
+     - Changed: a new layout inside the outline, 47,309 cells, with 92
+       clock gates from synthesis (``clockgate$_N`` under their unit, such
+       as ``u_fetch.clockgate$_27``) beside the RTL's nine. Registers keep
+       their names, and every register still sits on one of the eight scan
+       chains, which keep their ports and lengths.
    * - ``bael_npu_ss.lib``, ``bael_npu_ff.lib``, ``bael_npu_tt.lib``
      - Changed: the timing of the new layout, compared with flat timing of
        its layout with the same tolerance as for release 1.0
    * - ``bael_npu_func_*.sdc``, ``bael_npu_shift_*.sdc``
      - The same constraints, with the new layout's arrivals
 
-Hold at the ports at ff in the sign-off run is 23.9 ps on the input stream,
-29.2 ps on ``m_axis_tready`` and 27.9 ps on the APB inputs, and 58.8 ps on
+The new clock gates' test enable is ``scan_en``, as for the RTL's gates, so
+the test modes and the tester's view of the block do not change. In the
+functional mode their enables are timed inside the block. The worst enable
+path starts at ``m_axis_tready`` (+105.4 ps of setup at ss, +42.9 ps of hold
+at ff), within that port's unchanged budget.
+
+Hold at the ports at ff in the sign-off run is 39.9 ps on the input stream,
+31.9 ps on ``m_axis_tready`` and 36.7 ps on the APB inputs, and 65.0 ps on
 the output stream's outputs, all within the allowances that release 1.1
-gives. The mean arrival of ``core_clk`` at sign-off is 358.3 ps at ss, with
-24.9 ps of clock skew and the port registers within 10.8 ps of the mean;
-the flow's finish report reads a register mean of 342.9 ps at ss against
-320.4 ps for release 1.1, so the chip's tree must allow about 22 ps more
+gives. The mean arrival of ``core_clk`` at sign-off is 332.3 ps at ss, with
+24.4 ps of clock skew and the port registers within 7.2 ps of the mean.
+The flow's finish report reads a register mean of 325.0 ps at ss against
+320.4 ps for release 1.1, so the chip's tree must allow about 5 ps more
 latency at the block's clock pin than for release 1.1. The clock slew at
-the register pins is 54.0 ps at tt, against 28 ps in release 1.1, because
-the tree's leaves drive their registers with slower edges to save power;
-that is inside the block and changes nothing at its pins. The static drop
+the register pins is 51.7 ps at tt, against 28 ps in release 1.1, because
+the tree's leaves drive their registers with slower edges to save power.
+That is inside the block and changes nothing at its pins. The static drop
 is 2.14% on VDD and 2.26% on VSS, as for release 1.1. The block's total
-power on the sustained workload is 72.5 mW against 73.6 mW, with the same
+power on the sustained workload is 70.1 mW against 73.6 mW, with the same
 51.7 mW of macro power.
 
 Outline

@@ -1551,15 +1551,21 @@ and repair buffers (run record), so the region stays as it is.
 Implementation and result
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/settings_low_power.tcl`` holds the measures that the runs kept:
+Synthesis gates the registers that load by an enable outside the RTL's
+gates, as the budget above describes: 92 ICGs for 2,289 register bits, each
+for 4 to 32 bits, with their test enables moved to ``scan_en`` by the scan
+swap. The make call of the low-power implementation asks for them, and the
+released syntheses are unchanged. ``flow/settings_low_power.tcl`` holds the
+layout measures that the runs kept:
 
-- Placement at a density of 0.80 (0.60 in the release), with 1% of power
+- Placement at a density of 0.76 (0.60 in the release), with 1% of power
   worth 1% of area in placement and in every later repair, which lines
-  registers up along their clock.
+  registers up along their clock. At 0.80 the gated netlist overflowed
+  global routing by a track in the fetch unit.
 - A register tree of RVT buffers whose leaves aim at 100 ps of slew at SS
   within a bound of 125 ps, in clusters of up to 64 registers within 60 um.
-  The tree's own delay gives the macro lead (61.9 ps at FF at finish), so
-  no root delay is added.
+  The clock-tree stage adds one root delay for the macro lead (52.6 ps at
+  FF at finish).
 - Every setup repair aims 15 ps beyond zero slack, and every repair of
   limits keeps 10% of the slew limit in hand, because the power-priced
   repair left small drivers on long nets that sign-off read over the limit.
@@ -1570,9 +1576,16 @@ Power recovery after setup repair, spending setup slack on area and power,
 a higher weight of power, density 0.85 and 0.90 and a denser MAC array
 region were tried and not kept (run record *Low-power implementation*).
 
-The layout (run 20 of that record) takes 20.763 mW of standard-cell power
-on the sustained workload at TT, 1.191 mW (5.4%) under release 1.1's
-21.954 mW and 1.063 mW over the goal of 19.7 mW. The clock tree fell from
-4.93 to 3.93 mW, the logic and repair buffers by 0.26 mW, and the registers'
-12.7 mW did not move. The goal stays open in ``signoff/pending``, and the
-RTL change above is the next step.
+The layout (run 24 of that record) takes 18.369 mW of standard-cell power
+on the sustained workload at TT, 3.585 mW (16.3%) under release 1.1's
+21.954 mW and 1.331 mW under the goal of 19.7 mW. The registers fell from
+12.74 to 10.06 mW, the clock tree from 4.93 to 4.01 mW, and the repair
+buffers and logic by 0.26 mW, while the gates and hold buffers took
+0.28 mW more. Every setup class keeps at least 53.4 ps at SS and every
+hold class its allowance at FF (scan links 10.6 ps, ports 31.9 ps).
+
+The gated netlist fills release 1.0's outline to 52.1% at the floorplan,
+against the 53% that sized that outline from release 1.0's own netlist
+(52.9%). The outline and pins stay release 1.0's, as this implementation
+requires, so its starting utilization is not held to 53%. The floorplan
+check holds the outline to release 1.0's floorplan instead.

@@ -326,6 +326,16 @@ power::
     make eco-sources
     signoff run signoff/bael_npu_low_power.toml --only lock,design,bench
 
+Its netlist differs from release 1.1's by 92 clock gates that synthesis
+puts over registers with an enable. In release 1.3's sign-off run
+(commit 1edb94d) all twelve runs passed on the RTL and in the gate
+simulation of its synthesized and final netlists with those gates, and
+coverage and mutants were those of release 1.1. ``make low-power-equiv``
+proves the placed netlist equal to release 1.1's RTL with the gates taken
+as the enables that they replace (``clock_gates: as_enables``), and the
+scan shift check flushed all eight chains of the finished layout through
+them.
+
 Review findings
 ---------------
 

@@ -217,6 +217,25 @@ this file.
      -
      - 0
      - 8124
+   * - `low_power <low_power.rst>`_ runs 21 to 23 (trials after 5a78687)
+     - low-power implementation with clock gates from synthesis, finish;
+       run 21 stopped at global route, runs 22 and 23 gave 18.37 mW of
+       standard cells
+     - 58.2 (flow)
+     - 0
+     - 10.9 (flow)
+     - 0 (run 21: 4)
+     - 0
+     - 7794
+   * - `low_power <low_power.rst>`_ run 24 (1edb94d)
+     - low-power implementation, GDS; whole sign-off run with --record,
+       18.37 mW of standard cells against the goal of 19.7, signed off
+     - 53.4
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - 7801
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

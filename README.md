@@ -50,11 +50,12 @@ budget of its eight engines, in release 1.0's outline and with its pins and
 macros. It has its own settings over the release's
 (`flow/settings_low_power.tcl`), build folder (`build/bael_npu_low_power/`)
 and sign-off configuration (`signoff/bael_npu_low_power.toml`), whose limits
-add the goal of at most 19.7 mW of standard-cell power. Its LEF equals
-release 1.0's. It cut the standard cells from 21.95 to 20.76 mW, 1.06 mW
-short of the goal, which stays open (see Status). The plan, the split and
-the budget are in the specification's section Low-power implementation, and
-the runs in [runs/low_power.rst](runs/low_power.rst).
+add the goal of at most 19.7 mW of standard-cell power. Its synthesis turns
+the enables of 2,289 registers into 92 clock gates, and its LEF equals
+release 1.0's. It cut the standard cells from 21.95 to 18.37 mW, 1.33 mW
+under the goal. The plan, the split and the budget are in the
+specification's section Low-power implementation, and the runs in
+[runs/low_power.rst](runs/low_power.rst).
 
 The picture is release 1.0's layout, generated from its finished DEF by
 `scripts/floorplan_picture.py` (`make picture`, then `make record-picture`).
@@ -72,30 +73,30 @@ checkout, with the ECO's sign-off configuration
 from `make signoff` at commit e5138ae in a clean checkout, whose grade
 layout is run 1 of [runs/grade_1250mhz.rst](runs/grade_1250mhz.rst) (the
 same finished DEF as the run with `--record`). The release 1.3 figures come
-from its sign-off run with `--record` at commit 168e428 (run 20 of
+from its sign-off run with `--record` at commit 1edb94d (run 24 of
 [runs/low_power.rst](runs/low_power.rst)), the project's checks on that
 layout and `make timing-paths` on that run.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path | +45.0 ps, on a requantizer path (`u_requant.low_3[27]`) |
-| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register | +12.1 ps, scan input of a requantizer register |
-| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps | +596.4 ps |
-| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) | +221.0 ps and +9,332 ps, no SLVT cell on the loop |
+| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path | +53.4 ps, on the `s_axis_tvalid` input path |
+| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register | +10.6 ps, scan input of a MAC register |
+| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps | +614.5 ps |
+| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) | +161.0 ps and +9,272 ps, no SLVT cell on the loop |
 | Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 | -127..127 | -127..127 |
 | Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 | 9,216 | 9,216 |
 | Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline | the same outline, 34,865 um2 | the same outline, 34,865 um2 |
-| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% | 1.53% |
+| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% | 3.40% |
 | Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS), with the SRAM estimates scaled to 1.25 GHz | 2.14% (VDD), 2.26% (VSS) |
-| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed | 53.0% at the floorplan (outline set to release 1.0's) |
-| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) | 51,176 (43,970 synthesized) |
+| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed | 52.1% at the floorplan in release 1.0's outline, which its clock gates fill less (not held; the outline's 52.9% is) |
+| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) | 47,309 (40,996 synthesized) |
 | Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check |
 | Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean | 0 markers beyond the 57,069 stock ones, LVS clean |
+| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean | 0 markers beyond the 54,534 stock ones, LVS clean |
 | Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW: 21.95 mW of standard cells and 51.7 mW of macro power | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate | 72.5 mW: 20.8 mW of standard cells and 51.7 mW of macro power, as release 1.1's |
-| Standard-cell power on the sustained workload, TT | at most 19.7 mW for release 1.3 | 21.9 mW | 21.95 mW | 24.7 mW at 1.25 GHz | 20.76 mW, 1.06 mW over the goal (open) |
+| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW: 21.95 mW of standard cells and 51.7 mW of macro power | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate | 70.1 mW: 18.37 mW of standard cells and 51.7 mW of macro power, as release 1.1's |
+| Standard-cell power on the sustained workload, TT | at most 19.7 mW for release 1.3 | 21.9 mW | 21.95 mW | 24.7 mW at 1.25 GHz | 18.37 mW (clock tree 4.01, registers 10.06, clock gates 0.10, hold buffers 0.30, repair buffers 0.54, logic 3.37) |
 | ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 | | |
 | ECO nets rerouted | goal of the ECO: at most 110 | | 104 | | |
 | Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change | | |
@@ -112,25 +113,20 @@ arrival, and the macros' clock pins lead the register leaves by at least
 
 ## Status
 
-Release 1.3 is open on one item: its standard cells take 20.763 mW on the
-sustained workload at TT, 1.063 mW over the goal of 19.7 mW, after three
-kinds of layout measure (the clock tree, placement priced by power, denser
-placement) that took 1.191 mW off release 1.1's 21.954 mW. The goal stands
-in `signoff/pending` with that reason, so its sign-off run ends
-`SIGNOFF OPEN` with every other check passed, and its `--release` run
-cannot pass. 12.7 mW of its standard-cell power is in the registers and did
-not move in any run; the next step is an RTL change, clock gates over the
-ungated registers that hold their value in nearly every cycle (see the
-specification's section Low-power implementation and
-[runs/low_power.rst](runs/low_power.rst)). Its other targets are met:
-setup +45.0 ps and hold +12.1 ps, every setup class at least 45 ps and
-every hold class within its allowance, 1.53% SLVT, static drop 2.14% and
-2.26%, and its LEF equals release 1.0's. At commit 1a73bc3, `make signoff`
-in a clean checkout rebuilt releases 1.0, 1.1 and 1.2 to their recorded
-finished DEFs (it now holds release 1.2's full SHA-256, 55ba9c60…), passed
-their three sign-off runs and the project's checks on all four layouts, and
-ended the low-power run with `SIGNOFF OPEN bael_npu_low_power: 28 passed;
-open: goals` ([runs/low_power.rst](runs/low_power.rst)).
+Release 1.3 is signed off (`SIGNOFF PASS bael_npu_low_power: 28 passed`
+with `--record` at commit 1edb94d). Its standard cells take 18.369 mW on the
+sustained workload at TT, 3.585 mW under release 1.1's 21.954 mW and
+1.331 mW under the goal of 19.7 mW: clock gates from synthesis over the
+registers that load by an enable took the registers from 12.7 to 10.1 mW,
+and the clock tree, placement priced by power and denser placement the
+rest. Setup keeps +53.4 ps and hold +10.6 ps, every setup class at least
+53 ps and every hold class within its allowance, 3.40% SLVT, static drop
+2.14% and 2.26%, and its LEF equals release 1.0's. Its netlist fills
+release 1.0's outline to 52.1% at the floorplan, under the 53% that sized
+that outline, and the floorplan check prints that share as not held (see
+the specification's section Low-power implementation). The MACs' bias
+registers, which hold their value in nearly every cycle, have no enable
+and stay ungated, and a clock gate over them in the RTL is the next step.
 
 Closed for releases 1.0, 1.1 and 1.2. At commit e5138ae, the commit of release
 1.2, `make signoff` in a clean checkout rebuilt release 1.0 and 1.1 to their
