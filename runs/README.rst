@@ -236,6 +236,15 @@ this file.
      - 0
      - 0
      - 7801
+   * - `low_power <low_power.rst>`_ clean sign-off (1098ae9)
+     - GDS of the four layouts; make signoff and release 1.3's --release run
+       from a clean checkout: four configurations signed off
+     - 53.4
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - 7801
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

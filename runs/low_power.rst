@@ -773,7 +773,26 @@ three recorded SHA-256.
 Clean sign-off
 --------------
 
-In a clean checkout of commit 1a73bc3 beside the project, with ``build/``
+In a clean checkout of commit 1098ae9 beside the project, with ``build/``
+an empty link, ``make signoff`` took 57 min 31 s at eight threads (later
+commits change only documents). It rebuilt the three released layouts to
+their recorded SHA-256, built the low-power layout to the same finished DEF
+as run 24 (SHA-256 bd077b056b018d1a…), and ended with::
+
+    SIGNOFF PASS bael_npu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_symmetric_saturation: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project's checks passed on all four layouts (``check: all passed``),
+with release 1.3's own starting utilization printed as not held (52.1%)
+and the outline's passed (52.9%). ``signoff run
+signoff/bael_npu_low_power.toml --release`` on that build passed in
+10 min 17 s::
+
+    SIGNOFF PASS bael_npu_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Earlier, in a clean checkout of commit 1a73bc3 beside the project, with ``build/``
 an empty link, ``make signoff`` took 73 min 13 s at eight threads. It
 rebuilt the three released layouts to their recorded SHA-256, built the
 low-power layout to the same finished DEF as run 20 (SHA-256
@@ -786,7 +805,7 @@ e96d254aea1faec3…), and ended with::
 
 The project's checks passed on all four layouts (``check: all passed``).
 ``signoff run signoff/bael_npu_low_power.toml --release`` on that build
-failed, as it must while the power goal is open::
+failed, as it had to while the power goal was open::
 
     fail cell_power_mw: 20.763 (at most 19.7) [open: ...]
     SIGNOFF FAIL bael_npu_low_power (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
