@@ -129,7 +129,7 @@ registers, which hold their value in nearly every cycle, have no enable
 and stay ungated, and a clock gate over them in the RTL is the next step.
 At commit 1098ae9, `make signoff` in a clean checkout rebuilt releases 1.0,
 1.1 and 1.2 to their recorded finished DEFs, built release 1.3, and passed
-the four sign-off runs and the project's checks on all four layouts, and
+the four sign-off runs and the project's checks on all four layouts.
 `signoff run signoff/bael_npu_low_power.toml --release` then passed on that
 build ([runs/low_power.rst](runs/low_power.rst)).
 
