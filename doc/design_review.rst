@@ -368,3 +368,59 @@ record *Low-power implementation*.
      - ``release-defs-check`` holds its full hash, and was seen failing on
        a hash that differs in its last digit.
      - ``make signoff``
+
+The plan of the spare cells (the specification's section Spare cells) has
+four findings against its first form, a starting group of two INV, two
+NAND2 and two NOR2 with AOI21 and AOI22 beside a flop, with ties on every
+pin. They were worked from release 1.1's change list, the kit's SS Liberty
+and the layout stages' run checks, and fixed in the plan before the first
+layout of release 1.4. The covering runs are those of the run record
+*Spare cells*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Release 1.1's datapath change on a group of NAND2, NOR2, AOI and
+       INV becomes 99 gates and 22 levels, 620 ps at SS against the
+       137.4 ps of its class, and no metal-only change can resize or swap
+       thresholds as release 1.1's ECO had to.
+     - High
+     - The mix is derived from the mapped cone: datapath groups with AO21,
+       OR3, OR2, AND2 and AND3 in LVT near the requantizer and scheduler,
+       which take the case to 50 gates, 14 levels and 378 ps. The plan
+       states that a change of that depth needs new base layers, and the
+       largest change that each class can carry.
+     - The mapped case's estimate in the plan, and the next change's
+       sign-off
+   * - S2
+     - A spare flop or clock gate whose clock pin is on a tie net is an
+       unclocked register, so the first layout stage after the spares
+       fails its run checks, and sign-off's constrained check fails too.
+     - High
+     - The spare flops and gates are clocked by ``core_clk`` before the
+       clock tree is built, and are not dont_touch.
+     - The stage checks and sign-off of release 1.4
+   * - S3
+     - Spare flops off the chains fail the floorplan check's scan rule in
+       CI and in ``make signoff``, and spares present at the stitch with a
+       tied clock stop it.
+     - Medium
+     - The spare stage stitches the chains again by location after it
+       creates the spares, so every spare flop is on a core chain.
+     - The floorplan check, the spare-cell check and the scan shift
+       simulation through every chain
+   * - S4
+     - A new configuration bit held in an APB-domain flop and read by the
+       scheduler is an unsynchronized crossing that no crossing entry
+       covers.
+     - Low
+     - The control case's bit is in the core domain, loaded from the held
+       write data under the existing synchronized request.
+     - The plan's control case, and the next change's crossings check

@@ -764,7 +764,8 @@ floorplan, and the chains are stitched by location after a first global
 placement, so ``scan_out`` is 0 in the RTL. In test mode the reset inputs
 bypass the reset synchronizers, which gives the tester direct control of
 reset. Synchronous resets are used throughout because ASAP7 has no scan
-flip-flop with an asynchronous reset.
+flip-flop with an asynchronous reset. In release 1.4 the spare flops are scan
+flip-flops on the core chains too (section Spare cells).
 
 The layout's constraints leave ``scan_en`` free, and only the sign-off modes
 hold it by case analysis. With ``scan_en`` held at 1, an ASAP7 clock gate
@@ -1589,3 +1590,275 @@ against the 53% that sized that outline from release 1.0's own netlist
 (52.9%). The outline and pins stay release 1.0's, as this implementation
 requires, so its starting utilization is not held to 53%. The floorplan
 check holds the outline to release 1.0's floorplan instead.
+
+Spare cells
+-----------
+
+Release 1.4 is release 1.3 laid out again with groups of spare cells, so
+that the next change to the function can be made in metal alone: wires and
+vias on M1 to M7, with every cell, tap and fill cell where it is. M8 and M9
+carry power and do not change. Release 1.4 builds release 1.3's sources,
+testbench and sustained workload, the released constraint files unchanged,
+release 1.3's synthesis with clock gates and release 1.3's settings, in
+release 1.0's outline and with its pins, macros, power grid, placement
+region and scan structure. Its LEF must equal release 1.0's, and the RTL
+does not change. Its limits are release 1.3's, the standard-cell power goal
+of 19.7 mW included. Its sign-off configuration is
+``signoff/bael_npu_spare_cells.toml``, its settings over release 1.3's are
+``flow/settings_spare_cells.tcl``, and it builds in
+``build/bael_npu_spare_cells/`` (``make spare-cells-finish``,
+``make spare-cells-views``, ``make spare-cells-checks``).
+
+The figures of the two worked cases below come from
+``scripts/spare_case.py`` (``make spare-case``), which maps release 1.1's
+change list onto the spare functions and times the mapped paths from the
+kit's SS Liberty and the platform's M2 and M3 wire estimates (41.3 ohm and
+0.169 fF a micron).
+
+Spare-cell mix
+~~~~~~~~~~~~~~
+
+Every group holds the base cells, one scan flop and its two tie cells.
+Groups on alternate grid points also hold a clock gate. Groups whose tile
+is at least a quarter requantizer or scheduler logic after global placement
+are datapath groups: they hold the datapath cells as well, and all their
+logic is LVT.
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Vt
+     - Area
+   * - Base
+     - INVx1 2, NAND2x1 2, NOR2x1 2, NAND3x1, NOR3x1, AOI21x1, OAI21x1,
+       AO21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, BUFx2 2
+     - RVT (LVT in datapath groups)
+     - 1.82 um2
+   * - Flop and ties
+     - SDFHx1, TIEHIx1, TIELOx1
+     - RVT
+     - 0.50 um2
+   * - Clock gate, alternate groups
+     - ICGx1
+     - RVT
+     - 0.26 um2
+   * - Datapath cells, datapath groups
+     - AO21x1 2, OR3x1 2, AND2x2, OR2x2, AND3x1
+     - LVT
+     - 0.61 um2
+
+The mix is derived from the changes that this block is likely to need.
+Control changes in the scheduler and the configuration registers need
+NAND, NOR and AOI gates, inverters, a flop and sometimes a clock gate.
+Datapath changes in the requantizer, like release 1.1's saturation change,
+are wide ORs and AND-ORs about ten levels deep, which the datapath cells
+carry in one level where a NAND-NOR mix needs two to four.
+
+Datapath case
+~~~~~~~~~~~~~
+
+Release 1.1's change list has 36 cells, 11 levels deep near the
+requantizer's last stage: 7 AO21, 6 OR5, 5 INV, 3 OR3, 3 AND2, 2 OR2, and
+one each of AND3, AND5, OR4, AO32, AO221, OA21, OAI21, NAND2, XOR2 and
+XNOR2. Mapped onto the spare functions it becomes:
+
+.. list-table:: Release 1.1's change on spare cells, SS, reach 25 um
+   :header-rows: 1
+
+   * - Mix
+     - Gates
+     - Levels
+     - Groups drawn on
+     - Longest path
+   * - NAND2, NOR2, AOI and INV only, RVT
+     - 99
+     - 22
+     - 16
+     - 620 ps
+   * - Planned mix, RVT
+     - 50
+     - 14
+     - 8
+     - 501 ps
+   * - Planned mix, datapath groups in LVT
+     - 50
+     - 14
+     - 8
+     - 378 ps
+
+The planned mix halves the gates and takes the path from 22 to 14 levels
+and from 620 to 378 ps, with OR5 as two OR3 and AND5, AO32 and AO221 as two
+levels each. The eight groups that it draws on are set by its 16 OR3. It is
+still not a change that metal alone can make on this class: the class has
+137.4 ps of slack at SS in release 1.3, and release 1.1's cone itself stood
+at -91.1 ps as placed and closed only after 20 of its cells were resized,
+18 of them to another threshold, which a metal-only change cannot do. A
+change of that depth needs new base layers. The figures count the mapped
+path in series with the class's worst path; a change that replaces logic
+gives that logic's delay back.
+
+Control case
+~~~~~~~~~~~~
+
+One new configuration bit in the core domain, at the free address 0x018,
+reset to 0, which holds back the start of new tiles when set. It is loaded
+from the held write data ``data_q[0]`` of the configuration registers under
+the existing synchronized request, so it adds no crossing: an APB-domain
+flop read by the scheduler would be a new, unsynchronized one. The spare
+flop has no enable and no reset, so its D takes a hold multiplexer and the
+reset.
+
+.. list-table:: Control change on spare cells
+   :header-rows: 1
+
+   * - Part
+     - Gates
+   * - Decode of ``address_q == 0x018``
+     - NOR3 2, NOR2 3, NAND3 2 (3 levels)
+   * - The address into ``mapped``, so that the access is not refused
+     - NOR2, INV
+   * - Load enable, ``store & select``
+     - NAND2, INV
+   * - Hold and reset into the flop's D
+     - NOR2 2, AOI21, INV
+   * - Read-back into ``read_value[0]``
+     - INV, AO21
+   * - Gate on the scheduler's ``tile_ready``
+     - NAND2, INV
+
+The register side takes 17 gates and the flop from three base groups (set
+by its six NOR2), 8 levels from ``address_q`` to the flop, about 263 ps at
+SS in RVT on a path of its own with a full period. Three parts stand in
+series with existing paths of the class of other core logic (+77.1 ps):
+the ``mapped`` term (two levels), the read-back (one) and the scheduler's
+gate (two). One RVT level with its wires fits that class at the planned
+reach, so the two-level parts fit only on paths with more slack than the
+class's worst; the run record gives those paths' slack.
+
+Count, pitch and reach
+~~~~~~~~~~~~~~~~~~~~~~
+
+A change adds two wires of up to the reach: from the existing logic to the
+group and back. At SS, an RVT level costs about 33 ps (NAND2x1 25 ps,
+AO21x1 41 ps) and an LVT level 25 ps, and the two wires cost 20 ps at a
+reach of 15 um, 27 ps at 20 um and 34 ps at 25 um on an RVT level. The
+reach is set so that one RVT level with its wires fits the class of other
+core logic with the 15 ps margin: 77.1 - 15 - 33 = 29 ps for the wires,
+so the reach is 20 um.
+
+.. list-table:: Largest change by class, reach 20 um, 15 ps kept
+   :header-rows: 1
+
+   * - Path class
+     - Slack at SS
+     - RVT levels
+     - LVT levels
+   * - Input stream in, ``m_axis_tready``
+     - +53.4, +54.1
+     - 0
+     - 0
+   * - Other core logic
+     - +77.1
+     - 1
+     - 1
+   * - MAC product sums
+     - +86.9
+     - 1
+     - 1
+   * - Requantizer, before the last stage
+     - +97.6
+     - 1
+     - 2
+   * - Clock-gate enables
+     - +105.4
+     - 1
+     - 2
+   * - Requantizer, last stage
+     - +137.4
+     - 2
+     - 3
+   * - Output stream out
+     - +162.8
+     - 3
+     - 4
+   * - Macro input pins
+     - +170.1
+     - 3
+     - 4
+
+The stream inputs have no room for a spare level in series, so a change
+there must use slack that the change itself frees.
+
+A grid of 4 columns over the 57.7 um channel and 21 rows over the 345.1 um
+core gives tiles of 14.43 by 16.43 um, and every cell lies within about
+7.2 + 8.2 um of its tile's centre, plus the group's offset to the nearest
+free span between straps (up to 2.7 um), so within 20 um of a group: 84
+groups. The clock gates, in every other group, are held to 25 um. The
+datapath cells are held to 20 um over the requantizer and scheduler cells
+of the datapath tiles. The spare cells take about 215 um2, 2.8% of release
+1.3's 7,794 um2 of standard cells. The count is set by the reach and the
+mix, not by the utilization that it gives.
+
+Placement
+~~~~~~~~~
+
+The spare-cell stage (``flow/spare_cells.tcl``) follows global placement
+and finds everything by query. The channel runs between the west macros'
+east edge and the east macros' west edge, each with its halo. The M5 straps
+in the channel, with 0.108 um on each side for their via stacks to the M2
+rails, leave free spans of about 5 um. A group stands in the span nearest
+its tile's centre and fills rows outward from the centre row, skipping tap
+cells, so it is compact (two or three rows). Groups inside the MAC array's
+region are placed there as fixed cells. Every spare cell is placed on
+legal sites in its row's orientation and fixed, and the detailed placement
+of the stage moves the placed logic off them.
+
+Connections
+~~~~~~~~~~~
+
+Every spare input is tied to the group's own TIELO net, apart from the
+clock and scan pins, and every output is left open. The TIEHI of each
+group stays unloaded, so that a change finds a logic 1 in the group. Cells
+and nets are named ``spare_rRR_cC_*`` (row from the south, column from the
+west), tie nets ``spare_rRR_cC_low`` and ``spare_rRR_cC_high``. The spare
+logic, the tie cells and their nets are dont_touch, so no repair removes,
+resizes or buffers them; a change clears it on what it takes.
+
+The spare flops and clock gates are connected to ``core_clk`` before the
+clock tree is built, because a register on a tie net is unclocked and
+fails the run checks at the end of every layout stage and sign-off's
+constrained check. They are not dont_touch, because the tree builder stops
+on a dont_touch sink. Their scan enables go to ``scan_en``, and the clock
+gates' enables to the tie. The stage stitches the chains again by location
+after it creates the spares, so the spare flops are on the core chains
+(1 to 7) and a flop that a change takes is already scanned.
+
+The spare flops and gates add 126 clock pins. With their share of leaf wire
+and buffers they are expected to cost about 0.15 to 0.2 mW at TT, which the
+power goal's 1.33 mW of headroom in release 1.3 carries.
+
+What the base must keep
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every setup class at least 15 ps at SS in the functional mode, and every
+  hold class its allowance at FF (ports 17 ps, internal 6 ps).
+- The accumulator loop non-negative in both modes, and every macro clock
+  at least 45 ps ahead of the registers at FF.
+- SLVT within the 25% cap, the standard-cell power goal of 19.7 mW, and
+  static drop within 3% on each rail.
+- Clock slew at TT with at least 10% of the 60 ps limit in hand, so at most
+  54 ps. Release 1.3's 51.7 ps is at a leaf buffer of 14 requantizer hold
+  registers behind a clock gate from synthesis, where the leaves aim at
+  100 ps at SS. The spare flops join leaves of the same aim, so no change
+  to the tree is planned; leaves aimed lower are the measure if the slew
+  exceeds 54 ps.
+
+Readiness for a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may touch M1 to M7 and vias V1 to V6. The run record
+gives, for spare groups in the requantizer and scheduler areas, the routing
+room on M2 to M5 around the group at global route, so that the next change
+knows where its wires can go.
