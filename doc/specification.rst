@@ -1795,9 +1795,13 @@ A grid of 4 columns over the 57.7 um channel and 21 rows over the 345.1 um
 core gives tiles of 14.43 by 16.43 um, and every cell lies within about
 7.2 + 8.2 um of its tile's centre, plus the group's offset to the nearest
 free span between straps (up to 2.7 um), so within 20 um of a group: 84
-groups. The clock gates, in every other group, are held to 25 um. The
+groups. The rows beside the register file ``u_cc``, which is half as wide
+as its column, run 8.4 um east of the channel over 33.6 um, and their cells
+would lie up to 23.3 um from the grid's groups, so that pocket gets a group
+of its own with a clock gate: 85 groups in all. The clock gates, in every
+other group, are held to 25 um. The
 datapath cells are held to 20 um over the requantizer and scheduler cells
-of the datapath tiles. The spare cells take about 215 um2, 2.8% of release
+of the datapath tiles. The spare cells take about 218 um2, 2.8% of release
 1.3's 7,794 um2 of standard cells. The count is set by the reach and the
 mix, not by the utilization that it gives.
 
@@ -1806,7 +1810,8 @@ Placement
 
 The spare-cell stage (``flow/spare_cells.tcl``) follows global placement
 and finds everything by query. The channel runs between the west macros'
-east edge and the east macros' west edge, each with its halo. The M5 straps
+east edge and the east macros' west edge, each with its halo, and a pocket
+is wherever a narrower macro leaves at least 4 um of rows beyond it. The M5 straps
 in the channel, with 0.108 um on each side for their via stacks to the M2
 rails, leave free spans of about 5 um. A group stands in the span nearest
 its tile's centre and fills rows outward from the centre row, skipping tap
@@ -1835,7 +1840,7 @@ gates' enables to the tie. The stage stitches the chains again by location
 after it creates the spares, so the spare flops are on the core chains
 (1 to 7) and a flop that a change takes is already scanned.
 
-The spare flops and gates add 126 clock pins. With their share of leaf wire
+The spare flops and gates add 128 clock pins. With their share of leaf wire
 and buffers they are expected to cost about 0.15 to 0.2 mW at TT, which the
 power goal's 1.33 mW of headroom in release 1.3 carries.
 
