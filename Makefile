@@ -69,7 +69,7 @@ FLOW_COMMON = flow/setup.tcl flow/settings.tcl tools/tools.mk
 
 define flow_stage
 $(5)/$(1).sha: FORCE $(2)
-	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(PNR_VERSION)" -- $(2) $(FLOW_COMMON) $(3) $(4) $(8) $(9) $$(FLOW_INPUTS_EXTRA)
+	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(PNR_VERSION)" -- $(2) $(FLOW_COMMON) $(3) $(4) $(8) $(9) $$(FLOW_SETTINGS_EXTRA) $$(FLOW_INPUTS_EXTRA)
 
 $(5)/$(1).odb: $(5)/$(1).sha
 	@echo "flow: $(if $(9),$(5) )$(1)"
@@ -79,13 +79,15 @@ $(5)/$(1).odb: $(5)/$(1).sha
 	  $$(PNR_CHECKED) $(3) 2>&1 | tee $(5)/$(1).log
 endef
 
-# Stages of one layout, from the folder, netlist, flow SDC, SDC files and settings of a new implementation
+# Stages of one layout, from the folder, netlist, flow SDC, SDC files and settings of a new implementation,
+# with a stage of spare cells after global placement where a script for it is given
 define flow_stages
 $(eval $(call flow_stage,2_floorplan,$(2),flow/floorplan.tcl,tools/hooks/floorplan.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,3_power_grid,$(1)/2_floorplan.odb,flow/power_grid.tcl,tools/hooks/power_grid.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,4_scan_swap,$(1)/3_power_grid.odb,flow/scan_swap.tcl,flow/scan_chains.tcl tools/hooks/scan_swap.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,5_global_place,$(1)/4_scan_swap.odb,flow/global_place.tcl,flow/scan_chains.tcl tools/hooks/global_place.tcl tools/hooks/place_prices.tcl,$(1),$(2),$(3),$(4),$(5)))
-$(eval $(call flow_stage,6_detail_place,$(1)/5_global_place.odb,flow/detail_place.tcl,tools/hooks/detail_place.tcl,$(1),$(2),$(3),$(4),$(5)))
+$(if $(6),$(eval $(call flow_stage,5_1_spare_cells,$(1)/5_global_place.odb,$(6),flow/scan_chains.tcl tools/hooks/spare_cells.tcl,$(1),$(2),$(3),$(4),$(5))))
+$(eval $(call flow_stage,6_detail_place,$(1)/$(if $(6),5_1_spare_cells,5_global_place).odb,flow/detail_place.tcl,tools/hooks/detail_place.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,7_clock_tree,$(1)/6_detail_place.odb,flow/clock_tree.tcl,tools/hooks/clock_tree.tcl tools/hooks/scenes.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,8_1_route,$(1)/7_clock_tree.odb,flow/route.tcl,tools/hooks/route.tcl tools/hooks/scenes.tcl,$(1),$(2),$(3),$(4),$(5)))
 $(eval $(call flow_stage,8_2_eco,$(1)/8_1_route.odb,flow/eco.tcl,tools/hooks/eco.tcl tools/hooks/routed_repair.tcl tools/hooks/scenes.tcl,$(1),$(2),$(3),$(4),$(5)))
@@ -255,7 +257,7 @@ build/$(2)/synth/$(TOP).v: build/$(2)/synth/inputs.sha
 	  RTL_FILES="$(RELEASE_1_1_RTL)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 | tee build/$(2)/synth/synth.log
 
 # Layout stages, with release 1.0's pins
-$$(eval $$(call flow_stages,build/$(2)/flow,build/$(2)/synth/$(TOP).v,$(4),$(5),$(3)))
+$$(eval $$(call flow_stages,build/$(2)/flow,build/$(2)/synth/$(TOP).v,$(4),$(5),$(3),$$($(1)_SPARE_SCRIPT)))
 
 build/$(2)/flow/2_floorplan.sha: $(FLOW_DIR)/2_floorplan.odb
 build/$(2)/flow/2_floorplan.sha: private FLOW_INPUTS_EXTRA = $(FLOW_DIR)/2_floorplan.def
@@ -311,6 +313,42 @@ LOW_POWER_FUNC_SDC = constraints/$(TOP)_func.sdc
 low-power_SYNTHESIS_OPTIONS = CLOCK_GATING=inferred CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=32
 low-power_OUTLINE_FLOORPLAN_DEF = $(FLOW_DIR)/2_floorplan.def
 $(eval $(call release_1_1_layout,low-power,$(LOW_POWER_NAME),$(LOW_POWER_SETTINGS),$(FLOW_SDC),$(SDC_FILES),$(LOW_POWER_FUNC_SDC)))
+
+# Spare cells: release 1.3 laid out again with groups of spare cells for
+# metal-only changes, whose stage follows global placement
+SPARE_CELLS_NAME = $(TOP)_spare_cells
+SPARE_CELLS_SETTINGS = flow/settings_spare_cells.tcl
+spare-cells_SYNTHESIS_OPTIONS = $(low-power_SYNTHESIS_OPTIONS)
+spare-cells_OUTLINE_FLOORPLAN_DEF = $(FLOW_DIR)/2_floorplan.def
+spare-cells_SPARE_SCRIPT = flow/spare_cells.tcl
+$(eval $(call release_1_1_layout,spare-cells,$(SPARE_CELLS_NAME),$(SPARE_CELLS_SETTINGS),$(FLOW_SDC),$(SDC_FILES),$(LOW_POWER_FUNC_SDC)))
+build/$(SPARE_CELLS_NAME)/flow/%.sha: private FLOW_SETTINGS_EXTRA = $(LOW_POWER_SETTINGS)
+
+.PHONY: spare-cells-stage spare-cells-check spare-cells-check-self-test spare-cells-lock spare-case
+spare-cells-stage: build/$(SPARE_CELLS_NAME)/flow/5_1_spare_cells.odb
+
+# Spare groups of the finished layout against the plan, and the check on
+# two damaged copies
+SPARE_CELLS_CHECK = python3 scripts/check_spare_cells.py --settings $(SPARE_CELLS_SETTINGS)
+spare-cells-checks: spare-cells-check spare-cells-check-self-test
+
+spare-cells-check: $(spare-cells_FINAL).odb
+	@mkdir -p build/$(SPARE_CELLS_NAME)/checks
+	$(SPARE_CELLS_CHECK) --def $(spare-cells_FINAL).def 2>&1 | tee build/$(SPARE_CELLS_NAME)/checks/spare_cells.log
+
+spare-cells-check-self-test: $(spare-cells_FINAL).odb
+	@mkdir -p build/$(SPARE_CELLS_NAME)/checks
+	$(SPARE_CELLS_CHECK) --def $(spare-cells_FINAL).def --self-test --work build/$(SPARE_CELLS_NAME)/checks/self_test 2>&1 \
+	  | tee build/$(SPARE_CELLS_NAME)/checks/spare_cells_self_test.log
+
+# Lock and design items of the configuration, whose bench is release 1.3's
+spare-cells-lock:
+	signoff run $(spare-cells_CONFIG) --only lock,design --out build/signoff-spare-cells-lock
+
+# Release 1.1's change mapped onto the spare functions, for the plan
+spare-case:
+	@mkdir -p build/$(SPARE_CELLS_NAME)
+	python3 scripts/spare_case.py --out build/$(SPARE_CELLS_NAME)/spare_case.txt
 
 # Hand-off views for chip integration
 # Each timer session reads the finished database and its SPEF at one corner
@@ -584,8 +622,9 @@ eco-mutants: $(ECO_SRC)/patched
 eco-checks: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory checks FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_DIR)/checks
 
-# Full sign-off of the releases, the ECO and the new implementations, each with the project's own checks
-signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-power-views
+# Full sign-off of the releases, the ECO and the new implementations, each with the project's own checks,
+# and the spare-cell check of release 1.4
+signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-power-views spare-cells-views
 	status=0; \
 	$(MAKE) --no-print-directory release-defs-check || status=1; \
 	signoff run $(CONFIG) --out build/signoff || status=1; \
@@ -597,6 +636,8 @@ signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-powe
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	signoff run $(low-power_CONFIG) --out build/signoff-low-power || status=1; \
 	$(MAKE) --no-print-directory low-power-checks || status=1; \
+	signoff run $(spare-cells_CONFIG) --out build/signoff-spare-cells || status=1; \
+	$(MAKE) --no-print-directory spare-cells-checks || status=1; \
 	exit $$status
 
 # Finished layouts of the releases, which the released stages must rebuild
@@ -604,12 +645,13 @@ signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-powe
 RELEASE_1_0_DEF_SHA256 = 76e4028a398690e1c9dd184e1e4c47a5d4218d1cf8432315f2c688ac01de7869
 RELEASE_1_1_DEF_SHA256 = a923467506ef7cfffbd26b0db0afb8d409176b3ff5048e1d005249db0f2ff6d9
 RELEASE_1_2_DEF_SHA256 = 55ba9c60d75214bf945dd0210b29eecad1902c5e89944330a7684fd3599f54eb
+RELEASE_1_3_DEF_SHA256 = bd077b056b018d1a486d4194ba44e0c2e89946fee5c92fc4f59a8a9386783961
 
 .PHONY: release-defs-check
-release-defs-check: $(FINAL).odb $(ECO_FINAL).odb $(grade_FINAL).odb
+release-defs-check: $(FINAL).odb $(ECO_FINAL).odb $(grade_FINAL).odb $(low-power_FINAL).odb
 	@status=0; \
 	for entry in "1.0 $(FINAL).def $(RELEASE_1_0_DEF_SHA256)" "1.1 $(ECO_FINAL).def $(RELEASE_1_1_DEF_SHA256)" \
-	  "1.2 $(grade_FINAL).def $(RELEASE_1_2_DEF_SHA256)"; do \
+	  "1.2 $(grade_FINAL).def $(RELEASE_1_2_DEF_SHA256)" "1.3 $(low-power_FINAL).def $(RELEASE_1_3_DEF_SHA256)"; do \
 	  set -- $$entry; \
 	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
 	  if [ "$$found" = "$$3" ]; then \
@@ -633,7 +675,8 @@ build/cases/written: build/cases/inputs.sha
 # Continuous integration
 CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv early check-floorplan checks-self-test \
   grade-bench grade-place grade-equiv grade-early grade-check-floorplan \
-  low-power-bench low-power-place low-power-equiv low-power-early low-power-check-floorplan
+  low-power-bench low-power-place low-power-equiv low-power-early low-power-check-floorplan \
+  spare-cells-lock spare-cells-place spare-cells-equiv spare-cells-early spare-cells-check-floorplan
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
