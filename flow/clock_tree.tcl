@@ -40,6 +40,23 @@ dict for {macro iterms} $macro_clock_pins {
 }
 puts "clock tree: [dict size $macro_clock_pins] macros off the core clock"
 
+# Take the spare flops and gates off the clock net
+# They stand on a grid, many far from any register, and the tree builder
+# balanced every register to the farthest of them, 140 ps later at ss. They
+# join the nearest leaf of the built tree instead.
+set spare_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match spare_* [[$iterm getInst] getName]]} {
+    lappend spare_clock_pins $iterm
+  }
+}
+foreach iterm $spare_clock_pins {
+  $iterm disconnect
+}
+if {[llength $spare_clock_pins] > 0} {
+  puts "clock tree: [llength $spare_clock_pins] spare clock pins off the core clock"
+}
+
 # Drop the placement regions
 # The MAC array's cells are placed by now, and the legalizer keeps every
 # cell that is not a member out of a region. Leaf buffers of the MAC
@@ -168,6 +185,35 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$c
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
+
+# Hang each spare clock pin on the nearest register leaf
+if {[llength $spare_clock_pins] > 0} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      lappend leaves [list $x $y [[$inst findITerm Y] getNet]]
+    }
+  }
+  set farthest 0
+  foreach iterm $spare_clock_pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf x y net
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    set farthest [expr {max($farthest, $best_distance)}]
+  }
+  puts [format "clock tree: %d spare clock pins on %d leaves, at most %.1f um from the leaf buffer" \
+    [llength $spare_clock_pins] [llength $leaves] [expr {$farthest / double($dbu)}]]
+  estimate_parasitics -placement
+}
 
 # Macro clock spine
 # The macros get a spine of their own, from the clock port down the middle
