@@ -186,7 +186,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
-# Hang each spare clock pin on the nearest register leaf
+# Hang each spare group's clock pins on the nearest register leaf
+# A group farther than spare_clock_reach from its leaf buffer gets a buffer
+# of its own, because the leaf's wire alone left the spare pins at up to
+# 82 ps of slew at tt.
+set spare_clock_reach 15.0
+set spare_clock_buffers {}
 if {[llength $spare_clock_pins] > 0} {
   set leaves {}
   foreach inst [$block getInsts] {
@@ -195,23 +200,41 @@ if {[llength $spare_clock_pins] > 0} {
       lappend leaves [list $x $y [[$inst findITerm Y] getNet]]
     }
   }
-  set farthest 0
+  set spare_groups {}
   foreach iterm $spare_clock_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    regexp {^(spare_r[0-9]+_c[0-9]+)_} [[$iterm getInst] getName] -> group
+    dict lappend spare_groups $group $iterm
+  }
+  dict for {group iterms} $spare_groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $iterms]}]
+    set centre_y [expr {$sum_y / [llength $iterms]}]
     set best ""
     foreach leaf $leaves {
       lassign $leaf x y net
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
-    $iterm connect $best
-    set farthest [expr {max($farthest, $best_distance)}]
+    foreach iterm $iterms {
+      $iterm connect $best
+    }
+    if {$best_distance > $spare_clock_reach * $dbu} {
+      set pins [lmap iterm $iterms {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+      lappend spare_clock_buffers [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+        -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] -buffer_name clkbuf_spare -net_name clknet_spare]
+    }
   }
-  puts [format "clock tree: %d spare clock pins on %d leaves, at most %.1f um from the leaf buffer" \
-    [llength $spare_clock_pins] [llength $leaves] [expr {$farthest / double($dbu)}]]
+  puts [format "clock tree: %d spare groups on %d leaves, %d of them through a buffer of their own" \
+    [dict size $spare_groups] [llength $leaves] [llength $spare_clock_buffers]]
   estimate_parasitics -placement
 }
 
@@ -328,10 +351,10 @@ for {set delay 0} {[dict get [macro_leads] ff] < $macro_lead_ff} {incr delay} {
 }
 macro_leads 1
 
-# Keep the spine and the root delays as they are
+# Keep the spine, the root delays and the spare groups' buffers as they are
 # Repair would otherwise resize or remove these buffers, which the tree
 # builder does not know as its own.
-foreach buffer $macro_buffers {
+foreach buffer [concat $macro_buffers $spare_clock_buffers] {
   set_dont_touch [get_full_name $buffer]
   set_dont_touch [get_full_name [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
 }
