@@ -324,7 +324,7 @@ spare-cells_SPARE_SCRIPT = flow/spare_cells.tcl
 $(eval $(call release_1_1_layout,spare-cells,$(SPARE_CELLS_NAME),$(SPARE_CELLS_SETTINGS),$(FLOW_SDC),$(SDC_FILES),$(LOW_POWER_FUNC_SDC)))
 build/$(SPARE_CELLS_NAME)/flow/%.sha: private FLOW_SETTINGS_EXTRA = $(LOW_POWER_SETTINGS)
 
-.PHONY: spare-cells-stage spare-cells-check spare-cells-check-self-test spare-cells-lock spare-case
+.PHONY: spare-cells-stage spare-cells-check spare-cells-check-self-test spare-cells-check-placed spare-cells-lock spare-case
 spare-cells-stage: build/$(SPARE_CELLS_NAME)/flow/5_1_spare_cells.odb
 
 # Spare groups of the finished layout against the plan, and the check on
@@ -340,6 +340,12 @@ spare-cells-check-self-test: $(spare-cells_FINAL).odb
 	@mkdir -p build/$(SPARE_CELLS_NAME)/checks
 	$(SPARE_CELLS_CHECK) --def $(spare-cells_FINAL).def --self-test --work build/$(SPARE_CELLS_NAME)/checks/self_test 2>&1 \
 	  | tee build/$(SPARE_CELLS_NAME)/checks/spare_cells_self_test.log
+
+# The same check on the placed layout, for CI
+spare-cells-check-placed: $(spare-cells_PLACED).odb
+	@mkdir -p build/$(SPARE_CELLS_NAME)/checks
+	$(SPARE_CELLS_CHECK) --def $(spare-cells_PLACED).def --self-test --work build/$(SPARE_CELLS_NAME)/checks/self_test_placed 2>&1 \
+	  | tee build/$(SPARE_CELLS_NAME)/checks/spare_cells_placed.log
 
 # Lock and design items of the configuration, whose bench is release 1.3's
 spare-cells-lock:
@@ -676,7 +682,7 @@ build/cases/written: build/cases/inputs.sha
 CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv early check-floorplan checks-self-test \
   grade-bench grade-place grade-equiv grade-early grade-check-floorplan \
   low-power-bench low-power-place low-power-equiv low-power-early low-power-check-floorplan \
-  spare-cells-lock spare-cells-place spare-cells-equiv spare-cells-early spare-cells-check-floorplan
+  spare-cells-lock spare-cells-place spare-cells-equiv spare-cells-early spare-cells-check-floorplan spare-cells-check-placed
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 

@@ -31,20 +31,41 @@ foreach inst [$block getInsts] {
 }
 puts [format "spare: channel %.3f to %.3f um" [microns $channel_west] [microns $channel_east]]
 
-# Find pockets beside narrower macros
-# Rows beside a macro that is narrower than its column run past the channel,
-# and their cells would lie beyond the reach of the grid.
-set pockets {}
-foreach box $macro_boxes {
-  lassign $box west south east north
-  if {$west > $middle} {
-    set pocket [list $channel_east $south [expr {$west - round($macro_halo_x * $dbu)}] $north]
-  } else {
-    set pocket [list [expr {$east + round($macro_halo_x * $dbu)}] $south $channel_west $north]
+# Find pockets beside narrower macros and beyond the macro columns
+# Rows beside a macro that is narrower than its column, and rows above and
+# below each column, run past the channel, and their cells would lie beyond
+# the reach of the grid.
+set halo_x [expr {round($macro_halo_x * $dbu)}]
+set halo_y [expr {round($macro_halo_y * $dbu)}]
+set candidates {}
+foreach side {west east} {
+  set column_south [$core yMax]
+  set column_north [$core yMin]
+  foreach box $macro_boxes {
+    lassign $box west south east north
+    if {($side eq "east") != ($west > $middle)} {
+      continue
+    }
+    set column_south [expr {min($column_south, $south - $halo_y)}]
+    set column_north [expr {max($column_north, $north + $halo_y)}]
+    if {$side eq "east"} {
+      lappend candidates [list $side $channel_east $south [expr {$west - $halo_x}] $north]
+    } else {
+      lappend candidates [list $side [expr {$east + $halo_x}] $south $channel_west $north]
+    }
   }
-  if {[lindex $pocket 2] - [lindex $pocket 0] >= 4 * $dbu} {
-    lappend pockets $pocket
-    puts [format "spare: pocket %.3f %.3f to %.3f %.3f um" {*}[lmap value $pocket {microns $value}]]
+  set outer_west [expr {$side eq "east" ? $channel_east : [$core xMin]}]
+  set outer_east [expr {$side eq "east" ? [$core xMax] : $channel_west}]
+  lappend candidates [list $side $outer_west [$core yMin] $outer_east $column_south]
+  lappend candidates [list $side $outer_west $column_north $outer_east [$core yMax]]
+}
+set pockets {}
+foreach candidate $candidates {
+  lassign $candidate side west south east north
+  if {$east - $west >= 4 * $dbu && $north - $south >= round(3 * $row_height * $dbu)} {
+    lappend pockets [list $side $west $south $east $north]
+    puts [format "spare: pocket on the %s side, %.3f %.3f to %.3f %.3f um" $side \
+      [microns $west] [microns $south] [microns $east] [microns $north]]
   }
 }
 
@@ -200,6 +221,14 @@ proc place_in_group {inst rows_used} {
   error "spare: no room for [$inst getName] in its group"
 }
 
+# Give alternate groups a clock gate, and the grid's corners too
+# A corner tile off the alternation would leave its outer corner 30 um from
+# the nearest gate.
+proc has_clock_gate {row column} {
+  set corner [expr {($row == 0 || $row == $::grid_rows - 1) && ($column == 0 || $column == $::spare_columns - 1)}]
+  return [expr {($row + $column) % 2 == 0 || $corner}]
+}
+
 # List the group sites
 # Each tile of the grid holds a group, and so does each pocket, with a
 # clock gate because the pocket lies off the gates' grid.
@@ -209,16 +238,15 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set centre_x [expr {$channel_west + ($column + 0.5) * $tile_width}]
     set centre_y [expr {[$core yMin] + ($row + 0.5) * $tile_height}]
     lappend sites [list [format "spare_r%02d_c%d" $row $column] $centre_x $centre_y \
-      $channel_west $channel_east [is_datapath_tile $row $column] [expr {($row + $column) % 2 == 0}]]
+      $channel_west $channel_east [is_datapath_tile $row $column] [has_clock_gate $row $column]]
   }
 }
 foreach pocket $pockets {
-  lassign $pocket west south east north
+  lassign $pocket side west south east north
   set centre_y [expr {($south + $north) / 2}]
-  set row [expr {int(floor(($centre_y - [$core yMin]) / $tile_height))}]
-  set column [expr {$west >= $channel_east ? $spare_columns : -1}]
-  lappend sites [list [format "spare_r%02d_c%d" $row [expr {$column < 0 ? $spare_columns + 1 : $column}]] \
-    [expr {($west + $east) / 2}] $centre_y $west $east 0 1]
+  set row [expr {min($grid_rows - 1, int(floor(($centre_y - [$core yMin]) / $tile_height)))}]
+  set column [expr {$side eq "east" ? $spare_columns : $spare_columns + 1}]
+  lappend sites [list [format "spare_r%02d_c%d" $row $column] [expr {($west + $east) / 2}] $centre_y $west $east 0 1]
 }
 
 # Create, place and tie each group

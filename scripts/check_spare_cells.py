@@ -513,6 +513,7 @@ class Checker:
         self.reach = settings.number("spare_reach")
         self.gate_reach = settings.number("spare_clock_gate_reach")
         self.halo = settings.number("macro_halo_x")
+        self.halo_y = settings.number("macro_halo_y")
         self.row_height = settings.number("row_height")
         self.clock_port = settings.text("scan_core_clock")
 
@@ -735,16 +736,28 @@ class Checker:
                 east = min(east, x_min - halo)
         self.channel = (west, east)
 
-        # Find pockets beside narrower macros, as the stage does
+        # Find pockets beside narrower macros and beyond the macro columns, as the stage does
         self.pocket_boxes = []
-        for name in sorted(self.macros):
-            x_min, y_min, x_max, y_max = self.box(name)
-            if x_min > middle:
-                pocket = (east, y_min, x_min - halo, y_max)
-            else:
-                pocket = (x_max + halo, y_min, west, y_max)
-            if pocket[2] - pocket[0] >= 4 * units:
-                self.pocket_boxes.append(pocket)
+        halo_y = round(self.halo_y * units)
+        candidates = []
+        for side in ("west", "east"):
+            column_south, column_north = core_north, core_south
+            for name in sorted(self.macros):
+                x_min, y_min, x_max, y_max = self.box(name)
+                if (side == "east") != (x_min > middle):
+                    continue
+                column_south = min(column_south, y_min - halo_y)
+                column_north = max(column_north, y_max + halo_y)
+                if side == "east":
+                    candidates.append((side, (east, y_min, x_min - halo, y_max)))
+                else:
+                    candidates.append((side, (x_max + halo, y_min, west, y_max)))
+            outer = (east, core_east) if side == "east" else (core_west, west)
+            candidates.append((side, (outer[0], core_south, outer[1], column_south)))
+            candidates.append((side, (outer[0], column_north, outer[1], core_north)))
+        for side, pocket in candidates:
+            if pocket[2] - pocket[0] >= 4 * units and pocket[3] - pocket[1] >= round(3 * self.row_height * units):
+                self.pocket_boxes.append((side, pocket))
         self.grid_rows = max(1, int(math.floor((core_north - core_south) / units / self.row_pitch + 0.5)))
         self.tile_width = (east - west) / self.columns
         self.tile_height = (core_north - core_south) / self.grid_rows
@@ -763,7 +776,8 @@ class Checker:
     def plan(self, row, column, datapath):
         logic_vt = self.datapath_vt if datapath else self.vt
         cells = [(self.flop, self.vt)]
-        if (row + column) % 2 == 0 or column >= self.columns:
+        corner = row in (0, self.grid_rows - 1) and column in (0, self.columns - 1)
+        if (row + column) % 2 == 0 or corner or column >= self.columns:
             cells.append((self.gate, self.vt))
         cells += [(tie, self.vt) for tie in self.ties]
         mix = self.base_cells + (self.datapath_cells if datapath else [])
@@ -790,9 +804,9 @@ class Checker:
 
         # Add a group for each pocket, with a clock gate and no datapath cells
         self.pockets = {}
-        for pocket in self.pocket_boxes:
-            row = int(math.floor(((pocket[1] + pocket[3]) / 2 - self.core[1]) / self.tile_height))
-            column = self.columns if pocket[0] >= self.channel[1] else self.columns + 1
+        for side, pocket in self.pocket_boxes:
+            row = min(self.grid_rows - 1, int(math.floor(((pocket[1] + pocket[3]) / 2 - self.core[1]) / self.tile_height)))
+            column = self.columns if side == "east" else self.columns + 1
             group = f"spare_r{row:02d}_c{column}"
             self.planned[group] = (row, column)
             self.pockets[group] = pocket
