@@ -388,13 +388,13 @@ layout of release 1.4. The covering runs are those of the run record
      - Covered by
    * - S1
      - Release 1.1's datapath change on a group of NAND2, NOR2, AOI and
-       INV becomes 99 gates and 22 levels, 620 ps at SS against the
+       INV becomes 99 gates and 22 levels, 613 ps at SS against the
        137.4 ps of its class, and no metal-only change can resize or swap
        thresholds as release 1.1's ECO had to.
      - High
      - The mix is derived from the mapped cone: datapath groups with AO21,
        OR3, OR2, AND2 and AND3 in LVT near the requantizer and scheduler,
-       which take the case to 50 gates, 14 levels and 378 ps. The plan
+       which take the case to 50 gates, 14 levels and 372 ps. The plan
        states that a change of that depth needs new base layers, and the
        largest change that each class can carry.
      - The mapped case's estimate in the plan, and the next change's

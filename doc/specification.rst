@@ -1619,7 +1619,8 @@ Spare-cell mix
 ~~~~~~~~~~~~~~
 
 Every group holds the base cells, one scan flop and its two tie cells.
-Groups on alternate grid points also hold a clock gate. Groups whose tile
+Groups on alternate grid points and at the grid's four corners also hold a
+clock gate. Groups whose tile
 is at least a quarter requantizer or scheduler logic after global placement
 are datapath groups: they hold the datapath cells as well, and all their
 logic is LVT.
@@ -1640,7 +1641,7 @@ logic is LVT.
      - SDFHx1, TIEHIx1, TIELOx1
      - RVT
      - 0.50 um2
-   * - Clock gate, alternate groups
+   * - Clock gate, alternate and corner groups
      - ICGx1
      - RVT
      - 0.26 um2
@@ -1664,7 +1665,7 @@ requantizer's last stage: 7 AO21, 6 OR5, 5 INV, 3 OR3, 3 AND2, 2 OR2, and
 one each of AND3, AND5, OR4, AO32, AO221, OA21, OAI21, NAND2, XOR2 and
 XNOR2. Mapped onto the spare functions it becomes:
 
-.. list-table:: Release 1.1's change on spare cells, SS, reach 25 um
+.. list-table:: Release 1.1's change on spare cells, SS, reach 20 um
    :header-rows: 1
 
    * - Mix
@@ -1676,20 +1677,20 @@ XNOR2. Mapped onto the spare functions it becomes:
      - 99
      - 22
      - 16
-     - 620 ps
+     - 613 ps
    * - Planned mix, RVT
      - 50
      - 14
      - 8
-     - 501 ps
+     - 494 ps
    * - Planned mix, datapath groups in LVT
      - 50
      - 14
      - 8
-     - 378 ps
+     - 372 ps
 
 The planned mix halves the gates and takes the path from 22 to 14 levels
-and from 620 to 378 ps, with OR5 as two OR3 and AND5, AO32 and AO221 as two
+and from 613 to 372 ps, with OR5 as two OR3 and AND5, AO32 and AO221 as two
 levels each. The eight groups that it draws on are set by its 16 OR3. It is
 still not a change that metal alone can make on this class: the class has
 137.4 ps of slack at SS in release 1.3, and release 1.1's cone itself stood
@@ -1729,7 +1730,7 @@ reset.
      - NAND2, INV
 
 The register side takes 17 gates and the flop from three base groups (set
-by its six NOR2), 8 levels from ``address_q`` to the flop, about 263 ps at
+by its six NOR2), 8 levels from ``address_q`` to the flop, about 262 ps at
 SS in RVT on a path of its own with a full period. Three parts stand in
 series with existing paths of the class of other core logic (+77.1 ps):
 the ``mapped`` term (two levels), the read-back (one) and the scheduler's
@@ -1743,7 +1744,8 @@ Count, pitch and reach
 A change adds two wires of up to the reach: from the existing logic to the
 group and back. At SS, an RVT level costs about 33 ps (NAND2x1 25 ps,
 AO21x1 41 ps) and an LVT level 25 ps, and the two wires cost 20 ps at a
-reach of 15 um, 27 ps at 20 um and 34 ps at 25 um on an RVT level. The
+reach of 15 um, 27 ps at 20 um and 34 ps at 25 um on an RVT level (23 ps
+at 20 um on an LVT level). The
 reach is set so that one RVT level with its wires fits the class of other
 core logic with the 15 ps margin: 77.1 - 15 - 33 = 29 ps for the wires,
 so the reach is 20 um.
@@ -1782,11 +1784,11 @@ so the reach is 20 um.
    * - Output stream out
      - +162.8
      - 3
-     - 4
+     - 5
    * - Macro input pins
      - +170.1
      - 3
-     - 4
+     - 5
 
 The stream inputs have no room for a spare level in series, so a change
 there must use slack that the change itself frees.
@@ -1795,13 +1797,17 @@ A grid of 4 columns over the 57.7 um channel and 21 rows over the 345.1 um
 core gives tiles of 14.43 by 16.43 um, and every cell lies within about
 7.2 + 8.2 um of its tile's centre, plus the group's offset to the nearest
 free span between straps (up to 2.7 um), so within 20 um of a group: 84
-groups. The rows beside the register file ``u_cc``, which is half as wide
-as its column, run 8.4 um east of the channel over 33.6 um, and their cells
-would lie up to 23.3 um from the grid's groups, so that pocket gets a group
-of its own with a clock gate: 85 groups in all. The clock gates, in every
-other group, are held to 25 um. The
+groups. Rows also run past the channel beside the register file ``u_cc``,
+which is half as wide as its column (8.4 um over 33.6 um), and above and
+below each macro column (2.5 to 7 um of rows across the column's width).
+Cells there would lie up to 23.3 um from the grid's groups, so each of these
+five pockets gets a group of its own with a clock gate: 89 groups in all. The clock gates, in every
+other group, are held to 25 um: a point of a tile without a gate lies within
+one tile width of a gate, except at a corner of the grid, which lies 30 um
+from the nearest gate unless the corner group has one, so every corner group
+holds a gate (45 gates on the grid, 50 in all). The
 datapath cells are held to 20 um over the requantizer and scheduler cells
-of the datapath tiles. The spare cells take about 218 um2, 2.8% of release
+of the datapath tiles. The spare cells take about 228 um2, 2.9% of release
 1.3's 7,794 um2 of standard cells. The count is set by the reach and the
 mix, not by the utilization that it gives.
 
@@ -1811,7 +1817,8 @@ Placement
 The spare-cell stage (``flow/spare_cells.tcl``) follows global placement
 and finds everything by query. The channel runs between the west macros'
 east edge and the east macros' west edge, each with its halo, and a pocket
-is wherever a narrower macro leaves at least 4 um of rows beyond it. The M5 straps
+is wherever rows run at least 4 um past the channel, beside a narrower
+macro or beyond a column's end. The M5 straps
 in the channel, with 0.108 um on each side for their via stacks to the M2
 rails, leave free spans of about 5 um. A group stands in the span nearest
 its tile's centre and fills rows outward from the centre row, skipping tap
@@ -1840,7 +1847,14 @@ gates' enables to the tie. The stage stitches the chains again by location
 after it creates the spares, so the spare flops are on the core chains
 (1 to 7) and a flop that a change takes is already scanned.
 
-The spare flops and gates add 128 clock pins. With their share of leaf wire
+The clock tree stage takes the spare flops and gates off the clock while
+the tree builder works, because it balanced every register to the farthest
+spare, 140 ps later at SS. Each group then joins the nearest register leaf,
+and a group more than 15 um from its leaf buffer gets a clock buffer of its
+own, because the leaf's wire alone left spare clock pins at up to 82 ps of
+slew at TT.
+
+The spare flops and gates add 139 clock pins. With their share of leaf wire
 and buffers they are expected to cost about 0.15 to 0.2 mW at TT, which the
 power goal's 1.33 mW of headroom in release 1.3 carries.
 

@@ -108,6 +108,19 @@ if {[info exists ::env(OUTLINE_FLOORPLAN_DEF)]} {
   }
   puts [format "check: not held  starting utilization of this netlist (%.1f%% of %.1f um2, in release 1.0's outline)" \
     [expr {100 * $start}] $core_area]
+  set spare_area 0.0
+  set spare_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      incr spare_count
+    }
+  }
+  if {$spare_count > 0} {
+    puts [format "check: not held  spare cells beside it (%d cells, %.1f um2, %.1f%% of the core)" \
+      $spare_count $spare_area [expr {100 * $spare_area / $core_area}]]
+  }
   set start [starting_utilization $::env(OUTLINE_FLOORPLAN_DEF)]
   check "outline's starting utilization" [expr {abs($start - $spec_utilization) <= 0.005}] \
     [format "%.1f%% of %.1f um2 in %s" [expr {100 * $start}] $core_area $::env(OUTLINE_FLOORPLAN_DEF)]
