@@ -161,6 +161,8 @@ CONTROL_GATES = [
 ]
 CONTROL_SCHEDULER_ROLES = ("scheduler enable",)
 CONTROL_FLOP_PINS = {"D": "new_bit_d", "QN": "new_bit_n"}
+CONTROL_SERIES = [("mapped term", "mapped", "mapped_new"), ("read-back", "read_value[0]", "read_value_new"),
+                  ("scheduler enable", "tile_ready", "tile_ready_new")]
 
 LIBERTY_FAMILIES = ("AO", "OA", "SIMPLE", "INVBUF", "SEQ")
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
@@ -968,7 +970,7 @@ def pin_capacitance(library, gate, pin, flavour):
 
 
 def net_load(netlist, net, library, flavour, wire, reach):
-    """Pin and wire load of a net, and the wire length of each branch."""
+    """Pin and wire load that the net's driver sees."""
     readers = netlist.readers.get(net, [])
     pins = sum(pin_capacitance(library, gate, pin, flavour) for gate, pin in readers)
     gates = {gate["name"] for gate, _ in readers}
@@ -1066,7 +1068,7 @@ def read_register_rtl(root):
 
     width = need(r"output\s*\[(\d+):0\]\s*request_address", apb, "the request address width")
     found["address_bits"] = int(width.group(1)) + 1
-    need(r"if \(issue\) begin\s*address_q <= apb_paddr;\s*write_q <= apb_pwrite;\s*data_q <= apb_pwdata;",
+    need(r"if \(\w+\) begin\s*address_q <= apb_paddr;\s*write_q <= apb_pwrite;\s*data_q <= apb_pwdata;",
          apb, "the held APB access")
     need(r"assign request_data = data_q;", apb, "the held write data")
     need(r"npu_sync u_sync_request\s*\(.*?\.q\s*\(request_seen\)", registers, "the request synchronizer")
@@ -1103,6 +1105,18 @@ def control_netlist(mix):
         gates.append({"name": output, "function": function, "cell": mix.cell_of[function],
                       "pins": dict(zip(SPARE_PINS[function], inputs)), "output": output, "role": role})
     return gates
+
+
+def levels_between(netlist, source, target):
+    """Most gates on a path from one net to another, or None."""
+    if source == target:
+        return 0
+    best = None
+    for gate, _ in netlist.readers.get(source, []):
+        rest = levels_between(netlist, gate["output"], target)
+        if rest is not None and (best is None or rest + 1 > best):
+            best = rest + 1
+    return best
 
 
 def check_control(gates, mix):
@@ -1387,10 +1401,13 @@ def main():
         say(f"  R = {reach:g} um: the two reach wires cost {lvt_wires:.1f} ps on the LVT path, "
             f"{rvt_wires:.1f} ps on the RVT path")
     say()
+    rvt_capacity = {}
     for reach in reaches:
         lvt_wires = results[lvt_label]["totals"][reach] - results[lvt_label]["bare"]
         rvt_wires = results[rvt_label]["totals"][reach] - results[rvt_label]["bare"]
         lvt_case = results[lvt_label]["totals"][reach]
+        rvt_capacity[reach] = {name: max(0, math.floor((slack - MARGIN - rvt_wires) / rvt_level))
+                               for name, slack in CLASS_SLACK}
         rows = []
         for name, slack in CLASS_SLACK:
             lvt_budget = slack - MARGIN - lvt_wires
@@ -1440,7 +1457,7 @@ def main():
     say("Control change: one new configuration bit")
     say("-----------------------------------------")
     say("  RTL basis:")
-    say(f"    APB side: the access is held in address_q, write_q and data_q on issue, and sent as request,")
+    say(f"    APB side: the access is held in address_q, write_q and data_q when taken, and sent as request,")
     say(f"    request_address [{rtl['address_bits'] - 1}:0], request_write and request_data")
     say(f"    registers: request is synchronized to request_seen; take = {rtl['take']}; the access is")
     say(f"    captured again into address_q, write_q and data_q; the next cycle is pending")
@@ -1494,11 +1511,22 @@ def main():
     limiting = sorted(function for function, need in control_needs.items() if need == control_groups)
     say(f"  one planned base group with its flop carries it: {'yes' if control_groups == 1 else 'no'}; the register "
         f"side draws on {control_groups} base groups, set by {', '.join(limiting)}")
-    control_slack = dict(CLASS_SLACK)[CONTROL_CLASS]
     say(f"  address to the flop's D at SS, RVT, reach in R and the group's own flop: " +
         ", ".join(f"R = {reach:g} um {total:.1f} ps" for reach, total in control_totals.items()))
-    say(f"    against {CONTROL_CLASS} ({control_slack:+.1f} ps): "
-        + ", ".join(f"{control_slack - total:+.1f} ps left at {reach:g} um" for reach, total in control_totals.items()))
+    say("    a path of its own, from address_q to the new flop, with the full period")
+    control_inputs = {net: None for net in {net for gate in control_gates for net in gate["pins"].values()}
+                      - {gate["output"] for gate in control_gates}}
+    control_all = Netlist(control_gates, control_inputs, {})
+    series = []
+    for role, source, target in CONTROL_SERIES:
+        levels = levels_between(control_all, source, target)
+        if levels is None:
+            raise CaseError(f"no path from {source} to {target} in the control gates")
+        series.append(f"{role} {levels} ({source} -> {target})")
+    say(f"  in series with existing paths of {CONTROL_CLASS} ({dict(CLASS_SLACK)[CONTROL_CLASS]:+.1f} ps), "
+        f"levels: {', '.join(series)}")
+    say(f"    {CONTROL_CLASS} carries RVT levels: " +
+        ", ".join(f"{rvt_capacity[reach][CONTROL_CLASS]} at {reach:g} um" for reach in reaches))
     say()
 
     text = "\n".join(lines) + "\n"
