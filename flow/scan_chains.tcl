@@ -177,6 +177,27 @@ proc band_order {insts} {
   return $ordered
 }
 
+# Keep spare flops off the ends of a chain
+# A flop at a chain's end is a port register of scan_in or scan_out, and a
+# spare flop's clock, hung on the tree after it is built, stands up to 80 ps
+# from the registers' mean.
+proc spares_inside {flops} {
+  foreach end {first last} {
+    set index [expr {$end eq "first" ? 0 : [llength $flops] - 1}]
+    set step [expr {$end eq "first" ? 1 : -1}]
+    set swap $index
+    while {$swap >= 0 && $swap < [llength $flops] && [string match spare_* [[lindex $flops $swap] getName]]} {
+      incr swap $step
+    }
+    if {$swap != $index && $swap >= 0 && $swap < [llength $flops]} {
+      set flop [lindex $flops $swap]
+      set flops [lreplace $flops $swap $swap]
+      set flops [linsert $flops $index $flop]
+    }
+  }
+  return $flops
+}
+
 # Stitch the chains by location
 # The core flops are cut into stripes of equal count from west to east, and
 # each chain runs its stripe from the north edge to the south edge.
@@ -192,7 +213,7 @@ proc stitch_by_location {} {
   }
   set core_chains {}
   foreach stripe [split_equal $core_sorted [expr {$::scan_chains - 1}]] {
-    lappend core_chains [band_order $stripe]
+    lappend core_chains [spares_inside [band_order $stripe]]
   }
   set apb_chain [band_order [dict get $domains apb]]
   stitch_all $apb_chain $core_chains
