@@ -324,7 +324,7 @@ spare-cells_SPARE_SCRIPT = flow/spare_cells.tcl
 $(eval $(call release_1_1_layout,spare-cells,$(SPARE_CELLS_NAME),$(SPARE_CELLS_SETTINGS),$(FLOW_SDC),$(SDC_FILES),$(LOW_POWER_FUNC_SDC)))
 build/$(SPARE_CELLS_NAME)/flow/%.sha: private FLOW_SETTINGS_EXTRA = $(LOW_POWER_SETTINGS)
 
-.PHONY: spare-cells-stage spare-cells-check spare-cells-check-self-test spare-cells-check-placed spare-cells-lock spare-case
+.PHONY: spare-cells-stage spare-cells-check spare-cells-check-self-test spare-cells-check-placed spare-cells-lock spare-case spare-cells-picture
 spare-cells-stage: build/$(SPARE_CELLS_NAME)/flow/5_1_spare_cells.odb
 
 # Spare groups of the finished layout against the plan, and the check on
@@ -346,6 +346,13 @@ spare-cells-check-placed: $(spare-cells_PLACED).odb
 	@mkdir -p build/$(SPARE_CELLS_NAME)/checks
 	$(SPARE_CELLS_CHECK) --def $(spare-cells_PLACED).def --self-test --work build/$(SPARE_CELLS_NAME)/checks/self_test_placed 2>&1 \
 	  | tee build/$(SPARE_CELLS_NAME)/checks/spare_cells_placed.log
+
+# Floorplan picture of release 1.4, with the spare groups marked
+spare-cells-picture: $(spare-cells_FINAL).odb $(spare-cells_PLACED).odb scripts/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(spare-cells_FINAL).def \
+	  PICTURE_REGIONS_DEF=$(spare-cells_PLACED).def PICTURE_WIDTH=156 PICTURE_OUT=build/$(SPARE_CELLS_NAME)/flow/layout.png \
+	  klayout -z -nc -rx -r scripts/floorplan_picture.py
+	cp build/$(SPARE_CELLS_NAME)/flow/layout.png runs/spare_cells_layout.png
 
 # Lock and design items of the configuration, whose bench is release 1.3's
 spare-cells-lock:

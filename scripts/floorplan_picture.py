@@ -16,6 +16,7 @@ UNIT_COLORS = {
 }
 MACRO_COLOR = 0x3d4a5c
 PIN_COLOR = 0xa02020
+SPARE_COLOR = 0x000000
 OUTLINE_COLOR = 0x303030
 FONT_PIXELS = 10
 MARGIN = 6
@@ -93,6 +94,7 @@ die_height = die[3] - die[1]
 
 macros = []
 cells = []
+spare_groups = {}
 for words in statements(layout, "COMPONENTS"):
     name, master = words[1], words[2]
     if master not in masters or masters[master]["size"] is None:
@@ -111,6 +113,11 @@ for words in statements(layout, "COMPONENTS"):
     kind = masters[master]["class"]
     if kind.startswith("BLOCK"):
         macros.append((top_instance(name), box))
+    elif name.startswith("spare_"):
+        group = "_".join(name.split("_")[:3])
+        old_box = spare_groups.get(group, box)
+        spare_groups[group] = (min(old_box[0], box[0]), min(old_box[1], box[1]),
+                               max(old_box[2], box[2]), max(old_box[3], box[3]))
     elif not kind.startswith(("CORE SPACER", "CORE WELLTAP", "ENDCAP")):
         cells.append((top_instance(name), box))
 
@@ -146,7 +153,7 @@ width_px = int(os.environ["PICTURE_WIDTH"])
 scale = (width_px - 2 * MARGIN) / die_width
 die_px_width = round(die_width * scale)
 die_px_height = round(die_height * scale)
-entries = UNITS + [OTHER, "region", "pins"]
+entries = UNITS + [OTHER, "region", "pins"] + (["spares"] if spare_groups else [])
 legend_rows = math.ceil(len(entries) / 2)
 height_px = MARGIN + die_px_height + MARGIN + legend_rows * LEGEND_ROW + MARGIN // 2
 
@@ -241,6 +248,15 @@ for name, box in regions:
     right, bottom = to_pixels(box[2], box[1])
     painter.drawRect(pya.QRectF(round(left) + 0.5, round(top) + 0.5, round(right - left) - 1, round(bottom - top) - 1))
 
+# Mark the spare-cell groups
+# A group is a few microns across, under two pixels, so each is drawn as a
+# square of three pixels on its centre.
+for group, box in spare_groups.items():
+    column, row = to_pixels((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    painter.fillRect(pya.QRectF(round(column) - 1, round(row) - 1, 3, 3), color(SPARE_COLOR))
+if spare_groups:
+    print(f"picture: {len(spare_groups)} spare-cell groups")
+
 # Outline the die
 painter.setPen(color(OUTLINE_COLOR))
 painter.drawRect(pya.QRectF(MARGIN - 0.5, MARGIN - 0.5, die_px_width + 1, die_px_height + 1))
@@ -265,6 +281,8 @@ for index, entry in enumerate(entries):
     if entry == "region":
         painter.setPen(region_pen)
         painter.drawRect(pya.QRectF(left + 0.5, top + 2.5, 7, 7))
+    elif entry == "spares":
+        painter.fillRect(pya.QRectF(left + 2, top + 4, 3, 3), color(SPARE_COLOR))
     elif entry == "pins":
         painter.setPen(color(PIN_COLOR))
         for offset in (1.5, 3.5, 6.5):

@@ -30,6 +30,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
 
 # Roles in the order of the tables, each with the test that gives it
 ROLES = [
+    ("spare cells", lambda name, cell: name.startswith("spare_")),
     ("clock tree buffers", lambda name, cell: re.match(r"(clkbuf|clkload|macro_spine|macro_branch)", name)),
     ("root delays", lambda name, cell: name.startswith("register_delay")),
     ("clock gates", lambda name, cell: cell.startswith("ICG")),
