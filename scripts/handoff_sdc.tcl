@@ -41,19 +41,38 @@ proc handoff_arrivals {clock reference} {
     setup {} hold {}]
   set outputs [llength [all_outputs]]
   foreach {delay check} {max setup min hold} {
-    with_output_to_variable report {
-      report_checks -to [all_outputs] -path_delay $delay -group_path_count $outputs -endpoint_path_count 1 \
-        -format full_clock_expanded -digits 6
+    foreach crpr {1 0} {
+      set ::sta_crpr_enabled $crpr
+      with_output_to_variable report {
+        report_checks -to [all_outputs] -path_delay $delay -group_path_count $outputs -endpoint_path_count 1 \
+          -format full_clock_expanded -digits 6
+      }
+      set slacks($crpr) {}
+      foreach path [lrange [split [string map [list "Startpoint:" \x01] $report] \x01] 1 end] {
+        if {![regexp "Endpoint: (\\S+)\\s+\\(output port clocked by $clock\\)" $path -> port]
+            || [regexp {\n\s*-?[0-9.]+\s+-?[0-9.]+\s+(max|min)_delay\n} $path]} {
+          continue
+        }
+        if {$crpr && ![regexp {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $path]} {
+          error "handoff: no clock reconvergence pessimism on the $check path to $port"
+        }
+        if {![regexp {\n\s*(-?[0-9.]+)\s+slack} $path -> slack]} {
+          error "handoff: no slack on the $check path to $port"
+        }
+        dict set slacks($crpr) $port $slack
+      }
     }
-    foreach path [lrange [split [string map [list "Startpoint:" \x01] $report] \x01] 1 end] {
-      if {![regexp "Endpoint: (\\S+)\\s+\\(output port clocked by $clock\\)" $path -> port]
-          || [regexp {\n\s*-?[0-9.]+\s+-?[0-9.]+\s+(max|min)_delay\n} $path]} {
-        continue
+    set ::sta_crpr_enabled 1
+
+    # Take each port's credit from its worst slack with and without it
+    # Two launching registers of one port can share different lengths of
+    # tree with the reference register, so the credit of the worst path is
+    # not the credit at the worst arrival, which sets the hand-off's slack.
+    dict for {port slack} $slacks(1) {
+      if {![dict exists $slacks(0) $port]} {
+        error "handoff: no $check path to $port without the pessimism credit"
       }
-      if {![regexp {\n\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $path -> credit]} {
-        error "handoff: no clock reconvergence pessimism on the $check path to $port"
-      }
-      dict set arrivals $check $port [expr {abs($credit)}]
+      dict set arrivals $check $port [expr {max(0.0, $slack - [dict get $slacks(0) $port])}]
     }
   }
   return $arrivals
