@@ -40,7 +40,7 @@ def platform_dir():
         return os.environ["PLATFORM_DIR"]
     if os.environ.get("FLOW_HOME"):
         return os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-    return "/opt/orfs/flow/platforms/asap7"
+    raise SystemExit("spare-room: set PLATFORM_DIR or FLOW_HOME to find the kit")
 
 
 def read_cell_sizes(platform):
