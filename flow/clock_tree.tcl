@@ -187,10 +187,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 
 # Hang each spare group's clock pins on the nearest register leaf
-# A group farther than spare_clock_reach from its leaf buffer gets a buffer
-# of its own, because the leaf's wire alone left the spare pins at up to
-# 82 ps of slew at tt.
-set spare_clock_reach 15.0
+# Each group gets a buffer of its own beside it, because the leaf's wire
+# alone left spare pins at up to 82 ps of slew at tt, and pins within 15 um
+# of their leaf buffer still read up to 66 ps.
 set spare_clock_buffers {}
 if {[llength $spare_clock_pins] > 0} {
   set leaves {}
@@ -227,14 +226,12 @@ if {[llength $spare_clock_pins] > 0} {
     foreach iterm $iterms {
       $iterm connect $best
     }
-    if {$best_distance > $spare_clock_reach * $dbu} {
-      set pins [lmap iterm $iterms {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-      lappend spare_clock_buffers [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
-        -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] -buffer_name clkbuf_spare -net_name clknet_spare]
-    }
+    set pins [lmap iterm $iterms {string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+    lappend spare_clock_buffers [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+      -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] -buffer_name clkbuf_spare -net_name clknet_spare]
   }
-  puts [format "clock tree: %d spare groups on %d leaves, %d of them through a buffer of their own" \
-    [dict size $spare_groups] [llength $leaves] [llength $spare_clock_buffers]]
+  puts [format "clock tree: %d spare groups on %d leaves, each through a buffer of its own" \
+    [dict size $spare_groups] [llength $leaves]]
   estimate_parasitics -placement
 }
 

@@ -5,6 +5,12 @@
 
 source [file join [file dirname [info script]] settings_low_power.tcl]
 
+# Routed repair
+# Sign-off read a scan link 3.7 ps clear at ff where the routed repair aimed
+# at 5 ps, under the 6 ps that internal hold classes keep, so the repair aims
+# at 10 ps.
+set repair_hold_margin 10
+
 # Spare-cell grid
 # Groups stand in columns across the channel and in rows of equal pitch
 # over the core height.
