@@ -186,17 +186,18 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
-# Hang each spare group's clock pins on the nearest register leaf
-# Each group gets a buffer of its own beside it, because the leaf's wire
-# alone left spare pins at up to 82 ps of slew at tt, and pins within 15 um
-# of their leaf buffer still read up to 66 ps.
+# Hang each spare group beside the nearest register leaf
+# Each group gets a clock buffer of its own, driven from the net that feeds
+# the nearest leaf buffer. On a leaf's own net the spare pins read up to
+# 82 ps of slew at tt, and the wire to a group's buffer there took the
+# leaf's registers to 62 ps.
 set spare_clock_buffers {}
 if {[llength $spare_clock_pins] > 0} {
   set leaves {}
   foreach inst [$block getInsts] {
     if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} {
       lassign [$inst getLocation] x y
-      lappend leaves [list $x $y [[$inst findITerm Y] getNet]]
+      lappend leaves [list $x $y [[$inst findITerm A] getNet]]
     }
   }
   set spare_groups {}
