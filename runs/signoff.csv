@@ -42,6 +42,21 @@ bael_npu_low_power,setup_slack_ns,0.053367
 bael_npu_low_power,synth_cells,40996
 bael_npu_low_power,timed_endpoints,48207
 bael_npu_low_power,wire_length_um,506185
+bael_npu_spare_cells,bench_tile_cycles,9216
+bael_npu_spare_cells,cell_area_um2,8225.13
+bael_npu_spare_cells,cell_power_mw,18.736
+bael_npu_spare_cells,core_area_um2,32943.6
+bael_npu_spare_cells,die_area_um2,34865.3
+bael_npu_spare_cells,excepted_endpoints,2688
+bael_npu_spare_cells,exceptions,12
+bael_npu_spare_cells,hold_slack_ns,0.010679
+bael_npu_spare_cells,max_delays_ns,5.889
+bael_npu_spare_cells,period_ns,0.889
+bael_npu_spare_cells,power_mw,70.4384
+bael_npu_spare_cells,setup_slack_ns,0.020257
+bael_npu_spare_cells,synth_cells,40996
+bael_npu_spare_cells,timed_endpoints,48385
+bael_npu_spare_cells,wire_length_um,512000
 bael_npu_symmetric_saturation,bench_tile_cycles,9216
 bael_npu_symmetric_saturation,cell_area_um2,8060.77
 bael_npu_symmetric_saturation,core_area_um2,32943.6
