@@ -166,7 +166,7 @@ def main():
     totals = [sum(by_role[role][index] for role in ROLE_NAMES) for index in range(4)]
     print(f"{'standard cells':26s} {sum(counts.values()):7d} " + " ".join(f"{value:10.3f}" for value in totals))
     print()
-    short = ["clock", "root", "gates", "registers", "hold", "repair", "logic"]
+    short = ["spare", "clock", "root", "gates", "registers", "hold", "repair", "logic"]
     print(f"{'unit (mW)':14s} " + " ".join(f"{name:>9s}" for name in short) + f" {'total':>9s}")
     for unit in sorted(by_unit, key=lambda unit: -sum(by_unit[unit].values())):
         values = [by_unit[unit][role] for role in ROLE_NAMES]
