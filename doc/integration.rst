@@ -190,6 +190,63 @@ is 2.14% on VDD and 2.26% on VSS, as for release 1.1. The block's total
 power on the sustained workload is 70.1 mW against 73.6 mW, with the same
 51.7 mW of macro power.
 
+Release 1.4 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.4 is release 1.3 laid out again with 89 groups of spare cells
+for metal-only changes, for the same slot. ``make spare-cells-views`` writes
+its views into ``build/bael_npu_spare_cells/views/`` with the same names.
+
+.. list-table:: Release 1.4 views against release 1.3
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Release 1.4
+   * - ``bael_npu.lef``
+     - Equal to release 1.0's, byte for byte. ``make spare-cells-views``
+       fails if it is not.
+   * - ``bael_npu.gds``, ``bael_npu.v``, ``bael_npu_lvs.v``,
+       ``bael_npu.spef``
+     - Changed: a new layout inside the outline, with the spare cells
+       (``spare_rRR_cC_*``) and their clock buffers (``clkbuf_spare*``).
+       The spare flops sit on the core scan chains, which keep their ports.
+   * - ``bael_npu_ss.lib``, ``bael_npu_ff.lib``, ``bael_npu_tt.lib``,
+       ``bael_npu_func_*.sdc``, ``bael_npu_shift_*.sdc``
+     - Changed: the timing and arrivals of the new layout
+
+The spare cells add no function: every spare input is tied to its group's
+TIELO net, apart from the clock and scan pins, and every output is open
+but the flops' scan outputs. The test modes and the ports do not change.
+
+How a metal-only change uses the spares
+---------------------------------------
+
+A change on this base keeps every cell, tap and fill cell where it is and
+changes wires and vias on M1 to M7 only. M8 and M9 carry power and do not
+change. The spare cells are found by one pattern: a group is
+``spare_rRR_cC``, with RR its row from the south and C its column from the
+west (columns 0 to 3 form the grid over the channel, 4 and 5 the pockets
+east and west of it), and its cells are ``spare_rRR_cC_<function>_<n>``,
+for example ``spare_r14_c1_ao21_2``. The tie nets are ``spare_rRR_cC_low``
+and ``spare_rRR_cC_high``. Each group holds two INVx1, two NAND2x1, two
+NOR2x1, NAND3x1, NOR3x1, AOI21x1, OAI21x1, AO21x1, AOI22x1, OAI22x1,
+XOR2x1, XNOR2x1, two BUFx2, an SDFHx1 and the two ties. Groups on alternate
+grid points, at the grid's corners and in the pockets hold an ICGx1. The
+15 datapath groups near the requantizer and the scheduler hold two more
+AO21x1, two OR3x1, AND2x2, OR2x2 and AND3x1, with all their logic in LVT.
+
+To take a spare gate, clear dont_touch on it and on its group's tie net,
+disconnect the inputs it needs from the tie net and connect them and its
+output to the change's nets, then route the changed nets incrementally.
+A spare flop is already clocked by ``core_clk`` through its group's clock
+buffer and already sits on a scan chain, so a change that uses it connects
+its D (it has no enable and no reset, and gives QN only) and leaves SI, SE
+and CLK as they are. The specification's section Spare cells gives the
+largest change that each path class can carry, and the run record *Spare
+cells* the routing room around the groups in the requantizer and the
+scheduler.
+
 Outline
 -------
 

@@ -1805,7 +1805,7 @@ five pockets gets a group of its own with a clock gate: 89 groups in all. The cl
 other group, are held to 25 um: a point of a tile without a gate lies within
 one tile width of a gate, except at a corner of the grid, which lies 30 um
 from the nearest gate unless the corner group has one, so every corner group
-holds a gate (45 gates on the grid, 50 in all). The
+holds a gate (44 gates on the grid, 49 in all). The
 datapath cells are held to 20 um over the requantizer and scheduler cells
 of the datapath tiles. The spare cells take about 228 um2, 2.9% of release
 1.3's 7,794 um2 of standard cells. The count is set by the reach and the
@@ -1849,12 +1849,16 @@ after it creates the spares, so the spare flops are on the core chains
 
 The clock tree stage takes the spare flops and gates off the clock while
 the tree builder works, because it balanced every register to the farthest
-spare, 140 ps later at SS. Each group then joins the nearest register leaf,
-and a group more than 15 um from its leaf buffer gets a clock buffer of its
-own, because the leaf's wire alone left spare clock pins at up to 82 ps of
-slew at TT.
+spare, 140 ps later at SS. Each group then gets a clock buffer of its own
+beside it, driven from the net that feeds the nearest register leaf
+buffer. On a leaf's own net the spare pins read up to 82 ps of slew at TT,
+and the wire to a group's buffer there took the leaf's registers to 62 ps. No spare flop stands at
+either end of a chain, where it would be a port register of ``scan_in`` or
+``scan_out`` with a clock up to 80 ps from the registers' mean. The routed
+repair aims at 10 ps of hold, because at 5 ps sign-off read a scan link
+3.7 ps clear at FF, under the 6 ps of the internal classes.
 
-The spare flops and gates add 139 clock pins. With their share of leaf wire
+The spare flops and gates add 138 clock pins. With their share of leaf wire
 and buffers they are expected to cost about 0.15 to 0.2 mW at TT, which the
 power goal's 1.33 mW of headroom in release 1.3 carries.
 
@@ -1881,3 +1885,18 @@ A metal-only change may touch M1 to M7 and vias V1 to V6. The run record
 gives, for spare groups in the requantizer and scheduler areas, the routing
 room on M2 to M5 around the group at global route, so that the next change
 knows where its wires can go.
+
+Implementation and result
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is run 7 of the run record *Spare cells* (commit cb1c449): 89
+groups of 1,934 spare cells (228.4 um2, 2.8% of the standard-cell area),
+every cell within 19.6 um of each base function and within 22.8 um of a
+clock gate. Every setup class keeps at least 15 ps at SS and every hold
+class its allowance at FF (setup +20.3 ps and hold +10.7 ps at the worst),
+SLVT stays far under its cap, and the standard cells take 18.736 mW, under
+the goal of 19.7 mW. The spares cost 0.411 mW with their clock buffers,
+more than the 0.15 to 0.2 mW planned, and the routed repair's hold margin
+of 10 ps 0.174 mW more. Clock slew at TT is 54.8 ps, under the 60 ps limit
+but 0.8 ps over the 54 ps that the plan keeps, so that part of the plan is
+not met. Static drop is 2.14% and 2.26%, as for release 1.3.

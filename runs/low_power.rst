@@ -810,3 +810,67 @@ failed, as it had to while the power goal was open::
     fail cell_power_mw: 20.763 (at most 19.7) [open: ...]
     SIGNOFF FAIL bael_npu_low_power (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
+
+Stock DRC markers
+-----------------
+
+Sign-off's DRC check runs the stock deck on 70 of the die's 350 windows and
+passes the markers of the 15 rules that stock blocks break too. Release 1.3
+has 54,534 such markers against release 1.0's 48,042.
+``scripts/drc_markers.py`` attributes each marker to the cell under its
+centre. It was run on the clean sign-off runs at commit 1098ae9, with the
+windows found from the deck's window files::
+
+    python3 scripts/drc_markers.py --markers RELEASE_1_3/drc/violations.txt --def build/bael_npu_low_power/flow/9_finish.def \
+      --compare RELEASE_1_0/drc/violations.txt build/flow/9_finish.def --window-gds
+
+.. list-table:: Stock markers by rule
+   :header-rows: 1
+
+   * - Rule
+     - Release 1.0
+     - Release 1.3
+     - Cells under most of them
+   * - V5.M6.AUX.2, V4.M5.AUX.2, V7.M8.AUX.2, V6.M7.AUX.2, V2.M3.AUX.2
+     - 35,148
+     - 37,942
+     - Power-grid vias over every cell, a third of them over SDFHx1
+   * - M1.S.2
+     - 5,484
+     - 6,960
+     - SDFHx1 and SDFHx2 (98%)
+   * - LIG.S.4-5
+     - 5,268
+     - 6,544
+     - SDFHx1 and SDFHx2 (99%)
+   * - M4.S.5, M5.S.5, M4.S.3, M4.S.4
+     - 1,563
+     - 2,384
+     - SDFHx1, AO32x1, OA332x1 and other wide cells
+   * - LIG.LISD.S.7, V0.S.1
+     - 579
+     - 683
+     - TIEHIx1 and TIELOx1 (LVT), and ICGs
+   * - GATE.S.1, V1.S.4
+     - 0
+     - 21
+     - FILLERxp5 and DFFHQNx1 (the synchronizers)
+   * - All
+     - 48,042
+     - 54,534
+     -
+
+Half of the difference is the sample: the two runs checked different
+windows, and only 55 of their 70 windows are the same. In those 55 windows
+release 1.3 has 3,558 markers more (42,358 against 38,800), all under
+scan flip-flops (+4,460) and logic cells (+1,761), while fill and decap
+cells hold 2,578 fewer. The grid via rules (AUX.2) count exactly the same
+in the shared windows: other cells now sit under the same vias. The flop
+rules M1.S.2 and LIG.S.4-5 fall on scan flip-flops alone and grow by 955
+and 758 in the shared windows. Over all sampled windows the markers rose
+from 1,816 to 2,427 a thousand flip-flops of the block. Release 1.3 places
+its cells at a density of 0.76 against 0.60, so a window likely holds more
+flip-flops, but the count of flip-flops in each window was not taken, so
+that cause is not shown. A marker centre
+on the shared edge of two cells counts for the lower-left one, which
+decides the cell of nearly every row-edge via marker (14,593).

@@ -8,8 +8,9 @@ camera's denoising network on one 480-pixel stripe of a 3840-pixel frame,
 tile by tile, with the halo that neighbouring tiles share kept in row and
 column caches. This repository holds one hard macro, `bael_npu`, in ASAP7 at
 1.125 GHz (889 ps), with nine SRAM macros and four MAC lanes, its
-1.25 GHz grade (800 ps) in the same outline, and a low-power layout of the
-same RTL at 1.125 GHz: its RTL and testbench,
+1.25 GHz grade (800 ps) in the same outline, a low-power layout of the
+same RTL at 1.125 GHz, and that layout again with spare cells for
+metal-only changes: its RTL and testbench,
 constraints by mode, the layout flow from synthesis to GDS, the sign-off
 configurations and the records of its runs.
 
@@ -57,6 +58,24 @@ under the goal. The plan, the split and the budget are in the
 specification's section Low-power implementation, and the runs in
 [runs/low_power.rst](runs/low_power.rst).
 
+Release 1.4 is release 1.3 laid out again with 89 groups of spare cells
+(1,934 cells, 2.8% of the standard-cell area), so that the next functional
+change can be made in metal alone, with every cell, tap and fill cell
+where it is. It has its own settings over release 1.3's
+(`flow/settings_spare_cells.tcl`), a spare-cell stage after global
+placement (`flow/spare_cells.tcl`), its build folder
+(`build/bael_npu_spare_cells/`) and sign-off configuration
+(`signoff/bael_npu_spare_cells.toml`), with release 1.3's limits. Its LEF
+equals release 1.0's. `make spare-cells-check` holds the finished layout to
+the plan: every group in place with its cells, inputs tied, outputs open,
+flops and gates on `core_clk`, flops on the core chains, and every cell
+within 20 um of each base function. The plan is in the specification's
+section Spare cells, the runs in [runs/spare_cells.rst](runs/spare_cells.rst)
+with the layout and its groups in
+[runs/spare_cells_layout.png](runs/spare_cells_layout.png), and how a
+change finds and connects the spares in
+[doc/integration.rst](doc/integration.rst).
+
 The picture is release 1.0's layout, generated from its finished DEF by
 `scripts/floorplan_picture.py` (`make picture`, then `make record-picture`).
 It shows the macros by instance, the standard cells shaded by unit, the
@@ -75,31 +94,34 @@ layout is run 1 of [runs/grade_1250mhz.rst](runs/grade_1250mhz.rst) (the
 same finished DEF as the run with `--record`). The release 1.3 figures come
 from its sign-off run with `--record` at commit 1edb94d (run 24 of
 [runs/low_power.rst](runs/low_power.rst)), the project's checks on that
-layout and `make timing-paths` on that run.
+layout and `make timing-paths` on that run. The release 1.4 figures come
+from its sign-off run with `--record` at commit cb1c449 (run 7 of
+[runs/spare_cells.rst](runs/spare_cells.rst)), the spare-cell check and
+`make timing-paths` on that run.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 |
-|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path | +53.4 ps, on the `s_axis_tvalid` input path |
-| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register | +10.6 ps, scan input of a MAC register |
-| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps | +614.5 ps |
-| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) | +161.0 ps and +9,272 ps, no SLVT cell on the loop |
-| Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 | -127..127 | -127..127 |
-| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 | 9,216 | 9,216 |
-| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline | the same outline, 34,865 um2 | the same outline, 34,865 um2 |
-| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% | 3.40% |
-| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS), with the SRAM estimates scaled to 1.25 GHz | 2.14% (VDD), 2.26% (VSS) |
-| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed | 52.1% at the floorplan in release 1.0's outline, which its clock gates fill less (not held; the outline's 52.9% is) |
-| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) | 47,309 (40,996 synthesized) |
-| Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check |
-| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean | 0 markers beyond the 54,534 stock ones, LVS clean |
-| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW: 21.95 mW of standard cells and 51.7 mW of macro power | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate | 70.1 mW: 18.37 mW of standard cells and 51.7 mW of macro power, as release 1.1's |
-| Standard-cell power on the sustained workload, TT | at most 19.7 mW for release 1.3 | 21.9 mW | 21.95 mW | 24.7 mW at 1.25 GHz | 18.37 mW (clock tree 4.01, registers 10.06, clock gates 0.10, hold buffers 0.30, repair buffers 0.54, logic 3.37) |
-| ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 | | |
-| ECO nets rerouted | goal of the ECO: at most 110 | | 104 | | |
-| Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change | | |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path | +53.4 ps, on the `s_axis_tvalid` input path | +20.3 ps, on the `m_axis_tready` input path |
+| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register | +10.6 ps, scan input of a MAC register | +10.7 ps, scan input of a fetch register |
+| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps | +614.5 ps | +601.1 ps |
+| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) | +161.0 ps and +9,272 ps, no SLVT cell on the loop | +197.9 ps in the functional mode (timing paths), no SLVT cell planned on the loop |
+| Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 | -127..127 | -127..127 | -127..127 |
+| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 | 9,216 | 9,216 | 9,216 |
+| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline | the same outline, 34,865 um2 | the same outline, 34,865 um2 | the same outline, 34,865 um2 |
+| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% | 3.40% | 2.8% (1,438 of 51,071 in the flow's finish report) |
+| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS), with the SRAM estimates scaled to 1.25 GHz | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) |
+| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed | 52.1% at the floorplan in release 1.0's outline, which its clock gates fill less (not held; the outline's 52.9% is) | as release 1.3's netlist, with the spare cells printed beside it (not held) |
+| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) | 47,309 (40,996 synthesized) | 51,412, of them 1,934 spare cells (40,996 synthesized) |
+| Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check | release 1.0's pins (LEF equal) |
+| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 |
+| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean | 0 markers beyond the 54,534 stock ones, LVS clean | 0 markers beyond the 55,982 stock ones, LVS clean |
+| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW: 21.95 mW of standard cells and 51.7 mW of macro power | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate | 70.1 mW: 18.37 mW of standard cells and 51.7 mW of macro power, as release 1.1's | 70.4 mW: 18.74 mW of standard cells and 51.7 mW of macro power |
+| Standard-cell power on the sustained workload, TT | at most 19.7 mW for release 1.3 | 21.9 mW | 21.95 mW | 24.7 mW at 1.25 GHz | 18.37 mW (clock tree 4.01, registers 10.06, clock gates 0.10, hold buffers 0.30, repair buffers 0.54, logic 3.37) | 18.74 mW (clock tree 4.11, registers 10.05, clock gates 0.09, hold buffers 0.47, repair buffers 0.54, logic 3.34, spare cells 0.14) |
+| ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 | | | |
+| ECO nets rerouted | goal of the ECO: at most 110 | | 104 | | | |
+| Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change | | | |
 
 The stream input paths set the clock, and the hold margin of each endpoint
 class at FF, before and after the input-port margin of the routed repair,
@@ -248,7 +270,9 @@ the same sources:
 | `make grade-views`, `make grade-checks`, `make grade-equiv`, `make grade-early`, `make grade-check-floorplan`, `make grade-bench` | the grade's views (its LEF must equal release 1.0's), the project's checks on its layout, its equivalence proof and early sign-off on the placed layout, its floorplan and scan targets, and its testbench runs |
 | `make low-power-synth`, `make low-power-place`, `make low-power-finish` | the low-power implementation's synthesis and layout stages, in `build/bael_npu_low_power/` |
 | `make low-power-views`, `make low-power-checks`, `make low-power-equiv`, `make low-power-early`, `make low-power-check-floorplan`, `make low-power-bench` | its views (its LEF must equal release 1.0's), the project's checks on its layout, its equivalence proof and early sign-off on the placed layout, its floorplan and scan targets, and its testbench runs |
-| `make release-defs-check` | the finished DEFs of releases 1.0, 1.1 and 1.2 against their recorded SHA-256 |
+| `make spare-cells-synth`, `make spare-cells-stage`, `make spare-cells-place`, `make spare-cells-finish` | release 1.4's synthesis and layout stages with the spare-cell stage, in `build/bael_npu_spare_cells/` |
+| `make spare-cells-views`, `make spare-cells-checks`, `make spare-cells-check`, `make spare-cells-check-placed`, `make spare-cells-equiv`, `make spare-cells-early`, `make spare-cells-check-floorplan`, `make spare-cells-lock`, `make spare-cells-picture`, `make spare-case` | its views (its LEF must equal release 1.0's), the project's checks and the spare-cell check with its self-test on the finished and the placed layout, its equivalence proof and early sign-off, its floorplan and scan targets, the lock and design items, the layout picture with the groups, and the plan's mapped cases |
+| `make release-defs-check` | the finished DEFs of releases 1.0 to 1.3 against their recorded SHA-256 |
 | `make timing-paths` | worst paths, and setup and hold slack by class, of a sign-off run ([runs/closure_timing.rst](runs/closure_timing.rst)) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the constraints of each mode and corner, checked against the project's constraints and the model against flat timing ([runs/views_model.rst](runs/views_model.rst)) |
 | `make views-compare` | the model against flat timing alone |
