@@ -349,3 +349,42 @@ failed::
 
     power split: the table sums to 21.913 mW, the report's standard cells to 21.954 mW
 
+
+Spare cells
+-----------
+
+``make spare-cells-checks`` runs every check above on release 1.4's
+finished layout as for release 1.3, and the spare-cell check
+``scripts/check_spare_cells.py`` with its self-test. The floorplan check
+prints the spare cells' share of the core beside the netlist's own share,
+both not held.
+
+The spare-cell check reads the finished DEF, the kit's LEFs and the spare
+settings (``flow/settings_spare_cells.tcl`` with the files it sources), and
+works the plan out again from them: the channel and pockets from the
+macros and their halos, the grid of tiles, and each group's planned cells.
+It holds that every planned group is present at its place, inside its tile
+or pocket, FIXED and compact, with exactly its planned cells, and no spare
+cell outside a group; that every spare input but the clock and scan pins
+is on its own group's tie net, which reaches no functional pin; that no
+spare output is connected but the ties and the flops' scan links; that
+every spare flop and clock gate traces through buffers to ``core_clk`` and
+``scan_en``; that every spare flop lies on a core chain from its scan
+input to its scan output; and that every placed cell lies within the
+planned reach of each function. It ends with ``spare-cells-check: PASS``
+or ``FAIL, N items`` and exits non-zero on a failure or on anything it
+cannot read.
+
+``make spare-cells-check-self-test`` (and ``make
+spare-cells-check-placed`` in CI, on the placed layout) runs it on two
+damaged copies of the layout: one with a whole group removed, which failed
+on the planned groups, the spare outputs and the scan chains, and one
+with a spare input moved from its tie net onto a functional net (the D
+input of ``u_apb.address_q[0]``), which failed on the tie inputs. The
+self-test passes only when both fail and the undamaged layout passes.
+
+``scripts/spare_case.py`` and ``scripts/spare_room.py`` give figures for
+the plan and the run record and judge nothing; both fail when a file, a
+cell or a figure is missing. ``scripts/drc_markers.py`` attributes the
+stock DRC markers of a sign-off run to the cells under them in the same
+way.

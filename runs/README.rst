@@ -246,6 +246,41 @@ this file.
      - 0
      - 7801
 
+   * - `spare_cells <spare_cells.rst>`_ run 1 (db9c654)
+     - finish (flow's figures); spare clock pins balanced by the tree
+       builder, register mean at SS 455 ps at the tree, reach failed
+     - 30.2
+     - 0
+     - 9.8
+     - 0
+     - 0
+     - 8272
+   * - `spare_cells <spare_cells.rst>`_ run 3 (9520a50)
+     - sign-off; port skew failed at spare flops on chain ends
+     - 48.6
+     - 0
+     - 10.6
+     - 0
+     - 0
+     - 8050
+   * - `spare_cells <spare_cells.rst>`_ run 6 (0253abd)
+     - sign-off; clock slew failed at leaves loaded by the spares' wires
+     - 66.7
+     - 0
+     - 11.0
+     - 0
+     - 0
+     - 8188
+   * - `spare_cells <spare_cells.rst>`_ run 7 (cb1c449)
+     - release 1.4 with 89 spare groups, 18.74 mW of standard cells,
+       signed off
+     - 20.3
+     - 0
+     - 10.7
+     - 0
+     - 0
+     - 8225
+
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in
 `views_model <views_model.rst>`_.
