@@ -135,6 +135,22 @@ arrival, and the macros' clock pins lead the register leaves by at least
 
 ## Status
 
+Release 1.4 is signed off (`SIGNOFF PASS bael_npu_spare_cells: 28 passed`
+with `--record` at commit cb1c449). It carries 89 groups of 1,934 spare
+cells, every placed cell within 19.6 um of each base function and 22.8 um
+of a clock gate, with every spare input tied, its flops on the core chains
+and `make spare-cells-check` passing. Setup keeps +20.3 ps (every class at
+least 15 ps), hold +10.7 ps (every class within its allowance), SLVT 2.8%,
+static drop 2.14% and 2.26%, and the standard cells take 18.736 mW, under
+the goal of 19.7 mW. Its LEF equals release 1.0's. Open against its plan:
+the clock slew at TT is 54.8 ps, under the 60 ps limit but 0.8 ps over the
+54 ps that keeps a tenth of it in hand, and the spares cost 0.41 mW with
+their clock buffers against the 0.15 to 0.2 mW planned. Release 1.1's
+saturation change is deeper than any metal-only change can carry on its
+class; the largest change each class can carry is in the specification's
+section Spare cells. The routing room around the groups was measured on
+the routed layout, not at global route.
+
 Release 1.3 is signed off (`SIGNOFF PASS bael_npu_low_power: 28 passed`
 with `--record` at commit 1edb94d). Its standard cells take 18.369 mW on the
 sustained workload at TT, 3.585 mW under release 1.1's 21.954 mW and
