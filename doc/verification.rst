@@ -336,6 +336,21 @@ as the enables that they replace (``clock_gates: as_enables``), and the
 scan shift check flushed all eight chains of the finished layout through
 them.
 
+Release 1.4 testbench
+---------------------
+
+Release 1.4 builds release 1.3's sources and synthesis, so its sign-off
+configuration names the same design file, testbench and workload. Its
+netlist adds only the spare cells, whose inputs are tied and whose outputs
+are open but the spare flops' scan links. In release 1.4's sign-off run
+(commit cb1c449) the bench, coverage, mutants and gate simulation items
+passed, with coverage and mutants those of release 1.1. ``make
+spare-cells-equiv`` proves the placed netlist with the spares equal to
+release 1.1's RTL with scan enable held at 0. The scan shift check flushes
+every chain, the spare flops included, through the finished layout, and the
+spare-cell check traces each spare flop's chain from its scan input to its
+scan output.
+
 Review findings
 ---------------
 
