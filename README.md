@@ -104,11 +104,11 @@ from its sign-off run with `--record` at commit cb1c449 (run 7 of
 | Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path | +53.4 ps, on the `s_axis_tvalid` input path | +20.3 ps, on the `m_axis_tready` input path |
 | Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register | +10.6 ps, scan input of a MAC register | +10.7 ps, scan input of a fetch register |
 | Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps | +614.5 ps | +601.1 ps |
-| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) | +161.0 ps and +9,272 ps, no SLVT cell on the loop | +197.9 ps in the functional mode (timing paths), no SLVT cell planned on the loop |
+| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) | +161.0 ps and +9,272 ps, no SLVT cell on the loop | +180.8 ps and +9,292 ps, no SLVT cell on the loop |
 | Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 | -127..127 | -127..127 | -127..127 |
 | Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 | 9,216 | 9,216 | 9,216 |
 | Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline | the same outline, 34,865 um2 | the same outline, 34,865 um2 | the same outline, 34,865 um2 |
-| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% | 3.40% | 2.8% (1,438 of 51,071 in the flow's finish report) |
+| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% | 3.40% | 2.80% (1,438 of 51,412; the 1,934 spare cells hold none) |
 | Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS), with the SRAM estimates scaled to 1.25 GHz | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) |
 | Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed | 52.1% at the floorplan in release 1.0's outline, which its clock gates fill less (not held; the outline's 52.9% is) | as release 1.3's netlist, with the spare cells printed beside it (not held) |
 | Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) | 47,309 (40,996 synthesized) | 51,412, of them 1,934 spare cells (40,996 synthesized) |
