@@ -149,7 +149,10 @@ their clock buffers against the 0.15 to 0.2 mW planned. Release 1.1's
 saturation change is deeper than any metal-only change can carry on its
 class; the largest change each class can carry is in the specification's
 section Spare cells. The routing room around the groups was measured on
-the routed layout, not at global route.
+the routed layout, not at global route. At commit de51a5d, `make signoff`
+in a clean checkout rebuilt releases 1.0 to 1.3 to their recorded finished
+DEFs, built release 1.4, and passed the five sign-off runs and the project's
+checks on all five layouts ([runs/spare_cells.rst](runs/spare_cells.rst)).
 
 Release 1.3 is signed off (`SIGNOFF PASS bael_npu_low_power: 28 passed`
 with `--record` at commit 1edb94d). Its standard cells take 18.369 mW on the
