@@ -698,3 +698,45 @@ clean:
 	  $(TIMING_PATHS_DIR)
 
 FORCE:
+
+# Tile hold, a metal-only ECO on release 1.4's finished layout
+# Release 1.1's patches come first, then this change's. The patched RTL's
+# netlist is the reference for equivalence only: the layout is a net edit on
+# the spare cells.
+TILE_HOLD_DIR = build/eco/tile_hold
+TILE_HOLD_SRC = $(TILE_HOLD_DIR)/src
+TILE_HOLD_PATCHES = $(foreach part,rtl tb model,eco/symmetric_saturation/$(part).patch) \
+  $(wildcard $(foreach part,rtl tb model doc,eco/tile_hold/$(part).patch))
+TILE_HOLD_RTL = $(addprefix $(TILE_HOLD_SRC)/,$(RTL_FILES))
+TILE_HOLD_NETLIST = $(TILE_HOLD_DIR)/synth/$(TOP).v
+
+.PHONY: tile-hold-sources tile-hold-synth
+
+tile-hold-sources: $(TILE_HOLD_SRC)/patched
+tile-hold-synth: $(TILE_HOLD_NETLIST)
+
+# Patched copies of the sources
+$(TILE_HOLD_DIR)/sources.sha: FORCE
+	@scripts/stamp.sh $@ -- $(TILE_HOLD_PATCHES) rtl tb model doc/interface.rst
+
+$(TILE_HOLD_SRC)/patched: $(TILE_HOLD_DIR)/sources.sha
+	rm -rf $(TILE_HOLD_SRC)
+	mkdir -p $(TILE_HOLD_SRC)/doc
+	cp -r rtl tb model $(TILE_HOLD_SRC)/
+	cp doc/interface.rst $(TILE_HOLD_SRC)/doc/
+	for patch in $(TILE_HOLD_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(TILE_HOLD_SRC) < $$patch; \
+	done
+	touch $@
+
+# Synthesis of the patched RTL, with release 1.4's options
+$(TILE_HOLD_DIR)/synth/inputs.sha: FORCE $(TILE_HOLD_SRC)/patched
+	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(LANES) $(spare-cells_SYNTHESIS_OPTIONS) "$(SYNTHESIS_VERSION)" -- design.json \
+	  $(TILE_HOLD_RTL) tools/synth.tcl $(SDC_FILES)
+
+$(TILE_HOLD_NETLIST): $(TILE_HOLD_DIR)/synth/inputs.sha
+	@echo "tile-hold-synth: LANES=$(LANES)"
+	@mkdir -p $(TILE_HOLD_DIR)/synth
+	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SDC=$(FLOW_SDC) SYNTH_OUT=$(TILE_HOLD_DIR)/synth $(spare-cells_SYNTHESIS_OPTIONS) \
+	  RTL_FILES="$(TILE_HOLD_RTL)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 | tee $(TILE_HOLD_DIR)/synth/synth.log
+
