@@ -1,0 +1,110 @@
+# Tile hold change list on release 1.4
+# Every cell is a spare of release 1.4, used in place. Pins that the list
+# names leave their old net, which is mostly a spare group's tie net.
+
+# Decode 0x018
+eco_net hold_select_upper_n
+eco_connect spare_r16_c2_nand3_0 A {u_regs._1317_}
+eco_connect spare_r16_c2_nand3_0 B {u_regs._0885_}
+eco_connect spare_r16_c2_nand3_0 C {u_regs._0887_}
+eco_connect spare_r16_c2_nand3_0 Y hold_select_upper_n
+eco_net hold_select
+eco_connect spare_r17_c2_nor3_0 A hold_select_upper_n
+eco_connect spare_r17_c2_nor3_0 B {u_regs._1529_}
+eco_connect spare_r17_c2_nor3_0 C {u_regs._1527_}
+eco_connect spare_r17_c2_nor3_0 Y hold_select
+
+# Store strobe, outside the BUSY lock
+eco_net hold_write_n
+eco_connect spare_r17_c2_nand3_0 A net333
+eco_connect spare_r17_c2_nand3_0 B {u_regs._0907_}
+eco_connect spare_r17_c2_nand3_0 C hold_select
+eco_connect spare_r17_c2_nand3_0 Y hold_write_n
+eco_net hold_write
+eco_connect spare_r17_c2_inv_0 A hold_write_n
+eco_connect spare_r17_c2_inv_0 Y hold_write
+
+# Load data_q[0] or keep, then the core reset
+eco_net hold_next
+eco_connect spare_r16_c2_aoi22_0 A1 hold_write
+eco_connect spare_r16_c2_aoi22_0 A2 {u_regs._0033_}
+eco_connect spare_r16_c2_aoi22_0 B1 hold_write_n
+eco_connect spare_r16_c2_aoi22_0 B2 spare_r16_c2_sdfh_0_scan
+eco_connect spare_r16_c2_aoi22_0 Y hold_next
+eco_net hold_d
+eco_connect spare_r16_c2_and2_0 A net2173
+eco_connect spare_r16_c2_and2_0 B hold_next
+eco_connect spare_r16_c2_and2_0 Y hold_d
+
+# HOLD flop, left in its scan chain
+eco_connect spare_r16_c2_sdfh_0 D hold_d
+
+# Mapped address, and no error for 0x018
+eco_net hold_not_refused
+eco_connect spare_r16_c2_or2_0 A {u_regs._1716_}
+eco_connect spare_r16_c2_or2_0 B hold_select
+eco_connect spare_r16_c2_or2_0 Y hold_not_refused
+eco_connect {u_regs._4756_} A hold_not_refused
+
+# Read back HOLD on bit 0
+# In a read the store strobe is low, so hold_next carries HOLD.
+eco_net hold_read
+eco_connect spare_r16_c2_and3_0 A net333
+eco_connect spare_r16_c2_and3_0 B {u_regs._0870_}
+eco_connect spare_r16_c2_and3_0 C hold_select
+eco_connect spare_r16_c2_and3_0 Y hold_read
+eco_net hold_read_data_0
+eco_connect spare_r17_c2_ao21_0 A1 hold_read
+eco_connect spare_r17_c2_ao21_0 A2 hold_next
+eco_connect spare_r17_c2_ao21_0 B {u_regs._1720_}
+eco_connect spare_r17_c2_ao21_0 Y hold_read_data_0
+eco_connect {u_regs.read_data_q[0]$_DFFE_PP_} D hold_read_data_0
+
+# Carry HOLD south along the channel
+eco_net hold_n_1
+eco_connect spare_r13_c2_buf_0 A spare_r16_c2_sdfh_0_scan
+eco_connect spare_r13_c2_buf_0 Y hold_n_1
+eco_net hold_n_2
+eco_connect spare_r10_c2_buf_0 A hold_n_1
+eco_connect spare_r10_c2_buf_0 Y hold_n_2
+eco_net hold_n_3
+eco_connect spare_r08_c2_buf_0 A hold_n_2
+eco_connect spare_r08_c2_buf_0 Y hold_n_3
+
+# Cut the run term of the tile start
+eco_net run_start
+eco_connect spare_r06_c2_and2_0 A net1896
+eco_connect spare_r06_c2_and2_0 B hold_n_3
+eco_connect spare_r06_c2_and2_0 Y run_start
+eco_connect {u_sched._417_} A run_start
+
+# HELD, with no tile in progress and no write-back pending
+eco_net held
+eco_connect spare_r05_c2_nor3_0 A hold_n_3
+eco_connect spare_r05_c2_nor3_0 B {u_sched._108_}
+eco_connect spare_r05_c2_nor3_0 C {u_sched._107_}
+eco_connect spare_r05_c2_nor3_0 Y held
+
+# Carry HELD north
+eco_net held_1
+eco_connect spare_r08_c2_buf_1 A held
+eco_connect spare_r08_c2_buf_1 Y held_1
+eco_net held_2
+eco_connect spare_r10_c2_buf_1 A held_1
+eco_connect spare_r10_c2_buf_1 Y held_2
+eco_net held_north
+eco_connect spare_r13_c2_buf_1 A held_2
+eco_connect spare_r13_c2_buf_1 Y held_north
+
+# Read back HELD on STATUS bit 2
+eco_net status_read
+eco_connect spare_r16_c2_nor3_0 A {u_regs._0896_}
+eco_connect spare_r16_c2_nor3_0 B {u_regs._0907_}
+eco_connect spare_r16_c2_nor3_0 C {u_regs._1695_}
+eco_connect spare_r16_c2_nor3_0 Y status_read
+eco_net held_read_data_2
+eco_connect spare_r17_c3_ao21_0 A1 status_read
+eco_connect spare_r17_c3_ao21_0 A2 held_north
+eco_connect spare_r17_c3_ao21_0 B {u_regs._1756_}
+eco_connect spare_r17_c3_ao21_0 Y held_read_data_2
+eco_connect {u_regs.read_data_q[2]$_DFFE_PP_} D held_read_data_2
