@@ -740,3 +740,59 @@ $(TILE_HOLD_NETLIST): $(TILE_HOLD_DIR)/synth/inputs.sha
 	TOP=$(TOP) LANES=$(LANES) THREADS=$(THREADS) SDC=$(FLOW_SDC) SYNTH_OUT=$(TILE_HOLD_DIR)/synth $(spare-cells_SYNTHESIS_OPTIONS) \
 	  RTL_FILES="$(TILE_HOLD_RTL)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 | tee $(TILE_HOLD_DIR)/synth/synth.log
 
+# Net edit on release 1.4's finished layout
+# Only the changed nets are routed again. Every other wire is held as fixed
+# wiring while they are routed, and their new wiring is spliced into the
+# edited DEF, so the rest of the layout keeps its wires, fill and upper
+# layers.
+TILE_HOLD_CHANGES = eco/tile_hold/changes.tcl
+TILE_HOLD_START = $(spare-cells_FINAL)
+TILE_HOLD_FINAL = $(TILE_HOLD_DIR)/12_finish
+TILE_HOLD_FLOW = NETLIST=$(spare-cells_NETLIST) SDC=$(FLOW_SDC) LANES=$(LANES) THREADS=$(THREADS) \
+  LAYOUT_SETTINGS=$(SPARE_CELLS_SETTINGS)
+
+.PHONY: tile-hold-edit tile-hold-layout tile-hold-views tile-hold-checks
+
+tile-hold-edit: $(TILE_HOLD_DIR)/10_net_edit.odb
+tile-hold-layout: $(TILE_HOLD_FINAL).odb
+
+$(TILE_HOLD_DIR)/10_net_edit.sha: FORCE $(TILE_HOLD_START).odb
+	@scripts/stamp.sh $@ TOP=$(TOP) "$(PNR_VERSION)" -- $(TILE_HOLD_START).odb $(TILE_HOLD_CHANGES) flow/eco_net_edit.tcl \
+	  $(FLOW_COMMON) $(SPARE_CELLS_SETTINGS) $(SDC_FILES)
+
+$(TILE_HOLD_DIR)/10_net_edit.odb: $(TILE_HOLD_DIR)/10_net_edit.sha
+	@echo "flow: tile hold 10_net_edit"
+	$(TILE_HOLD_FLOW) FLOW_IN=$(TILE_HOLD_START).odb FLOW_OUT=$@ ECO_CHANGES=$(TILE_HOLD_CHANGES) \
+	  $(PNR_CHECKED) flow/eco_net_edit.tcl 2>&1 | tee $(basename $@).log
+
+$(TILE_HOLD_DIR)/11_route.sha: FORCE $(TILE_HOLD_DIR)/10_net_edit.odb
+	@scripts/stamp.sh $@ TOP=$(TOP) "$(PNR_VERSION)" -- $(TILE_HOLD_DIR)/10_net_edit.def $(TILE_HOLD_DIR)/10_net_edit.nets \
+	  flow/eco_route_held.tcl flow/eco_read_def.tcl flow/settings.tcl tools/hooks/eco_route_held.tcl scripts/splice_def_nets.py
+
+$(TILE_HOLD_DIR)/11_route.odb: $(TILE_HOLD_DIR)/11_route.sha
+	@echo "flow: tile hold 11_route"
+	THREADS=$(THREADS) SDC=$(FLOW_SDC) FLOW_IN_DEF=$(TILE_HOLD_DIR)/10_net_edit.def ECO_NETS=$(TILE_HOLD_DIR)/10_net_edit.nets \
+	  FLOW_OUT=$(TILE_HOLD_DIR)/11_held_route.def $(PNR_CHECKED) flow/eco_route_held.tcl 2>&1 | tee $(TILE_HOLD_DIR)/11_held_route.log
+	python3 scripts/splice_def_nets.py --base $(TILE_HOLD_DIR)/10_net_edit.def --routed $(TILE_HOLD_DIR)/11_held_route.def \
+	  --nets $(TILE_HOLD_DIR)/10_net_edit.nets --out $(TILE_HOLD_DIR)/11_route.def
+	THREADS=$(THREADS) FLOW_IN_DEF=$(TILE_HOLD_DIR)/11_route.def FLOW_OUT_DB=$@ \
+	  $(PNR_CHECKED) flow/eco_read_def.tcl 2>&1 | tee $(basename $@).log
+
+$(TILE_HOLD_FINAL).sha: FORCE $(TILE_HOLD_DIR)/11_route.odb
+	@scripts/stamp.sh $@ TOP=$(TOP) "$(PNR_VERSION)" -- $(TILE_HOLD_DIR)/11_route.def flow/eco_metal_finish.tcl \
+	  $(FLOW_COMMON) $(SPARE_CELLS_SETTINGS) tools/hooks/finish.tcl tools/hooks/scenes.tcl $(SDC_FILES)
+
+$(TILE_HOLD_FINAL).odb: $(TILE_HOLD_FINAL).sha
+	@echo "flow: tile hold 12_finish"
+	$(TILE_HOLD_FLOW) FLOW_IN=$(TILE_HOLD_DIR)/11_route.odb FLOW_OUT=$@ ECO_CELLS=$(TILE_HOLD_DIR)/10_net_edit.cells \
+	  $(PNR_CHECKED) flow/eco_metal_finish.tcl 2>&1 | tee $(basename $@).log
+
+# Views, whose abstract must equal release 1.0's
+tile-hold-views: views $(TILE_HOLD_FINAL).odb
+	$(MAKE) --no-print-directory views FINAL=$(TILE_HOLD_FINAL) VIEW_DIR=$(TILE_HOLD_DIR)/views MODE_SDC_func=$(LOW_POWER_FUNC_SDC)
+
+# The project's checks on the layout
+tile-hold-checks: $(TILE_HOLD_FINAL).odb
+	$(MAKE) --no-print-directory checks FINAL=$(TILE_HOLD_FINAL) CHECKS_DIR=$(TILE_HOLD_DIR)/checks \
+	  CHECK_FLOORPLAN_DEF=$(spare-cells_FLOW)/2_floorplan.def CHECK_LIMITS=signoff/$(SPARE_CELLS_NAME).limits.toml \
+	  CHECK_OUTLINE_FLOORPLAN_DEF=$(spare-cells_OUTLINE_FLOORPLAN_DEF) CHECK_FUNC_SDC=$(LOW_POWER_FUNC_SDC)

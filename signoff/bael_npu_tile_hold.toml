@@ -7,7 +7,7 @@ design = "designs/bael_npu_tile_hold.json"
 # The patched RTL's netlist is the reference for equivalence
 [files]
 synth = "build/eco/tile_hold/synth/bael_npu.v"
-def = "build/eco/tile_hold/11_finish.def"
+def = "build/eco/tile_hold/12_finish.def"
 gds = "build/eco/tile_hold/views/bael_npu.gds"
 
 # Modes
@@ -111,3 +111,28 @@ workload = "test=workload,seed=1,cases=symmetric_saturation"
 start = "build/bael_npu_spare_cells/flow/9_finish.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a metal-only change on release 1.4's spare cells: every cell, tap and fill cell keeps its place, and the wires and vias above M7 stay"
+
+# ECO goals, from the change list before the first full run
+# The change list connects 27 spare cells and changes the pins of 51 nets.
+# Those nets are routed again while every other wire is held, so the router
+# touches no other net.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 51
