@@ -744,7 +744,8 @@ $(TILE_HOLD_NETLIST): $(TILE_HOLD_DIR)/synth/inputs.sha
 # Only the changed nets are routed again. Every other wire is held as fixed
 # wiring while they are routed, and their new wiring is spliced into the
 # edited DEF, so the rest of the layout keeps its wires, fill and upper
-# layers.
+# layers. The supply pins go last in that DEF, as in release 1.4's
+# database, so that the abstract lists its pins in the same order.
 TILE_HOLD_CHANGES = eco/tile_hold/changes.tcl
 TILE_HOLD_START = $(spare-cells_FINAL)
 TILE_HOLD_FINAL = $(TILE_HOLD_DIR)/12_finish
@@ -774,7 +775,7 @@ $(TILE_HOLD_DIR)/11_route.odb: $(TILE_HOLD_DIR)/11_route.sha
 	THREADS=$(THREADS) SDC=$(FLOW_SDC) FLOW_IN_DEF=$(TILE_HOLD_DIR)/10_net_edit.def ECO_NETS=$(TILE_HOLD_DIR)/10_net_edit.nets \
 	  FLOW_OUT=$(TILE_HOLD_DIR)/11_held_route.def $(PNR_CHECKED) flow/eco_route_held.tcl 2>&1 | tee $(TILE_HOLD_DIR)/11_held_route.log
 	python3 scripts/splice_def_nets.py --base $(TILE_HOLD_DIR)/10_net_edit.def --routed $(TILE_HOLD_DIR)/11_held_route.def \
-	  --nets $(TILE_HOLD_DIR)/10_net_edit.nets --out $(TILE_HOLD_DIR)/11_route.def
+	  --nets $(TILE_HOLD_DIR)/10_net_edit.nets --out $(TILE_HOLD_DIR)/11_route.def --supply-pins-last
 	THREADS=$(THREADS) FLOW_IN_DEF=$(TILE_HOLD_DIR)/11_route.def FLOW_OUT_DB=$@ \
 	  $(PNR_CHECKED) flow/eco_read_def.tcl 2>&1 | tee $(basename $@).log
 

@@ -30,6 +30,20 @@ def net_entries(lines, path):
     return start, end, entries, order
 
 
+def supply_pins_last(lines):
+    start = next(i for i, line in enumerate(lines) if line.startswith("PINS "))
+    end = next(i for i in range(start, len(lines)) if lines[i].startswith("END PINS"))
+    signal, supply = [], []
+    index = start + 1
+    while index < end:
+        first = index
+        while not lines[index].rstrip().endswith(";"):
+            index += 1
+        index += 1
+        (supply if "+ SPECIAL" in lines[first] else signal).extend(lines[first:index])
+    return lines[:start + 1] + signal + supply + lines[end:]
+
+
 def connections(lines, span):
     text = " ".join(lines[span[0]:span[1]])
     head = text.split(" + ", 1)[0]
@@ -42,6 +56,8 @@ def main():
     parser.add_argument("--routed", required=True, help="DEF in which the nets were routed")
     parser.add_argument("--nets", required=True, help="file with one net name a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--supply-pins-last", action="store_true",
+                        help="list the supply pins after the signal pins, in the order of a database that added them last")
     args = parser.parse_args()
 
     base = open(args.base).read().split("\n")
@@ -68,6 +84,8 @@ def main():
         source, span = (routed, routed_entries[name]) if name in wanted else (base, base_entries[name])
         out.extend(source[span[0]:span[1]])
     out.extend(base[end:])
+    if args.supply_pins_last:
+        out = supply_pins_last(out)
     with open(args.out, "w") as handle:
         handle.write("\n".join(out))
     print(f"splice: {len(names)} nets from {args.routed} into {args.out}")
