@@ -1900,3 +1900,191 @@ more than the 0.15 to 0.2 mW planned, and the routed repair's hold margin
 of 10 ps 0.174 mW more. Clock slew at TT is 54.8 ps, under the 60 ps limit
 but 0.8 ps over the 54 ps that the plan keeps, so that part of the plan is
 not met. Static drop is 2.14% and 2.26%, as for release 1.3.
+
+Tile hold
+---------
+
+Release 1.5 adds a tile hold, with which the SoC's power manager pauses an
+engine between two tiles without abandoning its frame. With ``HOLD`` clear the
+engine behaves and counts cycles as release 1.4 does (9,216 cycles a tile on
+the sustained workload). The change is a functional ECO on release 1.4's
+layout. Its RTL, testbench, model and interface changes are patches in
+``eco/tile_hold/``, which make applies to copies after release 1.1's patches
+(``make tile-hold-sources``), and the released sources stay as they are. What
+you see at the ports and registers is given in *Bael-NPU interface*, sections
+Registers, Tile hold and Where requests meet.
+
+``HOLD`` is a register of its own at the free address 0x018, with bit 0
+``HOLD``, read and write, reset 0. Like ``CTRL`` and ``STATUS`` it can be
+written while ``BUSY`` is set. It is not a bit of ``CTRL``, because the driver
+owns ``RUN`` and the power manager owns ``HOLD``, and in one register each
+read-modify-write of the one could undo the other's write. A driver's stop
+(``CTRL`` = 0x0) followed by the power manager's read-modify-write (0x3) would
+set ``RUN`` again and get the driver's configuration writes refused, and a
+driver's restart (0x1) would clear a hold.
+
+The hold acts on the start of a tile alone. The scheduler's condition for a
+new tile becomes::
+
+    tile_ready = run && !hold && buffer_full[compute_buffer] && !layer1_pending
+
+While ``HOLD`` and ``RUN`` are set, layer 1 of the next tile does not start.
+The groups of a started tile, its layer-1 results, both write-back jobs and
+the input unit do not see ``HOLD``. A tile whose layer 1 has started is
+therefore computed through both layers, its 256 pixels are delivered and its
+write-backs complete. The input keeps filling the free
+tile buffer, the skid buffer takes the two beats ahead, and ``s_axis_tready``
+then stays low. No beat is dropped or lost, and the rules that accept and drop
+beats at a frame start do not change.
+
+``STATUS[2]`` is ``HELD``, read only, so that the power manager sees when the
+pause has taken effect. It is ``hold && !tile_valid && !layer1_pending &&
+!layer2_pending`` in the scheduler. A write-back is due or running only while
+its layer's pending flag is set, from the layer's last issue until one cycle
+after the job's last write, so the two flags cover every write-back, and the
+scheduler asserts that a trigger, a job start or a running job always has one
+of them set. ``HELD`` does not include the output FIFO, whose pixels leave as
+the stream allows. ``BUSY`` and ``FRAME`` keep their meaning.
+
+Clearing ``HOLD`` lets the next tile start, and the output stream then carries
+exactly what an uninterrupted run carries, with other cycle counts. Clearing
+``RUN`` while ``HOLD`` is set stops the engine as in Stop and restart, and
+``HOLD`` keeps its value. Setting ``RUN`` with ``HOLD`` set lets the input fill
+the buffers, and no tile starts. The flop of ``HOLD`` is in the core domain,
+cleared by the core's logic reset, and loads ``data_q[0]`` under the new
+register's store, as ``run_q`` does under the ``CTRL`` write, so the change
+adds no crossing. A core reset clears ``HOLD``, and an APB reset alone leaves
+it.
+
+Pipeline model with the hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change's model patch adds the hold to the pipeline model of *Bael-NPU
+write-back ordering models*, section Pipeline model. ``HOLD`` is a state bit
+that changes between cycles, as the flop does at the edge after the store,
+and the model's start condition for a new tile gains ``!hold``. A power
+manager sets ``HOLD`` at most once a run, in any cycle, and chooses when it
+does so whether to clear it in any later cycle or only once ``HELD`` reads 1.
+The bound keeps the deadlock check alive, because with a free toggle every
+stuck state could still move to one that differs only in ``HOLD``. ``HELD`` is
+computed from the engine's own flags, which the model derives from its tile
+table: the tile flag from a tile's start to layer 2's last issue, and each
+layer's pending flag from its last issue until its job's last write.
+
+.. list-table:: Checks of the hold
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Fails when
+   * - Start under hold
+     - A tile starts while ``HOLD`` is set (``hold: a tile started while HOLD
+       is set``).
+   * - ``HELD``
+     - ``HELD`` reads 1 while a tile is in the table, a group runs, or a
+       write-back job is queued or running (``hold: HELD while a tile or
+       write-back is in progress``).
+   * - Completion under hold
+     - A started tile cannot finish both layers and its write-backs while
+       held, and the engine makes no move while the power manager waits for
+       ``HELD`` (``deadlock``).
+   * - Deadlock after the hold
+     - The released deadlock check, which is in force again once ``HOLD`` is
+       cleared, because no hold is left.
+
+The released checks (data, order, ownership, ports and the two tile-table
+invariants) run unchanged and pass with the hold. Three planted faults show
+that the new checks fire, and the released variants end as before.
+
+.. list-table:: Variants of the hold
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - Variant
+     - Rules
+     - Expected
+   * - 6
+     - A tile starts while ``HOLD`` is set
+     - ``hold: a tile started while HOLD is set``
+   * - 7
+     - ``HELD`` leaves out layer 2's pending flag
+     - ``hold: HELD while a tile or write-back is in progress``
+   * - 8
+     - ``HOLD`` also stops the layer-2 groups of a started tile
+     - ``deadlock``
+
+The figures below come from ``make model`` and ``make tile-hold-model`` on
+the working tree at commit 9d36326, with passing variants on four threads.
+The hold's figures were taken before its model patch and target were
+committed, with the target's lines read from a make file of their own. The
+hold's target runs the pipeline model alone, since the message model does not
+change, with a limit of ten minutes instead of five.
+
+.. list-table:: Pipeline model, released and with the hold
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Variant
+     - Released
+     - With the hold
+     - Outcome
+   * - 0
+     - 5,391,366 states, 15.6 million rules, 38 s
+     - 22,062,209 states, 80.2 million rules, 159 s
+     - No error found
+   * - 2
+     - 6,113,734 states, 17.7 million rules, 40 s
+     - 24,951,881 states, 90.8 million rules, 179 s
+     - No error found
+   * - 5
+     - 5,995,158 states, 17.5 million rules, 40 s
+     - 24,477,545 states, 89.5 million rules, 177 s
+     - No error found
+   * - 6
+     -
+     - 78 states
+     - Expected failure
+   * - 7
+     -
+     - 15,694 states
+     - Expected failure
+   * - 8
+     -
+     - 6,440 states
+     - Expected failure
+
+The whole hold target took 9 min 13 s, translation and compilation included.
+The planted faults of variants 1, 3 and 4 still fail with their own
+messages, after 1,257, 441 and 76,476 states.
+
+The reference model holds only register addresses. Its patch adds ``CTRL``,
+``STATUS`` and ``HOLD`` to them, and its self-test checks that no case writes
+a register that takes writes while ``BUSY`` is set, because the testbench
+writes every word of a case's register file. It has no timing and no
+``STATUS``, so ``HELD`` has no place in it. The output pixels do not change.
+Run into a scratch folder on the working tree at commit 9d36326,
+``python3 model/bael_model.py --out`` writes its 64 case files byte for byte
+the same with and without the hold's patch.
+
+The model leaves out the following:
+
+* More than one hold a run. A second hold could start from a state that only
+  a held run reaches, and such states are not held again.
+* The register path. ``HOLD`` changes between two cycles, which stands for
+  the store, and the APB crossing, the refused accesses and both resets are
+  not modelled. The power-up state stands for a core reset, with ``HOLD``
+  clear.
+* The skid buffer and ``s_axis_tready``. The model's input fills a free
+  buffer or waits, so the two beats ahead and the stall are not checked.
+* The cycle a pending flag stays set after the job's last write. The model's
+  ``HELD`` therefore sets a cycle earlier than the engine's, which only makes
+  its check harder to pass.
+* Timing. The model runs at the short timing of the released model, so it
+  does not check that cycle counts with ``HOLD`` clear equal release 1.4's,
+  nor how long ``HELD`` takes. Those, and the equality of the output after a
+  hold, are left to the testbench.
+* Livelock. A hold that stays set forever stops the engine by design, and
+  the deadlock check covers only a started tile that cannot finish.
+
+Layout
+~~~~~~
