@@ -79,7 +79,7 @@ def tcl_word(text, position):
     return text[start:position], position
 
 
-def tcl_commands(text):
+def tcl_commands(text, quoting=False):
     position = 0
     length = len(text)
     while position < length:
@@ -103,8 +103,9 @@ def tcl_commands(text):
             elif text.startswith("\\\n", position):
                 position += 2
             else:
+                opener = text[position]
                 word, position = tcl_word(text, position)
-                words.append(word)
+                words.append((word, opener if opener in "{\"" else "") if quoting else word)
         yield words
 
 
@@ -1280,7 +1281,7 @@ def write_without_group(source, target, layout, group):
     return len(cells), len(nets)
 
 
-def write_moved_input(source, target, instance, pin, tie_net, functional_net):
+def write_moved_input(source, target, instance, pin, from_net, to_net):
     section = None
     current = None
     with open(source) as reader, open(target, "w") as writer:
@@ -1293,10 +1294,10 @@ def write_moved_input(source, target, instance, pin, tie_net, functional_net):
             elif section == "NETS":
                 if tokens[:1] == ["-"]:
                     current = tokens[1]
-                    if current == functional_net:
+                    if current == to_net:
                         head = line.index("- " + current) + len("- " + current)
                         line = f"{line[:head]} ( {instance} {pin} ){line[head:]}"
-                if current == tie_net:
+                if current == from_net:
                     line = re.sub(r"\(\s+" + re.escape(instance) + r"\s+" + re.escape(pin) + r"\s+\)", "", line)
             writer.write(line)
 
@@ -1366,16 +1367,295 @@ def self_test(def_path, work, masters, settings):
     return passed
 
 
+# Metal-only change
+
+DEF_ESCAPE = re.compile(r"\\(.)")
+SUBSTITUTION = re.compile(r"(?<!\\)[$\[]")
+TIE_NET = re.compile(r"^spare_r\d+_c\d+_(low|high)$")
+READ_ERRORS = (CheckError, OSError, UnicodeDecodeError, ValueError, IndexError)
+
+
+def plain_name(name):
+    return DEF_ESCAPE.sub(r"\1", name)
+
+
+class ChangeList:
+    def __init__(self, path):
+        self.path = path
+        self.commands = 0
+        self.new_nets = []
+        self.old_nets = set()
+        self.connections = {}
+        self.unparsed = []
+        self.repeated = []
+
+    # Read eco_net and eco_connect
+    # A word outside braces that holds $ or [ would be substituted by Tcl, so it is
+    # reported as unparsed rather than guessed at.
+    def read(self):
+        try:
+            with open(self.path) as handle:
+                text = handle.read()
+        except (OSError, UnicodeDecodeError) as error:
+            raise CheckError(f"cannot read the change list: {error}")
+        for words in tcl_commands(text, quoting=True):
+            if not words:
+                continue
+            self.commands += 1
+            command = " ".join(f"{{{word}}}" if opener == "{" else word for word, opener in words)
+            if any(opener != "{" and SUBSTITUTION.search(word) for word, opener in words):
+                self.unparsed.append(f"{command} (a substitution outside braces)")
+                continue
+            names = [plain_name(word) for word, _ in words]
+            if names[0] == "eco_net" and len(names) == 2:
+                self.new_nets.append(names[1])
+            elif names[0] == "eco_connect" and len(names) == 4:
+                terminal = (names[1], names[2])
+                if terminal in self.connections:
+                    self.repeated.append(f"{names[1]} {names[2]} is connected again, to {names[3]}")
+                if names[3] not in self.new_nets:
+                    self.old_nets.add(names[3])
+                self.connections[terminal] = names[3]
+            else:
+                self.unparsed.append(command)
+        return self
+
+    def instances(self):
+        listed = defaultdict(dict)
+        for (instance, pin), net in self.connections.items():
+            listed[instance][pin] = net
+        return listed
+
+
+# Index a layout by names without DEF escapes
+def index_plain(layout):
+    layout.places = {}
+    layout.raw_names = {}
+    for name, component in layout.components.items():
+        plain = plain_name(name)
+        if plain in layout.places:
+            raise CheckError(f"components {layout.raw_names[plain]} and {name} differ only in escapes")
+        layout.places[plain] = (component[2], component[3], component[4])
+        layout.raw_names[plain] = name
+    layout.raw_nets = {plain_name(name): name for name in layout.nets}
+    layout.pins = defaultdict(dict)
+    for (instance, pin), net in layout.terminal_net.items():
+        if instance != "PIN":
+            layout.pins[plain_name(instance)][plain_name(pin)] = plain_name(net)
+    return layout
+
+
+def read_indexed(path):
+    start = time.time()
+    layout = index_plain(read_def(path))
+    progress(f"read {path}: {len(layout.components)} components, {len(layout.nets)} nets in {time.time() - start:.1f} s")
+    return layout
+
+
+def placed_text(place):
+    return f"({place[0]}, {place[1]}) {place[2]}" if place[0] is not None else "unplaced"
+
+
+def check_change(start, def_path, changes, report):
+    try:
+        layout = read_indexed(def_path)
+    except READ_ERRORS as error:
+        report.item("setup", "check runs", False, f"the check cannot run on {def_path}: {error}")
+        return None
+
+    # Report the change list
+    report.item("change", "change list", not changes.unparsed and changes.commands > 0,
+                f"{changes.commands} commands, {len(changes.new_nets)} new nets, {len(changes.connections)} pins "
+                f"connected, {len(changes.unparsed)} unparsed", changes.unparsed)
+    for line in changes.repeated:
+        report.info("change", "connected again", line)
+
+    # Find the named instances and nets
+    listed = changes.instances()
+    unknown = []
+    for instance in sorted(listed):
+        for side, label in ((start, "the start DEF"), (layout, "the change's DEF")):
+            if instance not in side.places:
+                unknown.append(f"instance {instance} is not in {label}")
+    for net in changes.new_nets:
+        if net in start.raw_nets:
+            unknown.append(f"new net {net} is already in the start DEF")
+        if net not in layout.raw_nets:
+            unknown.append(f"new net {net} is not in the change's DEF")
+    for net in sorted(changes.old_nets):
+        if net not in start.raw_nets:
+            unknown.append(f"net {net} is not in the start DEF and no earlier eco_net makes it")
+    report.item("change", "names", not unknown, f"{len(listed)} instances, "
+                f"{len(changes.new_nets) + len(changes.old_nets)} nets named; {counted(len(unknown), 'fault')}", unknown)
+
+    # Compare each spare with the start
+    spares = sorted({name for name in list(start.places) + list(layout.places) if GROUP_CELL.match(name)})
+    faults = {True: [], False: []}
+    for name in spares:
+        used = name in listed
+        if name not in start.places or name not in layout.places:
+            faults[used].append(f"{name} is only in {'the start DEF' if name in start.places else 'the change DEF'}")
+            continue
+        if start.places[name] != layout.places[name]:
+            faults[used].append(f"{name} moved from {placed_text(start.places[name])} "
+                                f"to {placed_text(layout.places[name])}")
+        before = start.pins.get(name, {})
+        after = layout.pins.get(name, {})
+        wanted = listed.get(name, {})
+        for pin in sorted(set(before) | set(after) | set(wanted)):
+            expected = wanted.get(pin, before.get(pin))
+            if after.get(pin) != expected:
+                source = "the change list's" if pin in wanted else "the start's"
+                faults[used].append(f"{name} {pin} is on {after.get(pin) or 'no net'}, "
+                                    f"{source} {expected or 'no net'}")
+    used = [name for name in spares if name in listed]
+    report.item("spares", "used spares", not faults[True],
+                f"{counted(len(used), 'spare')} named, {counted(sum(len(listed[name]) for name in used), 'pin')} listed; "
+                f"{counted(len(faults[True]), 'fault')}", faults[True])
+    report.item("spares", "unused spares", not faults[False] and len(spares) > len(used),
+                f"{len(spares) - len(used)} spares as at the start, place and every pin; "
+                f"{counted(len(faults[False]), 'fault')}", faults[False])
+
+    # Check the other cells' listed pins
+    others = [name for name in sorted(listed) if not GROUP_CELL.match(name)]
+    wrong = []
+    for name in others:
+        for pin, net in sorted(listed[name].items()):
+            actual = layout.pins.get(name, {}).get(pin)
+            if actual != net:
+                wrong.append(f"{name} {pin} is on {actual or 'no net'}, the change list's {net}")
+    report.item("change", "other cells", not wrong, f"{counted(sum(len(listed[name]) for name in others), 'pin')} listed "
+                f"on {counted(len(others), 'cell')}; {counted(len(wrong), 'fault')}", wrong)
+
+    # Summarize the spares
+    groups = defaultdict(Counter)
+    left = Counter()
+    for name in spares:
+        match = GROUP_CELL.match(name)
+        if name in listed:
+            groups[match.group(4)][match.group(1)] += 1
+        elif name in start.places:
+            left[match.group(4)] += 1
+    report.info("summary", "used", f"{len(used)} spares in {len({GROUP_CELL.match(name).group(1) for name in used})} groups")
+    for function in sorted(groups):
+        count = sum(groups[function].values())
+        places = ", ".join(f"{group} ({number})" if number > 1 else group for group, number in sorted(groups[function].items()))
+        report.info("summary", f"used {function}", f"{count} in {places}")
+    for index, line in enumerate(wrapped(f"{function} {count}" for function, count in sorted(left.items()))):
+        report.info("summary", "left" if index == 0 else "", line)
+    return layout
+
+
+def change_self_test(start, def_path, changes, work):
+    os.makedirs(work, exist_ok=True)
+    progress(f"self-test: the undamaged change {def_path}")
+    good = Report()
+    layout = check_change(start, def_path, changes, good)
+    print(verdict(good), flush=True)
+    if layout is None or good.failed:
+        progress("self-test: FAIL, the undamaged change must pass first")
+        return False
+
+    # Find a used spare input that left its tie net
+    reverted = None
+    for (instance, pin), net in sorted(changes.connections.items()):
+        before = start.pins.get(instance, {}).get(pin)
+        if GROUP_CELL.match(instance) and before and TIE_NET.match(before):
+            reverted = (instance, pin, net, before)
+            break
+
+    # Find an unused spare input on a tie net
+    moved = None
+    named = changes.instances()
+    for instance in sorted(layout.places):
+        match = GROUP_CELL.match(instance)
+        if not match or instance in named or match.group(4).startswith("tie"):
+            continue
+        for pin, net in sorted(layout.pins.get(instance, {}).items()):
+            if TIE_NET.match(net):
+                moved = (instance, pin, net)
+                break
+        if moved:
+            break
+    if reverted is None or moved is None:
+        progress("self-test: FAIL, the change list takes no spare input off a tie net, or no unused spare input is tied")
+        return False
+
+    # Write the damaged copies
+    raw_net = layout.raw_nets
+    reverted_path = os.path.join(work, "damage_used_spare_tied.def")
+    write_moved_input(def_path, reverted_path, layout.raw_names[reverted[0]], reverted[1],
+                      raw_net[reverted[2]], raw_net[reverted[3]])
+    moved_path = os.path.join(work, "damage_unused_spare_connected.def")
+    write_moved_input(def_path, moved_path, layout.raw_names[moved[0]], moved[1], raw_net[moved[2]], raw_net[reverted[2]])
+    damages = [(f"{reverted[0]} {reverted[1]} back on {reverted[3]} from {reverted[2]}", reverted_path,
+                ("spares", "used spares")),
+               (f"{moved[0]} {moved[1]} moved from {moved[2]} to {reverted[2]}", moved_path,
+                ("spares", "unused spares"))]
+
+    # Check each damaged copy
+    caught = 0
+    for label, path, key in damages:
+        progress(f"self-test: damage, {label}")
+        report = Report(echo=False)
+        check_change(start, path, changes, report)
+        for line in report.lines:
+            if " FAIL " in line or line.startswith(" "):
+                print(f"    {line}", flush=True)
+        if key in report.failed_items:
+            caught += 1
+            progress(f"self-test: the damaged copy fails {key[1]}")
+        else:
+            progress(f"self-test: the damaged copy passes {key[1]}, so the check missed the damage")
+    passed = caught == len(damages)
+    progress(f"self-test: {'PASS' if passed else 'FAIL'}, the undamaged change passes, "
+             f"{caught} of {len(damages)} damaged copies fail")
+    return passed
+
+
+def change_main(arguments):
+    start_time = time.time()
+    report = Report()
+    try:
+        changes = ChangeList(arguments.change_list).read()
+        progress(f"read {arguments.change_list}: {changes.commands} commands")
+        start = read_indexed(arguments.start)
+    except READ_ERRORS as error:
+        report.item("setup", "check runs", False, f"the check cannot run: {error}")
+        print(verdict(report))
+        return 1
+
+    if arguments.self_test:
+        passed = change_self_test(start, arguments.def_path, changes, arguments.work)
+        progress(f"done in {time.time() - start_time:.1f} s")
+        return 0 if passed else 1
+
+    check_change(start, arguments.def_path, changes, report)
+    progress(f"done in {time.time() - start_time:.1f} s")
+    print(verdict(report))
+    return 1 if report.failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the spare-cell groups of a layout DEF.")
     parser.add_argument("--def", dest="def_path", metavar="DEF", required=True, help="layout DEF")
-    parser.add_argument("--settings", required=True, help="spare-cell settings, beside the flow settings")
+    parser.add_argument("--settings", help="spare-cell settings, beside the flow settings")
     parser.add_argument("--lef", nargs="+", help="cell and macro LEFs (default: the kit's, from FLOW_HOME)")
+    parser.add_argument("--start", metavar="DEF", help="released DEF that a metal-only change starts from")
+    parser.add_argument("--change-list", help="the change's eco_net and eco_connect commands")
     parser.add_argument("--self-test", action="store_true", help="also check damaged copies, which must fail")
     parser.add_argument("--work", help="folder for the self-test's damaged copies")
     arguments = parser.parse_args()
     if arguments.self_test and not arguments.work:
         parser.error("--self-test needs --work")
+
+    # Check a metal-only change
+    if arguments.start or arguments.change_list:
+        if not (arguments.start and arguments.change_list):
+            parser.error("--start and --change-list go together")
+        return change_main(arguments)
+    if not arguments.settings:
+        parser.error("the following arguments are required: --settings")
 
     start = time.time()
     try:
