@@ -635,9 +635,10 @@ eco-mutants: $(ECO_SRC)/patched
 eco-checks: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory checks FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_DIR)/checks
 
-# Full sign-off of the releases, the ECO and the new implementations, each with the project's own checks,
-# and the spare-cell check of release 1.4
-signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-power-views spare-cells-views
+# Full sign-off of the releases, the ECOs and the new implementations, each with the project's own checks,
+# the spare-cell checks of releases 1.4 and 1.5, and the masks that release 1.5 makes again
+signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-power-views spare-cells-views \
+  tile-hold-views $(TILE_HOLD_NETLIST)
 	status=0; \
 	$(MAKE) --no-print-directory release-defs-check || status=1; \
 	signoff run $(CONFIG) --out build/signoff || status=1; \
@@ -651,6 +652,8 @@ signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-powe
 	$(MAKE) --no-print-directory low-power-checks || status=1; \
 	signoff run $(spare-cells_CONFIG) --out build/signoff-spare-cells || status=1; \
 	$(MAKE) --no-print-directory spare-cells-checks || status=1; \
+	signoff run $(TILE_HOLD_CONFIG) --out build/signoff-tile-hold || status=1; \
+	$(MAKE) --no-print-directory tile-hold-checks tile-hold-spare-check tile-hold-spare-check-self-test tile-hold-masks || status=1; \
 	exit $$status
 
 # Finished layouts of the releases, which the released stages must rebuild
@@ -659,12 +662,14 @@ RELEASE_1_0_DEF_SHA256 = 76e4028a398690e1c9dd184e1e4c47a5d4218d1cf8432315f2c688a
 RELEASE_1_1_DEF_SHA256 = a923467506ef7cfffbd26b0db0afb8d409176b3ff5048e1d005249db0f2ff6d9
 RELEASE_1_2_DEF_SHA256 = 55ba9c60d75214bf945dd0210b29eecad1902c5e89944330a7684fd3599f54eb
 RELEASE_1_3_DEF_SHA256 = bd077b056b018d1a486d4194ba44e0c2e89946fee5c92fc4f59a8a9386783961
+RELEASE_1_4_DEF_SHA256 = f140100cbc707fa510b2aa0c1f818ea71739d3ed8255d621c9ce538727b073c0
 
 .PHONY: release-defs-check
-release-defs-check: $(FINAL).odb $(ECO_FINAL).odb $(grade_FINAL).odb $(low-power_FINAL).odb
+release-defs-check: $(FINAL).odb $(ECO_FINAL).odb $(grade_FINAL).odb $(low-power_FINAL).odb $(spare-cells_FINAL).odb
 	@status=0; \
 	for entry in "1.0 $(FINAL).def $(RELEASE_1_0_DEF_SHA256)" "1.1 $(ECO_FINAL).def $(RELEASE_1_1_DEF_SHA256)" \
-	  "1.2 $(grade_FINAL).def $(RELEASE_1_2_DEF_SHA256)" "1.3 $(low-power_FINAL).def $(RELEASE_1_3_DEF_SHA256)"; do \
+	  "1.2 $(grade_FINAL).def $(RELEASE_1_2_DEF_SHA256)" "1.3 $(low-power_FINAL).def $(RELEASE_1_3_DEF_SHA256)" \
+	  "1.4 $(spare-cells_FINAL).def $(RELEASE_1_4_DEF_SHA256)"; do \
 	  set -- $$entry; \
 	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
 	  if [ "$$found" = "$$3" ]; then \
@@ -689,7 +694,8 @@ build/cases/written: build/cases/inputs.sha
 CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv early check-floorplan checks-self-test \
   grade-bench grade-place grade-equiv grade-early grade-check-floorplan \
   low-power-bench low-power-place low-power-equiv low-power-early low-power-check-floorplan \
-  spare-cells-lock spare-cells-place spare-cells-equiv spare-cells-early spare-cells-check-floorplan spare-cells-check-placed
+  spare-cells-lock spare-cells-place spare-cells-equiv spare-cells-early spare-cells-check-floorplan spare-cells-check-placed \
+  tile-hold-bench tile-hold-mutants tile-hold-bench-release
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
@@ -709,8 +715,9 @@ TILE_HOLD_PATCHES = $(foreach part,rtl tb model,eco/symmetric_saturation/$(part)
   $(wildcard $(foreach part,rtl tb model doc,eco/tile_hold/$(part).patch))
 TILE_HOLD_RTL = $(addprefix $(TILE_HOLD_SRC)/,$(RTL_FILES))
 TILE_HOLD_NETLIST = $(TILE_HOLD_DIR)/synth/$(TOP).v
+TILE_HOLD_CONFIG = signoff/$(TOP)_tile_hold.toml
 
-.PHONY: tile-hold-sources tile-hold-synth
+.PHONY: tile-hold-sources tile-hold-synth tile-hold-bench tile-hold-mutants
 
 tile-hold-sources: $(TILE_HOLD_SRC)/patched
 tile-hold-synth: $(TILE_HOLD_NETLIST)
@@ -728,6 +735,13 @@ $(TILE_HOLD_SRC)/patched: $(TILE_HOLD_DIR)/sources.sha
 	  patch -p1 --no-backup-if-mismatch -d $(TILE_HOLD_SRC) < $$patch; \
 	done
 	touch $@
+
+# Bench and mutants on the patched sources
+tile-hold-bench: $(TILE_HOLD_SRC)/patched
+	signoff run $(TILE_HOLD_CONFIG) --only lock,design,bench --out build/signoff-tile-hold-bench
+
+tile-hold-mutants: $(TILE_HOLD_SRC)/patched
+	signoff run $(TILE_HOLD_CONFIG) --only mutants --out build/signoff-tile-hold-mutants
 
 # Synthesis of the patched RTL, with release 1.4's options
 $(TILE_HOLD_DIR)/synth/inputs.sha: FORCE $(TILE_HOLD_SRC)/patched
@@ -797,3 +811,46 @@ tile-hold-checks: $(TILE_HOLD_FINAL).odb
 	$(MAKE) --no-print-directory checks FINAL=$(TILE_HOLD_FINAL) CHECKS_DIR=$(TILE_HOLD_DIR)/checks \
 	  CHECK_FLOORPLAN_DEF=$(spare-cells_FLOW)/2_floorplan.def CHECK_LIMITS=signoff/$(SPARE_CELLS_NAME).limits.toml \
 	  CHECK_OUTLINE_FLOORPLAN_DEF=$(spare-cells_OUTLINE_FLOORPLAN_DEF) CHECK_FUNC_SDC=$(LOW_POWER_FUNC_SDC)
+
+# Pipeline model with the tile hold
+# The released runs come first, then the hold's own faults. The held state
+# space is about four times the released one, so the limit is doubled.
+.PHONY: tile-hold-model
+
+tile-hold-model: MODEL_DIR = $(TILE_HOLD_SRC)/model
+tile-hold-model: MODEL_BUILD = $(TILE_HOLD_DIR)/model
+tile-hold-model: MODEL_TIMEOUT = 600
+tile-hold-model: $(TILE_HOLD_SRC)/patched
+	@command -v $(MODEL_RUMUR) > /dev/null || { echo "tile-hold-model: rumur not found, install the Debian package rumur"; exit 1; }
+	mkdir -p $(MODEL_BUILD)
+	$(call model_run,scheduler_pipeline,0,pass,No error found)
+	$(call model_run,scheduler_pipeline,1,fail,order: word written while a read of it is in flight)
+	$(call model_run,scheduler_pipeline,2,pass,No error found)
+	$(call model_run,scheduler_pipeline,3,fail,ownership: input writes a buffer in use)
+	$(call model_run,scheduler_pipeline,4,fail,deadlock)
+	$(call model_run,scheduler_pipeline,5,pass,No error found)
+	$(call model_run,scheduler_pipeline,6,fail,hold: a tile started while HOLD is set)
+	$(call model_run,scheduler_pipeline,7,fail,hold: HELD while a tile or write-back is in progress)
+	$(call model_run,scheduler_pipeline,8,fail,deadlock)
+	@echo "tile-hold-model: all runs as expected"
+
+# Spare cells of the tile hold change against its change list
+TILE_HOLD_SPARE_CHECK = python3 scripts/check_spare_cells.py --start $(TILE_HOLD_START).def --def $(TILE_HOLD_FINAL).def \
+  --change-list $(TILE_HOLD_CHANGES)
+
+.PHONY: tile-hold-spare-check tile-hold-spare-check-self-test tile-hold-masks
+
+tile-hold-spare-check: $(TILE_HOLD_FINAL).odb
+	@mkdir -p $(TILE_HOLD_DIR)/checks
+	$(TILE_HOLD_SPARE_CHECK) 2>&1 | tee $(TILE_HOLD_DIR)/checks/spare_change.log
+
+tile-hold-spare-check-self-test: $(TILE_HOLD_FINAL).odb
+	@mkdir -p $(TILE_HOLD_DIR)/checks
+	$(TILE_HOLD_SPARE_CHECK) --self-test --work $(TILE_HOLD_DIR)/checks/spare_self_test 2>&1 \
+	  | tee $(TILE_HOLD_DIR)/checks/spare_change_self_test.log
+
+# Layers whose masks the change makes again, from release 1.4's GDS and the change's
+tile-hold-masks: tile-hold-views spare-cells-views
+	@mkdir -p $(TILE_HOLD_DIR)/checks
+	python3 scripts/gds_layer_diff.py --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --threads 2 \
+	  --out $(TILE_HOLD_DIR)/checks/masks.txt build/$(SPARE_CELLS_NAME)/views/$(TOP).gds $(TILE_HOLD_DIR)/views/$(TOP).gds

@@ -33,14 +33,14 @@
       "+test=workload +seed=1 +cases=tests/cases/symmetric_saturation",
       "+test=stalls +seed=2 +cases=tests/cases/symmetric_saturation",
       "+test=stalls +seed=3 +case=small +cases=tests/cases/symmetric_saturation",
-      "+test=registers +seed=4 +cases=tests/cases/symmetric_saturation",
-      "+test=malformed +seed=5 +cases=tests/cases/symmetric_saturation",
+      "+test=registers,hold_registers +seed=4,13 +cases=tests/cases/symmetric_saturation",
+      "+test=malformed,hold_frame +seed=5,16 +cases=tests/cases/symmetric_saturation",
       "+test=borders +seed=6 +cases=tests/cases/symmetric_saturation",
       "+test=wide +seed=7 +cases=tests/cases/symmetric_saturation",
-      "+test=stop +seed=8 +cases=tests/cases/symmetric_saturation",
-      "+test=core_reset +seed=9 +cases=tests/cases/symmetric_saturation",
+      "+test=stop,hold_stop +seed=8,14 +cases=tests/cases/symmetric_saturation",
+      "+test=core_reset,hold_reset +seed=9,15 +cases=tests/cases/symmetric_saturation",
       "+test=apb_reset +seed=10 +cases=tests/cases/symmetric_saturation",
-      "+test=reset_handshake +seed=11 +cases=tests/cases/symmetric_saturation",
+      "+test=reset_handshake,hold_sweep +seed=11,17 +cases=tests/cases/symmetric_saturation",
       "+test=extremes +seed=12 +cases=tests/cases/symmetric_saturation"
     ],
     "timescale": "1ns/1ps"

@@ -13,18 +13,26 @@ eco_connect spare_r17_c2_nor3_0 A hold_select_upper_n
 eco_connect spare_r17_c2_nor3_0 B {u_regs._1529_}
 eco_connect spare_r17_c2_nor3_0 C {u_regs._1527_}
 eco_connect spare_r17_c2_nor3_0 Y hold_select
+eco_net hold_select_n
+eco_connect spare_r16_c2_or3_0 A hold_select_upper_n
+eco_connect spare_r16_c2_or3_0 B {u_regs._1529_}
+eco_connect spare_r16_c2_or3_0 C {u_regs._1527_}
+eco_connect spare_r16_c2_or3_0 Y hold_select_n
 
 # Store strobe, outside the BUSY lock
-eco_net hold_write_n
-eco_connect spare_r17_c2_nand3_0 A net333
-eco_connect spare_r17_c2_nand3_0 B {u_regs._0907_}
-eco_connect spare_r17_c2_nand3_0 C hold_select
-eco_connect spare_r17_c2_nand3_0 Y hold_write_n
+# The strobes take pending and write_q from the flops' own outputs, whose
+# nets are short, so that the wide nets of the register block keep their
+# wiring.
 eco_net hold_write
-eco_connect spare_r15_c2_and3_0 A net333
-eco_connect spare_r15_c2_and3_0 B {u_regs._0907_}
-eco_connect spare_r15_c2_and3_0 C hold_select
-eco_connect spare_r15_c2_and3_0 Y hold_write
+eco_connect spare_r15_c2_nor3_0 A {u_regs._0871_}
+eco_connect spare_r15_c2_nor3_0 B {u_regs._0870_}
+eco_connect spare_r15_c2_nor3_0 C hold_select_n
+eco_connect spare_r15_c2_nor3_0 Y hold_write
+eco_net hold_write_n
+eco_connect spare_r16_c2_or3_1 A {u_regs._0871_}
+eco_connect spare_r16_c2_or3_1 B {u_regs._0870_}
+eco_connect spare_r16_c2_or3_1 C hold_select_n
+eco_connect spare_r16_c2_or3_1 Y hold_write_n
 
 # HOLD flop by the scheduler, left in its scan chain
 # The tile start has no room for a wire from the registers, so the flop
@@ -51,7 +59,7 @@ eco_connect spare_r16_c2_aoi22_0 B1 hold_write_n
 eco_connect spare_r16_c2_aoi22_0 B2 hold_n_north
 eco_connect spare_r16_c2_aoi22_0 Y hold_next
 eco_net hold_d
-eco_connect spare_r16_c2_and2_0 A net2173
+eco_connect spare_r16_c2_and2_0 A {u_axis_in._0280_}
 eco_connect spare_r16_c2_and2_0 B hold_next
 eco_connect spare_r16_c2_and2_0 Y hold_d
 
@@ -74,11 +82,14 @@ eco_connect {u_regs._4756_} A hold_not_refused
 
 # Read back HOLD on bit 0
 # In a read the store strobe is low, so hold_next carries HOLD.
+eco_net hold_read_n
+eco_connect spare_r17_c3_nand2_0 A {u_regs._0870_}
+eco_connect spare_r17_c3_nand2_0 B hold_select
+eco_connect spare_r17_c3_nand2_0 Y hold_read_n
 eco_net hold_read
-eco_connect spare_r16_c2_and3_0 A net333
-eco_connect spare_r16_c2_and3_0 B {u_regs._0870_}
-eco_connect spare_r16_c2_and3_0 C hold_select
-eco_connect spare_r16_c2_and3_0 Y hold_read
+eco_connect spare_r17_c3_nor2_0 A {u_regs._0871_}
+eco_connect spare_r17_c3_nor2_0 B hold_read_n
+eco_connect spare_r17_c3_nor2_0 Y hold_read
 eco_net hold_read_data_0
 eco_connect spare_r17_c2_ao21_0 A1 hold_read
 eco_connect spare_r17_c2_ao21_0 A2 hold_next
@@ -112,11 +123,14 @@ eco_connect spare_r14_c2_buf_1 A held_2
 eco_connect spare_r14_c2_buf_1 Y held_north
 
 # Read back HELD on STATUS bit 2
+eco_net status_read_n
+eco_connect spare_r17_c3_nand2_1 A {u_regs._0870_}
+eco_connect spare_r17_c3_nand2_1 B {u_regs._0894_}
+eco_connect spare_r17_c3_nand2_1 Y status_read_n
 eco_net status_read
-eco_connect spare_r16_c2_nor3_0 A {u_regs._0896_}
-eco_connect spare_r16_c2_nor3_0 B {u_regs._0907_}
-eco_connect spare_r16_c2_nor3_0 C {u_regs._1695_}
-eco_connect spare_r16_c2_nor3_0 Y status_read
+eco_connect spare_r17_c3_nor2_1 A {u_regs._0871_}
+eco_connect spare_r17_c3_nor2_1 B status_read_n
+eco_connect spare_r17_c3_nor2_1 Y status_read
 eco_net held_read_data_2
 eco_connect spare_r17_c3_ao21_0 A1 status_read
 eco_connect spare_r17_c3_ao21_0 A2 held_north
