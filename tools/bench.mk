@@ -89,3 +89,83 @@ eco-bench-release: $(ECO_BENCH_SRC)/patched
 	  fi; \
 	done; \
 	echo "eco-bench-release: passed, the released RTL fails each new case"
+
+# Testbench of the tile hold
+# The patched sources come from the main Makefile's tile-hold-sources target,
+# and release 1.4's RTL from its eco-sources target.
+TILE_HOLD_BENCH_SRC = build/eco/tile_hold/src
+TILE_HOLD_BENCH_DESIGN = designs/bael_npu_tile_hold.json
+TILE_HOLD_RELEASE_DESIGN = designs/bael_npu_symmetric_saturation.json
+TILE_HOLD_BENCH_4STATE_DIR ?= build/eco/tile_hold/bench-4state
+TILE_HOLD_BENCH_RELEASE_DIR ?= build/eco/tile_hold/bench-release
+
+# The bench's own failures of a hold case, by kind
+TILE_HOLD_FAILURES = 'refused:HOLD (write of [0-9a-f]+|read) refused' \
+  'output:output beat [0-9]+ while held' \
+  'input:input beat [0-9]+ taken past the full buffers' \
+  'held:HELD (reads|still clear)'
+
+.PHONY: tile-hold-bench-4state tile-hold-bench-release
+
+# Every plusargs entry of the tile hold's design file on the patched sources
+tile-hold-bench-4state: $(TILE_HOLD_BENCH_SRC)/patched
+	@mkdir -p $(TILE_HOLD_BENCH_4STATE_DIR)
+	@python3 -c 'import json; d = json.load(open("$(TILE_HOLD_BENCH_DESIGN)")); print("\n".join(d["bench"]["files"] + d["files"]))' > $(TILE_HOLD_BENCH_4STATE_DIR)/files.f
+	@printf '%s\n' $(BENCH_MODELS) >> $(TILE_HOLD_BENCH_4STATE_DIR)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("$(TILE_HOLD_BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(TILE_HOLD_BENCH_4STATE_DIR)/runs.txt
+	@failed=0; \
+	while read -r run; do \
+	  name=$$(echo "$$run" | sed 's|+cases=[^ ]*/|+cases=|' | tr -d '+' | tr ' ' '_'); \
+	  log=$(TILE_HOLD_BENCH_4STATE_DIR)/$$name.log; \
+	  if $(SIMULATOR) -f $(TILE_HOLD_BENCH_4STATE_DIR)/files.f --top bael_npu_tb --timescale 1ns/1ps -I$(TILE_HOLD_BENCH_SRC)/tb \
+	       --threads $(BENCH_THREADS) --build-threads $(BENCH_BUILD_THREADS) \
+	       $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
+	    echo "tile-hold-bench-4state: $$name passed $$(grep -m 1 '^FIGURE' $$log)"; \
+	  else \
+	    echo "tile-hold-bench-4state: $$name FAILED, see $$log"; failed=1; \
+	  fi; \
+	done < $(TILE_HOLD_BENCH_4STATE_DIR)/runs.txt; \
+	exit $$failed
+
+# The patched bench's hold cases on release 1.4's RTL, which has no HOLD
+# register. Each case runs alone with its seed from the design file and goes
+# on past its first failure. The target passes only when every case fails,
+# and fails by at least one of the bench's own hold failures.
+tile-hold-bench-release: $(TILE_HOLD_BENCH_SRC)/patched $(ECO_BENCH_SRC)/patched
+	@mkdir -p $(TILE_HOLD_BENCH_RELEASE_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("$(TILE_HOLD_RELEASE_DESIGN)"))["files"]))' > $(TILE_HOLD_BENCH_RELEASE_DIR)/files.f
+	@printf '%s\n' $(TILE_HOLD_BENCH_SRC)/tb/bael_npu_tb.sv $(BENCH_MODELS) >> $(TILE_HOLD_BENCH_RELEASE_DIR)/files.f
+	@python3 -c 'import json, shlex; \
+	  runs = [dict(word[1:].split("=", 1) for word in shlex.split(run)) \
+	          for run in json.load(open("$(TILE_HOLD_BENCH_DESIGN)"))["bench"]["plusargs"]]; \
+	  print("\n".join(" ".join([test, seed, run["cases"]]) for run in runs \
+	    for test, seed in zip(run["test"].split(","), run["seed"].split(",")) if test.startswith("hold_")))' \
+	  > $(TILE_HOLD_BENCH_RELEASE_DIR)/cases.txt
+	@echo "tile-hold-bench-release: $$(wc -l < $(TILE_HOLD_BENCH_RELEASE_DIR)/cases.txt) hold cases of the patched bench on release 1.4's RTL"
+	@failed=0; \
+	while read -r test seed cases; do \
+	  log=$(TILE_HOLD_BENCH_RELEASE_DIR)/$$test.log; \
+	  status=0; \
+	  $(SIMULATOR) -f $(TILE_HOLD_BENCH_RELEASE_DIR)/files.f --top bael_npu_tb --timescale 1ns/1ps -I$(TILE_HOLD_BENCH_SRC)/tb \
+	    --threads $(BENCH_THREADS) --build-threads $(BENCH_BUILD_THREADS) \
+	    +test=$$test +seed=$$seed +cases=$$cases +keep_going +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || status=$$?; \
+	  kinds=""; \
+	  for entry in $(TILE_HOLD_FAILURES); do \
+	    count=$$(grep -c -E "^BENCH FAIL $$test: $${entry#*:}" $$log || true); \
+	    if [ "$$count" -gt 0 ]; then \
+	      kinds="$$kinds $${entry%%:*} ($$count)"; \
+	      grep -m 1 -E "^BENCH FAIL $$test: $${entry#*:}" $$log | sed "s/^/tile-hold-bench-release: $$test: first $${entry%%:*}: /"; \
+	    fi; \
+	  done; \
+	  if grep -q '^BENCH PASS' $$log || ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "tile-hold-bench-release: $$test FAILED, it passed on release 1.4 (exit status $$status, log $$log)"; failed=1; \
+	  elif [ -z "$$kinds" ]; then \
+	    echo "tile-hold-bench-release: $$test FAILED, no hold failure among its failures (log $$log)"; failed=1; \
+	  else \
+	    echo "tile-hold-bench-release: $$test failed as it must, by:$$kinds"; \
+	  fi; \
+	done < $(TILE_HOLD_BENCH_RELEASE_DIR)/cases.txt; \
+	if [ $$failed -eq 0 ]; then \
+	  echo "tile-hold-bench-release: passed, release 1.4 fails every hold case"; \
+	fi; \
+	exit $$failed
