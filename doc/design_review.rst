@@ -424,3 +424,59 @@ layout of release 1.4. The covering runs are those of the run record
      - The control case's bit is in the core domain, loaded from the held
        write data under the existing synchronized request.
      - The plan's control case, and the next change's crossings check
+
+Review of the tile hold
+-----------------------
+
+The plan of the tile hold (the specification's section Tile hold) has four
+findings against its first form, a ``HOLD`` bit in ``CTRL`` made by release
+1.1's derivation of a change list from the resynthesized netlist. They were
+worked from the patched RTL, release 1.4's finished netlist and the bench's
+port checks, and fixed before the first layout of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Release 1.1's derivation stops on a register that release 1.4 lacks
+       and on clock-gate enables that the new synthesis changes, and would
+       copy the whole fan-out of the scheduler's ``start``, whose nets all
+       change and run several adder levels deep, where the other core logic
+       carries one spare level.
+     - High
+     - The change list is a net edit of release 1.4's finished netlist on
+       26 spare cells: the decode, the strobes, the flop's hold and reset
+       gates, the read-back, ``HELD`` and one gate on the ``run`` term of
+       the tile start, with six spare buffers along the channel.
+     - The frozen goals and equivalence of release 1.5
+   * - T2
+     - As ``CTRL[1]``, a driver's stop (``CTRL`` = 0x0) followed by the
+       power manager's read-modify-write (0x3) sets ``RUN`` again and gets
+       the driver's configuration writes refused, and a driver's restart
+       (0x1) clears a hold.
+     - Medium
+     - ``HOLD`` is a register of its own at 0x018, writable while ``BUSY``
+       is set.
+     - The bench's ``hold_registers`` and ``hold_stop`` cases
+   * - T3
+     - A hold moves beats, not their values, so the hold cases give the
+       model's output on release 1.4 too, and a run that must fail there
+       either fails CI or proves nothing.
+     - Medium
+     - The bench fails a hold case on its own port checks (an output beat
+       of a later tile while held, an input beat past the full buffers and
+       the two ahead, a wrong ``HELD``, a refused ``HOLD`` access). The
+       sustained workload is not a must-fail case.
+     - ``tile-hold-bench-release`` in CI
+   * - T4
+     - ``BUSY`` and ``FRAME`` stay set while held, so the power manager
+       cannot see the pause take effect.
+     - Low
+     - ``STATUS[2]`` is ``HELD``.
+     - The bench's hold cases

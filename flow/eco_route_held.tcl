@@ -70,8 +70,94 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source [file join $::env(FLOW_HOOKS) eco_route_held.tcl]
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -congestion_report_file $reports/held_route_congestion.rpt
-detailed_route -output_drc $reports/held_route_drc.rpt -verbose 1
-puts "eco: [detailed_route_num_drvs] router markers"
+
+# Clock wires on the routing layers, by layer
+set clock_boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach special [$net getSWires] {
+    foreach box [$special getWires] {
+      if {![$box isVia]} {
+        dict lappend clock_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Changed wires that run on the track beside a clock wire
+# Such a wire adds coupling to the clock net and moves its registers' clock,
+# and release 1.4's port skew has under 1 ps to spare.
+proc clock_neighbours {} {
+  set found {}
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach name [dict keys $::changed] {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {![dict exists $::clock_boxes [$layer getName]]} {
+        continue
+      }
+      set pitch [$layer getPitch]
+      set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+      foreach box [dict get $::clock_boxes [$layer getName]] {
+        lassign $box cx1 cy1 cx2 cy2
+        if {$horizontal} {
+          set gap [expr {max($cy1 - $y2, $y1 - $cy2)}]
+          set run [expr {min($x2, $cx2) - max($x1, $cx1)}]
+        } else {
+          set gap [expr {max($cx1 - $x2, $x1 - $cx2)}]
+          set run [expr {min($y2, $cy2) - max($y1, $cy1)}]
+        }
+        if {$gap >= 0 && $gap < $pitch && $run > 0} {
+          lappend found [list $name [$layer getName] $x1 $y1 $x2 $y2 $run]
+          break
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Route, and route again with each such wire's track blocked
+# The blockages exist only in this session, on tracks that the changed
+# wires held, so they overlap no held wire.
+set round 0
+while 1 {
+  incr round
+  global_route -congestion_report_file $reports/held_route_congestion.rpt
+  detailed_route -output_drc $reports/held_route_drc.rpt -verbose 1
+  puts "eco: round $round, [detailed_route_num_drvs] router markers"
+  set neighbours [clock_neighbours]
+  set length 0
+  foreach item $neighbours {
+    incr length [lindex $item end]
+  }
+  puts [format "eco: round %d, %d changed wires beside clock wires, %.1f um" $round [llength $neighbours] \
+    [expr {$length / double([$block getDbUnitsPerMicron])}]]
+  if {[llength $neighbours] == 0 || $round == 4} {
+    break
+  }
+  foreach item $neighbours {
+    lassign $item name layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [[$block getTech] findLayer $layer] $x1 $y1 $x2 $y2
+  }
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 
 write_def [flow_env FLOW_OUT]

@@ -114,9 +114,9 @@ layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only change on release 1.4's spare cells: every cell, tap and fill cell keeps its place, and the wires and vias above M7 stay"
 
 # ECO goals, from the change list before the first full run
-# The change list connects 27 spare cells and changes the pins of 51 nets.
-# Those nets are routed again while every other wire is held, so the router
-# touches no other net.
+# The change list connects 26 spare cells, moves one input pin of four other
+# cells and changes the pins of 52 nets. Those nets are routed again while
+# every other wire is held, so the router touches no other net.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -135,4 +135,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 51
+max = 52
