@@ -854,3 +854,19 @@ tile-hold-masks: tile-hold-views spare-cells-views
 	@mkdir -p $(TILE_HOLD_DIR)/checks
 	python3 scripts/gds_layer_diff.py --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --threads 2 \
 	  --out $(TILE_HOLD_DIR)/checks/masks.txt build/$(SPARE_CELLS_NAME)/views/$(TOP).gds $(TILE_HOLD_DIR)/views/$(TOP).gds
+
+# The change's paths against release 1.4's classes: release 1.4 and the
+# finished change on extracted wires, the edited layout on placement estimates
+TILE_HOLD_PLAN = NETLIST=$(spare-cells_NETLIST) SDC=$(FLOW_SDC) LANES=$(LANES) THREADS=$(CHECK_THREADS) \
+  LAYOUT_SETTINGS=$(SPARE_CELLS_SETTINGS) $(CHECK_PNR) scripts/eco_path_plan.tcl
+
+.PHONY: tile-hold-plan
+tile-hold-plan: $(TILE_HOLD_DIR)/10_net_edit.odb $(TILE_HOLD_FINAL).odb
+	@mkdir -p $(TILE_HOLD_DIR)/plan
+	FLOW_IN=$(TILE_HOLD_START).odb SPEF=$(TILE_HOLD_START).spef FLOW_OUT=$(TILE_HOLD_DIR)/plan/release_1_4 \
+	  REPORT=$(TILE_HOLD_DIR)/plan/release_1_4.txt $(TILE_HOLD_PLAN) > $(TILE_HOLD_DIR)/plan/release_1_4.log 2>&1
+	FLOW_IN=$(TILE_HOLD_DIR)/10_net_edit.odb FLOW_OUT=$(TILE_HOLD_DIR)/plan/edit \
+	  REPORT=$(TILE_HOLD_DIR)/plan/edit.txt $(TILE_HOLD_PLAN) > $(TILE_HOLD_DIR)/plan/edit.log 2>&1
+	FLOW_IN=$(TILE_HOLD_FINAL).odb SPEF=$(TILE_HOLD_FINAL).spef FLOW_OUT=$(TILE_HOLD_DIR)/plan/final \
+	  REPORT=$(TILE_HOLD_DIR)/plan/final.txt $(TILE_HOLD_PLAN) > $(TILE_HOLD_DIR)/plan/final.log 2>&1
+	cat $(TILE_HOLD_DIR)/plan/release_1_4.txt $(TILE_HOLD_DIR)/plan/edit.txt $(TILE_HOLD_DIR)/plan/final.txt

@@ -71,24 +71,31 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Clock wires on the routing layers, by layer
+# Clock wires on M4 to M7, by layer
+# Below M4 the wires are short pin connections, whose coupling is small and
+# whose tracks the pins need.
 set clock_boxes {}
+set clock_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
+  incr clock_nets
   foreach special [$net getSWires] {
     foreach box [$special getWires] {
-      if {![$box isVia]} {
-        dict lappend clock_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] >= 4} {
+        dict lappend clock_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
       }
     }
   }
 }
+puts "eco: $clock_nets clock nets"
 
-# Changed wires that run on the track beside a clock wire
-# Such a wire adds coupling to the clock net and moves its registers' clock,
-# and release 1.4's port skew has under 1 ps to spare.
+# Changed wires that run within two tracks of a clock wire
+# Such a wire adds coupling to the clock net and moves its registers' clock:
+# beside the root trunk, whose rule doubles its spacing, one wire moved
+# every register by 1.6 ps, and release 1.4's port skew has under 1 ps to
+# spare.
 proc clock_neighbours {} {
   set found {}
   set shape [odb::dbShape]
@@ -111,7 +118,7 @@ proc clock_neighbours {} {
       set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
       lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
       foreach box [dict get $::clock_boxes [$layer getName]] {
-        lassign $box cx1 cy1 cx2 cy2
+        lassign $box cx1 cy1 cx2 cy2 clock
         if {$horizontal} {
           set gap [expr {max($cy1 - $y2, $y1 - $cy2)}]
           set run [expr {min($x2, $cx2) - max($x1, $cx1)}]
@@ -119,8 +126,8 @@ proc clock_neighbours {} {
           set gap [expr {max($cx1 - $x2, $x1 - $cx2)}]
           set run [expr {min($y2, $cy2) - max($y1, $cy1)}]
         }
-        if {$gap >= 0 && $gap < $pitch && $run > 0} {
-          lappend found [list $name [$layer getName] $x1 $y1 $x2 $y2 $run]
+        if {$gap >= 0 && $gap < 2 * $pitch && $run >= $pitch * 8} {
+          lappend found [list $name [$layer getName] $x1 $y1 $x2 $y2 $clock $run]
           break
         }
       }
@@ -129,7 +136,7 @@ proc clock_neighbours {} {
   return $found
 }
 
-# Route, and route again with each such wire's track blocked
+# Route, and route again with each such wire's track blocked, up to eight rounds
 # The blockages exist only in this session, on tracks that the changed
 # wires held, so they overlap no held wire.
 set round 0
@@ -145,7 +152,11 @@ while 1 {
   }
   puts [format "eco: round %d, %d changed wires beside clock wires, %.1f um" $round [llength $neighbours] \
     [expr {$length / double([$block getDbUnitsPerMicron])}]]
-  if {[llength $neighbours] == 0 || $round == 4} {
+  if {[llength $neighbours] == 0 || $round == 8} {
+    foreach item $neighbours {
+      lassign $item name layer x1 y1 x2 y2 clock run
+      puts [format "eco: %s on %s beside %s for %.2f um" $name $layer $clock [expr {$run / double([$block getDbUnitsPerMicron])}]]
+    }
     break
   }
   foreach item $neighbours {
