@@ -870,3 +870,11 @@ tile-hold-plan: $(TILE_HOLD_DIR)/10_net_edit.odb $(TILE_HOLD_FINAL).odb
 	FLOW_IN=$(TILE_HOLD_FINAL).odb SPEF=$(TILE_HOLD_FINAL).spef FLOW_OUT=$(TILE_HOLD_DIR)/plan/final \
 	  REPORT=$(TILE_HOLD_DIR)/plan/final.txt $(TILE_HOLD_PLAN) > $(TILE_HOLD_DIR)/plan/final.log 2>&1
 	cat $(TILE_HOLD_DIR)/plan/release_1_4.txt $(TILE_HOLD_DIR)/plan/edit.txt $(TILE_HOLD_DIR)/plan/final.txt
+
+# Picture of release 1.5, with the groups whose spares the change uses
+.PHONY: tile-hold-picture
+tile-hold-picture: $(TILE_HOLD_FINAL).odb $(spare-cells_PLACED).odb scripts/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(TILE_HOLD_FINAL).def \
+	  PICTURE_REGIONS_DEF=$(spare-cells_PLACED).def PICTURE_WIDTH=156 PICTURE_USED=$(TILE_HOLD_DIR)/10_net_edit.cells \
+	  PICTURE_OUT=$(TILE_HOLD_DIR)/layout.png klayout -z -nc -rx -r scripts/floorplan_picture.py
+	cp $(TILE_HOLD_DIR)/layout.png runs/tile_hold_layout.png

@@ -17,6 +17,7 @@ UNIT_COLORS = {
 MACRO_COLOR = 0x3d4a5c
 PIN_COLOR = 0xa02020
 SPARE_COLOR = 0x000000
+USED_SPARE_COLOR = 0xff00ff
 OUTLINE_COLOR = 0x303030
 FONT_PIXELS = 10
 MARGIN = 6
@@ -95,6 +96,8 @@ die_height = die[3] - die[1]
 macros = []
 cells = []
 spare_groups = {}
+used_groups = set()
+used_cells = set(open(os.environ["PICTURE_USED"]).read().split()) if os.environ.get("PICTURE_USED") else set()
 for words in statements(layout, "COMPONENTS"):
     name, master = words[1], words[2]
     if master not in masters or masters[master]["size"] is None:
@@ -118,6 +121,8 @@ for words in statements(layout, "COMPONENTS"):
         old_box = spare_groups.get(group, box)
         spare_groups[group] = (min(old_box[0], box[0]), min(old_box[1], box[1]),
                                max(old_box[2], box[2]), max(old_box[3], box[3]))
+        if name in used_cells:
+            used_groups.add(group)
     elif not kind.startswith(("CORE SPACER", "CORE WELLTAP", "ENDCAP")):
         cells.append((top_instance(name), box))
 
@@ -153,7 +158,7 @@ width_px = int(os.environ["PICTURE_WIDTH"])
 scale = (width_px - 2 * MARGIN) / die_width
 die_px_width = round(die_width * scale)
 die_px_height = round(die_height * scale)
-entries = UNITS + [OTHER, "region", "pins"] + (["spares"] if spare_groups else [])
+entries = UNITS + [OTHER, "region", "pins"] + (["spares"] if spare_groups else []) + (["used spares"] if used_groups else [])
 legend_rows = math.ceil(len(entries) / 2)
 height_px = MARGIN + die_px_height + MARGIN + legend_rows * LEGEND_ROW + MARGIN // 2
 
@@ -253,9 +258,10 @@ for name, box in regions:
 # square of three pixels on its centre.
 for group, box in spare_groups.items():
     column, row = to_pixels((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-    painter.fillRect(pya.QRectF(round(column) - 1, round(row) - 1, 3, 3), color(SPARE_COLOR))
+    painter.fillRect(pya.QRectF(round(column) - 1, round(row) - 1, 3, 3),
+                     color(USED_SPARE_COLOR if group in used_groups else SPARE_COLOR))
 if spare_groups:
-    print(f"picture: {len(spare_groups)} spare-cell groups")
+    print(f"picture: {len(spare_groups)} spare-cell groups, {len(used_groups)} of them used")
 
 # Outline the die
 painter.setPen(color(OUTLINE_COLOR))
@@ -283,6 +289,8 @@ for index, entry in enumerate(entries):
         painter.drawRect(pya.QRectF(left + 0.5, top + 2.5, 7, 7))
     elif entry == "spares":
         painter.fillRect(pya.QRectF(left + 2, top + 4, 3, 3), color(SPARE_COLOR))
+    elif entry == "used spares":
+        painter.fillRect(pya.QRectF(left + 2, top + 4, 3, 3), color(USED_SPARE_COLOR))
     elif entry == "pins":
         painter.setPen(color(PIN_COLOR))
         for offset in (1.5, 3.5, 6.5):
