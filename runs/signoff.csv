@@ -71,3 +71,18 @@ bael_npu_symmetric_saturation,setup_slack_ns,0.0639
 bael_npu_symmetric_saturation,synth_cells,43970
 bael_npu_symmetric_saturation,timed_endpoints,48029
 bael_npu_symmetric_saturation,wire_length_um,548066
+bael_npu_tile_hold,bench_tile_cycles,9216
+bael_npu_tile_hold,cell_area_um2,8225.13
+bael_npu_tile_hold,cell_power_mw,18.7371
+bael_npu_tile_hold,core_area_um2,32943.6
+bael_npu_tile_hold,die_area_um2,34865.3
+bael_npu_tile_hold,excepted_endpoints,2690
+bael_npu_tile_hold,exceptions,12
+bael_npu_tile_hold,hold_slack_ns,0.010679
+bael_npu_tile_hold,max_delays_ns,5.889
+bael_npu_tile_hold,period_ns,0.889
+bael_npu_tile_hold,power_mw,70.4395
+bael_npu_tile_hold,setup_slack_ns,0.019805
+bael_npu_tile_hold,synth_cells,41034
+bael_npu_tile_hold,timed_endpoints,48387
+bael_npu_tile_hold,wire_length_um,512919
