@@ -388,3 +388,37 @@ the plan and the run record and judge nothing; both fail when a file, a
 cell or a figure is missing. ``scripts/drc_markers.py`` attributes the
 stock DRC markers of a sign-off run to the cells under them in the same
 way.
+
+Tile hold
+---------
+
+``make tile-hold-checks`` runs every check above on release 1.5's finished
+layout as for release 1.4. The spare-cell check has a second form for a
+metal-only change (``make tile-hold-spare-check``): given release 1.4's
+finished DEF, the change's DEF and the change list, it holds that every
+spare the change list does not name has exactly its release 1.4
+connections, place and orientation, that every spare it names is connected
+as the list says on every pin the list names and as in release 1.4 on the
+rest, and that the other cells' pins that the list names are on the listed
+nets. It reads the change list as two commands only (``eco_net`` and
+``eco_connect``), and fails on any other line, on a name that the DEF lacks
+and on a file it cannot read. On release 1.5 it passed with 26 spares used
+in 10 groups, 4 pins of other cells and 1,908 unused spares unchanged.
+``make tile-hold-spare-check-self-test`` runs it on two damaged copies:
+one with a used spare's input put back on its tie net, which failed on the
+used spares, and one with an unused spare's input moved onto a signal net,
+which failed on the unused spares.
+
+``scripts/gds_layer_diff.py`` (``make tile-hold-masks``) lists the GDS
+layers whose shapes differ between release 1.4's GDS and release 1.5's,
+which are the masks that the change makes again. It compares each layer of
+the flattened top by XOR in 20 um tiles, unless the top's own shapes on it,
+the placements of every cell that reaches it and those cells' contents are
+equal, in which case the layer is equal. Text labels are shown but not
+counted. It fails when a file is missing or unreadable. Its self-test
+compares a GDS with itself (no layer changed) and with a copy that has one
+0.2 um box added on M4 (exactly M4 changed).
+
+``scripts/eco_path_plan.tcl`` (``make tile-hold-plan``) times the change's
+paths and their classes in release 1.4, on the edited layout with placement
+estimates and on the finished one, and judges nothing.

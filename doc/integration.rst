@@ -219,6 +219,56 @@ The spare cells add no function: every spare input is tied to its group's
 TIELO net, apart from the clock and scan pins, and every output is open
 but the flops' scan outputs. The test modes and the ports do not change.
 
+Release 1.5 views
+~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.4 with the tile hold (see *Bael-NPU interface*,
+sections Registers and Tile hold), made in metal alone on release 1.4's
+spare cells. ``make tile-hold-views`` writes its views into
+``build/eco/tile_hold/views/`` with the same names.
+
+.. list-table:: Release 1.5 views against release 1.4
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Release 1.5
+   * - ``bael_npu.lef``
+     - Equal to release 1.0's, byte for byte. ``make tile-hold-views``
+       fails if it is not.
+   * - ``bael_npu.gds``
+     - Changed on M2 to M7 and V1 to V6 only. Every cell, tap and fill cell
+       is where release 1.4 put it, and M1, M8, M9 and V7 to V9 equal
+       release 1.4's (``make tile-hold-masks``).
+   * - ``bael_npu.v``, ``bael_npu_lvs.v``
+     - Changed connections of 26 spare cells and of one input of four
+       other cells, with 21 new nets (``hold_*``, ``held*``,
+       ``status_read*``, ``run_start``). No instance is added, removed or
+       renamed, and the spares keep their names.
+   * - ``bael_npu.spef``
+     - Changed for the 52 nets whose pins changed, which are routed again.
+       Every other net keeps release 1.4's wiring.
+   * - ``bael_npu_ss.lib``, ``bael_npu_ff.lib``, ``bael_npu_tt.lib``,
+       ``bael_npu_func_*.sdc``, ``bael_npu_shift_*.sdc``
+     - Changed with the new routing. Every port class of sign-off's timing
+       moved by 0.8 ps or less against release 1.4 (the run record *Tile
+       hold*, section Classes).
+
+The masks that a change of release 1.4 into release 1.5 makes again are
+M2, M3, M4, M5, M6 and M7 and the vias V1, V2, V3, V4, V5 and V6. The base
+layers (well, fin, gate, active, the contacts and M1), the threshold
+implants, V7, M8, V8, M9 and V9 do not change.
+
+After the change, 1,908 of release 1.4's 1,934 spare cells are left, among
+them 88 flops and every clock gate. The change took 9 BUFx2, 3 NOR3, 2 each
+of AND2, OR3, AO21, NAND2 and NOR2, and one each of NAND3, AOI22, OR2 and
+SDFH, from the groups ``spare_r06_c2``, ``spare_r08_c2``, ``spare_r09_c2``,
+``spare_r11_c2``, ``spare_r12_c2``, ``spare_r14_c2``, ``spare_r15_c2``,
+``spare_r16_c2``, ``spare_r17_c2`` and ``spare_r17_c3``. Of the 15 datapath
+groups, ``spare_r16_c2`` has given its AND2, OR2 and both OR3, and the others
+are whole. The spare flop that holds ``HOLD`` (``spare_r06_c2_sdfh_0``)
+stays on its scan chain.
+
 How a metal-only change uses the spares
 ---------------------------------------
 

@@ -2088,3 +2088,33 @@ The model leaves out the following:
 
 Layout
 ~~~~~~
+
+The change is made in metal alone on release 1.4's spare cells, as a net
+edit of release 1.4's finished netlist (``eco/tile_hold/changes.tcl``).
+The patched RTL is synthesized again only as the reference for
+equivalence. Release 1.1's derivation from that netlist cannot serve: it
+stops on the new register and on clock-gate enables that the new synthesis
+changes, and it would copy the whole fan-out of the scheduler's ``start``,
+several adder levels deep.
+
+The registers sit at the north end of the strip and the scheduler south of
+the MAC array, 165 um apart, and the tile start has the least room of the
+new paths. The ``HOLD`` flop is therefore the spare flop of
+``spare_r06_c2`` beside the scheduler, where one AND2 of the same group cuts
+the ``run`` term of the tile start and one NOR3 forms ``HELD`` from the
+scheduler's own flags. The decode of 0x018, the store and read strobes,
+the next value with the core reset, the mapped address and the two
+read-back gates use the groups ``spare_r15_c2``, ``spare_r16_c2``,
+``spare_r17_c2`` and ``spare_r17_c3`` beside the registers. Three wires
+cross the channel, each with three spare buffers of column 2: the next
+value south, and ``HOLD`` and ``HELD`` north. The strobes take ``pending``,
+``write_q`` and the reset from short nets, so that the wide nets of the
+register block keep their wiring.
+
+Only the changed nets are routed again, on M2 to M7, with every other wire
+held, so M8, M9, the vias above M7 and the fill do not change. A changed
+wire that runs within two tracks of a clock wire on M4 to M7 is moved,
+because one such wire beside the root trunk moved every register's clock
+by 1.6 ps. Every fix of setup and hold is a choice of spares, wire layers
+or spare buffers. The change's paths against release 1.4's classes, the
+runs and the sign-off are in the run record *Tile hold*.

@@ -351,6 +351,79 @@ every chain, the spare flops included, through the finished layout, and the
 spare-cell check traces each spare flop's chain from its scan input to its
 scan output.
 
+Release 1.5 testbench
+---------------------
+
+Release 1.5's testbench is release 1.1's with the tile hold's patch
+(``eco/tile_hold/tb.patch``), on the patched sources that ``make
+tile-hold-sources`` writes. Sign-off's design check takes at most twelve
+bench runs, which release 1.1 already has, so a run can name several tests
+(``+test=registers,hold_registers +seed=4,13``). They run in order, and
+each later test starts from both resets with its own seed. Each hold test
+joins an existing run, whose first test runs as before.
+
+.. list-table:: Hold tests
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - What it judges
+   * - ``hold_registers``
+     - Reset value and read-back of ``HOLD``, ``HELD`` at 1 when idle, only
+       bit 0 stored, ``HELD`` not writable, no effect on the neighbouring
+       registers, 0x418 and 0x019 refused, ``HOLD`` written and read while
+       ``BUSY`` is set while the other registers stay locked, and ``HOLD``
+       kept through a stop.
+   * - ``hold_frame``
+     - A hold in layer 2 of one tile or layer 1 of the next. ``HELD`` reads
+       0 while that tile runs and while its last pixels leave with its
+       write-back due, then 1 with the tile delivered. For twice a tile's
+       computing time no output leaves and the input stops at exactly the
+       full buffers and the two beats ahead, with ``s_axis_tready`` low.
+       After the release the frame equals the model.
+   * - ``hold_stop``
+     - Clearing ``RUN`` while held clears ``BUSY``, keeps ``HOLD`` and lets
+       no later tile out. Setting ``RUN`` with ``HOLD`` set fills the
+       buffers and starts no tile.
+   * - ``hold_reset``
+     - An APB reset leaves ``HOLD`` set, idle or with a held frame. A core
+       reset clears it.
+   * - ``hold_sweep``
+     - The write that sets ``HOLD`` swept from four cycles before to four
+       cycles after a tile's start edge, over the nine tiles of ``mixed``.
+       A store before the start edge holds that tile, and one at or after
+       it lets the tile run, as *Bael-NPU interface*, section Where
+       requests meet, states. The bench plans both edges, checks that it
+       hit them, and judges each point by ``HELD`` and the output.
+
+A hold moves beats and not their values, so each hold test fails on the
+bench's own port checks: an output beat of a later tile while held, an
+input beat past the full buffers and the two ahead, a wrong ``HELD``, or a
+refused access to ``HOLD``. ``make tile-hold-bench-release`` runs the five
+hold tests on release 1.4's RTL in the four-state simulator and passes only
+when each fails by at least one of those checks. In CI it did: for example
+``hold_frame`` failed by a refused ``HOLD`` write, an output beat 769 while
+held (768 allowed), an input beat past the buffers and ``HELD`` still clear
+18,432 cycles after the hold. The sustained workload with ``HOLD`` clear
+passes on release 1.4's RTL at 9,216 cycles a tile and is not a must-fail
+case.
+
+In release 1.5's sign-off run (commit 6bbbf12) the bench, coverage,
+mutants and gate simulation items passed: 9,216 cycles a tile, 100% of
+lines and 99.1% of branches, 29 of 30 mutants and 20 of 20 in control
+logic. The sign-off draw placed no mutant in the new logic. Thirteen
+mutants placed there by hand and run through the five hold tests were all
+killed but one: taking ``!layer1_pending`` out of ``HELD`` changes no
+output, because the flag is set only from the end of layer 1 until its
+write-back ends, about 67 cycles, while ``tile_valid`` stays set through
+layer 2. The assertion in the scheduler that every write-back is covered
+by its layer's pending flag, on which ``HELD`` rests, fired in no run.
+
+Sign-off's equivalence check proves the finished netlist of release 1.5
+equal to the patched RTL's synthesis with scan enable held at 0. The scan
+shift check flushes every chain through the finished layout, the ``HOLD``
+flop's chain included.
+
 Review findings
 ---------------
 

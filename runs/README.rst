@@ -280,6 +280,32 @@ this file.
      - 0
      - 0
      - 8225
+   * - `eco_tile_hold <eco_tile_hold.rst>`_ run 1 (d81c347)
+     - finish (router's timer); ``HOLD`` flop by the registers, tile start
+       missed
+     - -153.9
+     - -2903.9
+     - 11.0
+     -
+     - 0
+     - 8225
+   * - `eco_tile_hold <eco_tile_hold.rst>`_ run 3 (1573414)
+     - sign-off; port skew failed by a wire beside a clock trunk
+     - 16.3
+     - 0
+     - 10.7
+     -
+     - 0
+     - 8225
+   * - `eco_tile_hold <eco_tile_hold.rst>`_ run 7 (6bbbf12)
+     - release 1.5, the tile hold on 26 spare cells, 52 nets rerouted,
+       signed off
+     - 19.8
+     - 0
+     - 10.7
+     -
+     - 0
+     - 8225
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

@@ -9,8 +9,8 @@ tile by tile, with the halo that neighbouring tiles share kept in row and
 column caches. This repository holds one hard macro, `bael_npu`, in ASAP7 at
 1.125 GHz (889 ps), with nine SRAM macros and four MAC lanes, its
 1.25 GHz grade (800 ps) in the same outline, a low-power layout of the
-same RTL at 1.125 GHz, and that layout again with spare cells for
-metal-only changes: its RTL and testbench,
+same RTL at 1.125 GHz, that layout again with spare cells for
+metal-only changes, and a metal-only change on those spares: its RTL and testbench,
 constraints by mode, the layout flow from synthesis to GDS, the sign-off
 configurations and the records of its runs.
 
@@ -76,6 +76,25 @@ with the layout and its groups in
 change finds and connects the spares in
 [doc/integration.rst](doc/integration.rst).
 
+Release 1.5 is release 1.4 with the tile hold, a functional change made in
+metal alone: a `HOLD` register at 0x018 with which the SoC's power manager
+pauses the engine between tiles, and `STATUS[2]` `HELD`, which reads 1 once
+the pause has taken effect (see [doc/interface.rst](doc/interface.rst)).
+Its RTL, testbench, model and interface changes are patches in
+`eco/tile_hold/`, applied after release 1.1's, and its layout is release
+1.4's finished layout with a net edit on 26 spare cells and one pin of four
+other cells (`eco/tile_hold/changes.tcl`). Only the 52 changed nets are
+routed again, with every other wire held, so no cell is added, removed,
+resized or moved, and the fill, M8, M9 and the vias above M7 stay. The change
+makes the masks of M2 to M7 and V1 to V6 again. It has its own build folder
+(`build/eco/tile_hold/`) and sign-off configuration
+(`signoff/bael_npu_tile_hold.toml`), with release 1.4's limits, and its
+LEF equals release 1.0's. `make tile-hold-spare-check` holds every spare to
+the change list. The runs are in
+[runs/eco_tile_hold.rst](runs/eco_tile_hold.rst), with the layout and the
+used groups in [runs/tile_hold_layout.png](runs/tile_hold_layout.png), and
+the hand-off in [doc/integration.rst](doc/integration.rst).
+
 The picture is release 1.0's layout, generated from its finished DEF by
 `scripts/floorplan_picture.py` (`make picture`, then `make record-picture`).
 It shows the macros by instance, the standard cells shaded by unit, the
@@ -97,31 +116,34 @@ from its sign-off run with `--record` at commit 1edb94d (run 24 of
 layout and `make timing-paths` on that run. The release 1.4 figures come
 from its sign-off run with `--record` at commit cb1c449 (run 7 of
 [runs/spare_cells.rst](runs/spare_cells.rst)), the spare-cell check and
-`make timing-paths` on that run.
+`make timing-paths` on that run. The release 1.5 figures come from its
+sign-off run with `--record` at commit 6bbbf12 (run 7 of
+[runs/eco_tile_hold.rst](runs/eco_tile_hold.rst)), the project's checks on
+that layout and `make timing-paths` on that run.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path | +53.4 ps, on the `s_axis_tvalid` input path | +20.3 ps, on the `m_axis_tready` input path |
-| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register | +10.6 ps, scan input of a MAC register | +10.7 ps, scan input of a fetch register |
-| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps | +614.5 ps | +601.1 ps |
-| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) | +161.0 ps and +9,272 ps, no SLVT cell on the loop | +180.8 ps and +9,292 ps, no SLVT cell on the loop |
-| Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 | -127..127 | -127..127 | -127..127 |
-| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 | 9,216 | 9,216 | 9,216 |
-| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline | the same outline, 34,865 um2 | the same outline, 34,865 um2 | the same outline, 34,865 um2 |
-| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% | 3.40% | 2.80% (1,438 of 51,412; the 1,934 spare cells hold none) |
-| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS), with the SRAM estimates scaled to 1.25 GHz | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) |
-| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed | 52.1% at the floorplan in release 1.0's outline, which its clock gates fill less (not held; the outline's 52.9% is) | as release 1.3's netlist, with the spare cells printed beside it (not held) |
-| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) | 47,309 (40,996 synthesized) | 51,412, of them 1,934 spare cells (40,996 synthesized) |
-| Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check | release 1.0's pins (LEF equal) |
-| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 |
-| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean | 0 markers beyond the 54,534 stock ones, LVS clean | 0 markers beyond the 55,982 stock ones, LVS clean |
-| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
-| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW: 21.95 mW of standard cells and 51.7 mW of macro power | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate | 70.1 mW: 18.37 mW of standard cells and 51.7 mW of macro power, as release 1.1's | 70.4 mW: 18.74 mW of standard cells and 51.7 mW of macro power |
-| Standard-cell power on the sustained workload, TT | at most 19.7 mW for release 1.3 | 21.9 mW | 21.95 mW | 24.7 mW at 1.25 GHz | 18.37 mW (clock tree 4.01, registers 10.06, clock gates 0.10, hold buffers 0.30, repair buffers 0.54, logic 3.37) | 18.74 mW (clock tree 4.11, registers 10.05, clock gates 0.09, hold buffers 0.47, repair buffers 0.54, logic 3.34, spare cells 0.14) |
-| ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 | | | |
-| ECO nets rerouted | goal of the ECO: at most 110 | | 104 | | | |
-| Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change | | | |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 1.5 |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS with 5% OCV (functional mode) | 889 ps (800 ps for release 1.2), slack at least 0 | +64.8 ps, on the `m_axis_tready` input path | +63.9 ps, on the same path | +24.9 ps at 800 ps, on the `m_axis_tready` input path | +53.4 ps, on the `s_axis_tvalid` input path | +20.3 ps, on the `m_axis_tready` input path | +19.8 ps, on the `m_axis_tready` input path |
+| Hold at FF, both modes | slack at least 0 | +9.9 ps, scan input of a requantizer register | +9.9 ps, the same path | +8.5 ps, scan input of a requantizer register | +10.6 ps, scan input of a MAC register | +10.7 ps, scan input of a fetch register | +10.7 ps, scan input of a fetch register |
+| Scan shift mode, setup at SS | 10 ns, slack at least 0 | +608.2 ps | +608.2 ps | +616.7 ps | +614.5 ps | +601.1 ps | +600.9 ps |
+| Accumulator loop at SS, functional and shift mode | slack at least 0 | +178.3 ps and +9,289 ps, no SLVT cell on the loop | +178.4 ps and +9,289 ps, no SLVT cell on the loop | +142.7 ps and +9,343 ps at 800 ps, 18 SLVT cells of 7,032 on the loop (0.3%) | +161.0 ps and +9,272 ps, no SLVT cell on the loop | +180.8 ps and +9,292 ps, no SLVT cell on the loop | +180.8 ps and +9,292 ps, no SLVT cell on the loop |
+| Saturation of every result | -127..127 from release 1.1 | -128..127 | -127..127 | -127..127 | -127..127 | -127..127 | -127..127 |
+| Tile cycles, sustained workload | at most 9,216 at four lanes | 9,216 | 9,216 | 9,216 | 9,216 | 9,216 | 9,216 with `HOLD` clear |
+| Die area | at most 34,866 um2 | 34,865 um2 (99.792 x 349.380 um, 3.501 tall to wide) | the same outline | the same outline, 34,865 um2 | the same outline, 34,865 um2 | the same outline, 34,865 um2 | the same outline, 34,865 um2 |
+| SLVT share of the cells | at most 25% | 2.51% | 2.53% | 2.06% | 3.40% | 2.80% (1,438 of 51,412; the 1,934 spare cells hold none) | 2.80%, as release 1.4 |
+| Static IR drop per rail | at most 3% | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS), with the SRAM estimates scaled to 1.25 GHz | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) | 2.14% (VDD), 2.26% (VSS) |
+| Starting utilization | 53% | 52.9% at the floorplan, 57.6% routed | 57.6% routed | 53.1% at the floorplan (outline set to release 1.0's), 57.9% routed | 52.1% at the floorplan in release 1.0's outline, which its clock gates fill less (not held; the outline's 52.9% is) | as release 1.3's netlist, with the spare cells printed beside it (not held) | release 1.4's placement (frozen) |
+| Placed cells | about 48,000, at most 96,000 | 50,108 (43,862 synthesized) | 50,141 (43,970 in the patched RTL's synthesis) | 52,154 (43,973 synthesized at 800 ps) | 47,309 (40,996 synthesized) | 51,412, of them 1,934 spare cells (40,996 synthesized) | 51,412, as release 1.4; 26 spare cells used |
+| Pins | north and south edges only | passes the floorplan check | unchanged (frozen check), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check | release 1.0's pins (LEF equal), passes the floorplan check | release 1.0's pins (LEF equal) | release 1.4's (frozen, LEF equal) |
+| Layers | signals on M1 to M7, power on M8 and M9 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7 | no signal above M7; M8, M9 and V7 to V9 unchanged (frozen) |
+| DRC and LVS | no error class beyond a stock block's | 0 markers beyond the 48,042 stock ones, LVS clean | 0 markers beyond the 48,063 stock ones, LVS clean | 0 markers beyond the 48,033 stock ones, LVS clean | 0 markers beyond the 54,534 stock ones, LVS clean | 0 markers beyond the 55,982 stock ones, LVS clean | 0 markers beyond the 56,010 stock ones, LVS clean |
+| Testbench coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches | 100% of lines, 99.1% of branches |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| Power on the sustained workload, TT | (reported) | 73.6 mW: 21.9 mW of standard cells, 31.5 mW from the macros' Liberty and 20.2 mW of the specification's macro estimate | 73.6 mW: 21.95 mW of standard cells and 51.7 mW of macro power | 82.0 mW at 1.25 GHz: 24.7 mW of standard cells, 34.9 mW from the macros' Liberty and 22.5 mW of the scaled macro estimate | 70.1 mW: 18.37 mW of standard cells and 51.7 mW of macro power, as release 1.1's | 70.4 mW: 18.74 mW of standard cells and 51.7 mW of macro power | 70.4 mW: 18.74 mW of standard cells and 51.7 mW of macro power |
+| Standard-cell power on the sustained workload, TT | at most 19.7 mW for release 1.3 | 21.9 mW | 21.95 mW | 24.7 mW at 1.25 GHz | 18.37 mW (clock tree 4.01, registers 10.06, clock gates 0.10, hold buffers 0.30, repair buffers 0.54, logic 3.37) | 18.74 mW (clock tree 4.11, registers 10.05, clock gates 0.09, hold buffers 0.47, repair buffers 0.54, logic 3.34, spare cells 0.14) | 18.737 mW |
+| ECO cells added, removed, resized, moved | goals of the ECO: at most 40, 4, 0, 0 | | 37, 4, 0, 0 | | | | 0, 0, 0, 0 (goals: at most 0 each) |
+| ECO nets rerouted | goal of the ECO: at most 110 | | 104 | | | | 52 (goal: at most 52, the changed nets) |
+| Frozen ports, pins, pin order, outline, clock tree, placement | no change | | no change | | | | no change, and no change to base layers, M8, M9 and V7 to V9 |
 
 The stream input paths set the clock, and the hold margin of each endpoint
 class at FF, before and after the input-port margin of the routed repair,
@@ -134,6 +156,26 @@ arrival, and the macros' clock pins lead the register leaves by at least
 92 ps at SS and 53 ps at FF.
 
 ## Status
+
+Release 1.5 is signed off with `--record` at commit 6bbbf12
+(`SIGNOFF PASS bael_npu_tile_hold: 29 passed`). The frozen check holds
+ports, pins, pin order, outline, clock tree, placement and base layers to
+release 1.4's finished layout, and M8, M9 and V7 to V9 unchanged. The goals
+of the change hold: no cell added, removed, resized or moved, and 52 nets
+rerouted, the changed nets alone. In OpenROAD's timer the change's paths
+keep at least +71.2 ps of setup at SS (the `HOLD` store) and +46.4 ps of
+hold at FF (`make tile-hold-plan`). Setup is
++19.8 ps and hold +10.7 ps, port skew 43.8 of 44.45 ps, and the standard
+cells take 18.737 mW. The patched bench passes at 9,216 cycles a tile with
+`HOLD` clear, and every hold case fails on release 1.4's RTL by the bench's
+own hold checks (`make tile-hold-bench-release`, in CI). Every path class
+that the change does not touch keeps release 1.4's slack within 0.8 ps in
+both modes. The change's own classes lost up to 62 ps of setup,
+because their shared decode nets were routed again (all figures in
+[runs/eco_tile_hold.rst](runs/eco_tile_hold.rst)). The sign-off mutants drew
+none in the new logic; of 13 placed there by hand, 12 were killed, and the
+one left (`!layer1_pending` taken out of `HELD`) changes no output, because
+that flag is set only while `tile_valid` is.
 
 Release 1.4 is signed off (`SIGNOFF PASS bael_npu_spare_cells: 28 passed`
 with `--record` at commit cb1c449). It carries 89 groups of 1,934 spare
@@ -268,13 +310,16 @@ The test commands, which CI runs with the other steps of `make ci`, are
 those of release 1.0, of the symmetric saturation ECO (release 1.1), whose
 patched sources `make eco-sources` writes first, and of the 1.25 GHz grade
 (release 1.2) and the low-power implementation (release 1.3), which run on
-the same sources:
+the same sources, and of the tile hold (release 1.5), whose patched sources
+`make tile-hold-sources` writes first:
 
     signoff run signoff/bael_npu.toml --only lock,design,bench
     make eco-sources
     signoff run signoff/bael_npu_symmetric_saturation.toml --only lock,design,bench
     signoff run signoff/bael_npu_1250mhz.toml --only lock,design,bench
     signoff run signoff/bael_npu_low_power.toml --only lock,design,bench
+    make tile-hold-sources
+    signoff run signoff/bael_npu_tile_hold.toml --only lock,design,bench
 
 | Target | What it builds or checks |
 |---|---|
@@ -291,13 +336,17 @@ the same sources:
 | `make low-power-views`, `make low-power-checks`, `make low-power-equiv`, `make low-power-early`, `make low-power-check-floorplan`, `make low-power-bench` | its views (its LEF must equal release 1.0's), the project's checks on its layout, its equivalence proof and early sign-off on the placed layout, its floorplan and scan targets, and its testbench runs |
 | `make spare-cells-synth`, `make spare-cells-stage`, `make spare-cells-place`, `make spare-cells-finish` | release 1.4's synthesis and layout stages with the spare-cell stage, in `build/bael_npu_spare_cells/` |
 | `make spare-cells-views`, `make spare-cells-checks`, `make spare-cells-check`, `make spare-cells-check-placed`, `make spare-cells-equiv`, `make spare-cells-early`, `make spare-cells-check-floorplan`, `make spare-cells-lock`, `make spare-cells-picture`, `make spare-case` | its views (its LEF must equal release 1.0's), the project's checks and the spare-cell check with its self-test on the finished and the placed layout, its equivalence proof and early sign-off, its floorplan and scan targets, the lock and design items, the layout picture with the groups, and the plan's mapped cases |
+| `make tile-hold-sources`, `make tile-hold-synth`, `make tile-hold-model` | release 1.5's patched sources in `build/eco/tile_hold/src/`, the patched RTL's synthesis (the reference for equivalence), and the pipeline model with the hold |
+| `make tile-hold-edit`, `make tile-hold-layout`, `make tile-hold-views`, `make tile-hold-picture` | the net edit on release 1.4's finished layout, the held routing of the changed nets and the final views, the hand-off views (the LEF must equal release 1.0's), and the layout picture with the used groups |
+| `make tile-hold-bench`, `make tile-hold-mutants`, `make tile-hold-bench-4state`, `make tile-hold-bench-release` | the patched bench and mutants in the sign-off command, the bench in the four-state simulator, and the hold cases on release 1.4's RTL, which must each fail by the bench's own hold checks |
+| `make tile-hold-checks`, `make tile-hold-spare-check`, `make tile-hold-spare-check-self-test`, `make tile-hold-masks`, `make tile-hold-plan` | the project's checks on the layout, the spare cells against the change list and the check's self-test, the GDS layers that differ from release 1.4's, and the change's paths against release 1.4's classes |
 | `make release-defs-check` | the finished DEFs of releases 1.0 to 1.3 against their recorded SHA-256 |
 | `make timing-paths` | worst paths, and setup and hold slack by class, of a sign-off run ([runs/closure_timing.rst](runs/closure_timing.rst)) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the constraints of each mode and corner, checked against the project's constraints and the model against flat timing ([runs/views_model.rst](runs/views_model.rst)) |
 | `make views-compare` | the model against flat timing alone |
 | `make bench`, `make mutants`, `make model` | testbench runs, mutant runs, the write-back models |
 | `make equiv`, `make early`, `make check-floorplan`, `make checks` | equivalence with the RTL, early sign-off, floorplan and scan targets, the project's own checks |
-| `make signoff` | everything above with the four layouts' views, the check of the released DEFs, then the full sign-off run and `make checks` on release 1.0, the same with `make eco-checks` on the ECO, with `make grade-checks` on the grade and with `make low-power-checks` on the low-power implementation |
+| `make signoff` | everything above with the six layouts' views, the check of the released DEFs of releases 1.0 to 1.4, then the full sign-off run and the project's checks of each release: `make checks` on release 1.0, `make eco-checks` on the ECO, `make grade-checks` on the grade, `make low-power-checks` on the low-power implementation, `make spare-cells-checks` on release 1.4, and `make tile-hold-checks`, the spare check against the change list with its self-test and `make tile-hold-masks` on release 1.5 |
 | `make ci` | what CI runs on every landing |
 
 Every stage redoes itself when the content of its inputs changes. Results go
