@@ -53,8 +53,8 @@
 +
 +``STATUS.HELD`` reads 1 while ``HOLD`` is set, no tile is being computed and
 +no cache write-back is due or running. Poll it to learn when the pause has
-+taken effect, which takes up to about one tile time (see Throughput) after the
-+``HOLD`` write when the output stream does not stall. Note that ``HELD`` does
++taken effect, which takes the rest of the tile in progress and its layer-2
++write-back after the ``HOLD`` store, if the output stream does not stall. ``HELD`` does
 +not wait for the output stream. Pixels of the last tile can still be in the
 +output FIFO, and they leave as ``m_axis_tready`` allows. ``BUSY`` and
 +``FRAME`` keep their meaning, so both normally stay set through a pause.
