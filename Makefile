@@ -638,7 +638,7 @@ eco-checks: $(ECO_FINAL).odb
 # Full sign-off of the releases, the ECOs and the new implementations, each with the project's own checks,
 # the spare-cell checks of releases 1.4 and 1.5, and the masks that release 1.5 makes again
 signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-power-views spare-cells-views \
-  tile-hold-views $(TILE_HOLD_NETLIST)
+  tile-hold-views tile-hold-synth
 	status=0; \
 	$(MAKE) --no-print-directory release-defs-check || status=1; \
 	signoff run $(CONFIG) --out build/signoff || status=1; \
