@@ -177,6 +177,22 @@ none in the new logic; of 13 placed there by hand, 12 were killed, and the
 one left (`!layer1_pending` taken out of `HELD`) changes no output, because
 that flag is set only while `tile_valid` is.
 
+At commit 6e6a751, `make signoff` in a clean checkout rebuilt releases 1.0
+to 1.4 to their recorded finished DEFs (release 1.4's hash is new in the
+check, which was seen failing with its last digit altered), built release
+1.5 to the same finished DEF as the working build (SHA-256 08701232…), passed
+the sign-off runs of releases 1.0 to 1.4 and the project's checks on all six
+layouts, and listed the same twelve changed masks. Release 1.5's sign-off
+run failed there: the signoff rule named the patched RTL's netlist through a
+variable that the Makefile sets later, so the patched sources and the
+reference netlist were never built. Commit 3f2f3a5 fixes the rule. In the
+same clean build at that commit, `make tile-hold-synth` and release 1.5's
+sign-off run then gave `SIGNOFF PASS bael_npu_tile_hold: 30 passed`, and
+its project checks, spare-cell check with self-test and mask list passed.
+One `make signoff` run of all six configurations at the final commit, and
+`signoff run signoff/bael_npu_tile_hold.toml --release`, have not been made,
+so release 1.5's clean sign-off is open.
+
 Release 1.4 is signed off (`SIGNOFF PASS bael_npu_spare_cells: 28 passed`
 with `--record` at commit cb1c449). It carries 89 groups of 1,934 spare
 cells, every placed cell within 19.6 um of each base function and 22.8 um
