@@ -65,7 +65,7 @@ $(SYNTH_DIR)/lanes.txt: $(foreach count,$(LANE_COUNTS),$(SYNTH_DIR)/lanes/$(coun
 # A stage is redone when its input, its script, the shared setup or its hooks change.
 # The arguments are the stage, its input, its script and further inputs, then
 # the folder, netlist, flow SDC, SDC files and settings of a new implementation.
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl tools/tools.mk
+FLOW_COMMON = flow/setup.tcl flow/routed_timing.tcl flow/settings.tcl tools/tools.mk
 
 define flow_stage
 $(5)/$(1).sha: FORCE $(2)
@@ -823,12 +823,7 @@ tile-hold-model: MODEL_TIMEOUT = 600
 tile-hold-model: $(TILE_HOLD_SRC)/patched
 	@command -v $(MODEL_RUMUR) > /dev/null || { echo "tile-hold-model: rumur not found, install the Debian package rumur"; exit 1; }
 	mkdir -p $(MODEL_BUILD)
-	$(call model_run,scheduler_pipeline,0,pass,No error found)
-	$(call model_run,scheduler_pipeline,1,fail,order: word written while a read of it is in flight)
-	$(call model_run,scheduler_pipeline,2,pass,No error found)
-	$(call model_run,scheduler_pipeline,3,fail,ownership: input writes a buffer in use)
-	$(call model_run,scheduler_pipeline,4,fail,deadlock)
-	$(call model_run,scheduler_pipeline,5,pass,No error found)
+	$(scheduler_pipeline_runs)
 	$(call model_run,scheduler_pipeline,6,fail,hold: a tile started while HOLD is set)
 	$(call model_run,scheduler_pipeline,7,fail,hold: HELD while a tile or write-back is in progress)
 	$(call model_run,scheduler_pipeline,8,fail,deadlock)

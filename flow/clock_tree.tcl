@@ -403,9 +403,7 @@ estimate_parasitics -placement
 
 # Report the stage
 foreach scene $corners {
-  puts [format "clock tree: after repair at %s, setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  puts "clock tree: after repair at $scene, [slack_text $scene]"
 }
 
 # Check the spread of the port registers

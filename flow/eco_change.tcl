@@ -6,30 +6,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set out [flow_env FLOW_OUT]
 set changes [flow_env ECO_CHANGES]
-set reports [flow_env REPORT_DIR [file join [file dirname $out] reports]]
-file mkdir $reports
+set reports [stage_reports]
 puts "eco: change list $changes"
 
 # Time both corners in one session
-read_corner_scenes
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc [flow_env SDC]
+source [file join [file dirname [info script]] routed_timing.tcl]
 run_hook eco_change
 
 # Extract, then time both corners
-set rules $platform_dir/rcx_patterns.rules
 proc time_layout {step} {
-  extract_parasitics -ext_model_file $::rules
-  write_spef $::reports/eco_change.spef
-  foreach corner $::corners {
-    read_spef -corner $corner $::reports/eco_change.spef
-  }
+  extract_to_spef $::reports/eco_change.spef
   set lines {}
   foreach scene $::corners {
-    lappend lines [format "%s at %s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $step $scene \
-      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    lappend lines "$step at ${scene}: [slack_text $scene]"
     puts "eco: [lindex $lines end]"
   }
   return $lines

@@ -6,14 +6,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set out [flow_env FLOW_OUT]
 set stem [file rootname $out]
-set reports [flow_env REPORT_DIR [file join [file dirname $out] reports]]
-file mkdir $reports
+set reports [stage_reports]
 
 # Time both corners in one session
-read_corner_scenes
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc [flow_env SDC]
+source [file join [file dirname [info script]] routed_timing.tcl]
 
 # Fill every row
 # Each threshold flavour has its own fill, which the filler placement
@@ -40,22 +36,14 @@ write_verilog -remove_cells [concat $fillers $tap_cell] $stem.v
 puts "finish: wrote $stem.v"
 
 # Extract the routed wires
-# The kit has one set of extraction rules, so one SPEF serves both corners;
-# the report reads it into each scene. Extraction drops the router's
-# patches, so it comes after the database is written.
-set rules $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-write_spef $stem.spef
-foreach corner $corners {
-  read_spef -corner $corner $stem.spef
-}
+# Extraction drops the router's patches, so it comes after the database is
+# written.
+extract_to_spef $stem.spef
 
 # Report slack at both corners
 set summary [open $reports/final_summary.rpt w]
 foreach scene $corners {
-  set line [format "%s: setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $scene \
-    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+  set line "${scene}: [slack_text $scene]"
   puts "finish: $line"
   puts $summary $line
   report_checks -scenes $scene -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \

@@ -3,8 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
-set reports [flow_env REPORT_DIR [file join [file dirname [flow_env FLOW_OUT]] reports]]
-file mkdir $reports
+set reports [stage_reports]
 
 # Time both corners in one session
 read_corner_scenes
@@ -22,9 +21,7 @@ set_dont_use $dont_use
 
 proc report_slack {step} {
   foreach scene $::corners {
-    puts [format "route: %s at %s, setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" $step $scene \
-      [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
-      [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+    puts "route: $step at $scene, [slack_text $scene]"
   }
 }
 
@@ -86,11 +83,7 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 puts "route: [violations $reports/route_drc.rpt] violations after detailed route"
 
 # Time the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $reports/route.spef
-foreach corner $corners {
-  read_spef -corner $corner $reports/route.spef
-}
+extract_to_spef $reports/route.spef
 report_slack "detailed route"
 
 write_stage

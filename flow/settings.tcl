@@ -34,6 +34,17 @@ proc corner_libraries {corner} {
   return $files
 }
 
+# Technology, cell and macro LEFs of the kit
+proc read_kit_lefs {} {
+  read_lef $::tech_lef
+  foreach vt $::vt_tags {
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::macro_masters {
+    read_lef $::platform_dir/lef/$macro.lef
+  }
+}
+
 # Cells kept out of every step
 # DFFHQx4 has no scan twin, the design has no falling-edge flop, and the
 # fractional drives are barred as in the platform to ease routing.

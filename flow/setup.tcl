@@ -69,6 +69,31 @@ proc adopt_region_cells {} {
   }
 }
 
+# Extract the routed wires into a SPEF and read it into each corner's scene
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+proc extract_to_spef {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Worst and total negative slack of one scene, setup and hold, in ps
+proc slack_text {scene} {
+  return [format "setup %.1f ps (tns %.1f), hold %.1f ps (tns %.1f)" \
+    [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+    [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene]]
+}
+
+# Report folder of a stage
+# REPORT_DIR, or reports/ beside the stage's output, made if missing.
+proc stage_reports {} {
+  set reports [flow_env REPORT_DIR [file join [file dirname [flow_env FLOW_OUT]] reports]]
+  file mkdir $reports
+  return $reports
+}
+
 # Time both corners in one session
 # The fast libraries are read behind the slow ones that setup.tcl has read,
 # and each corner becomes a scene with the macros' single view, so that hold
@@ -110,13 +135,7 @@ run_hook corner_$corner
 if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
   read_db $::env(FLOW_IN)
 } else {
-  read_lef $tech_lef
-  foreach vt $vt_tags {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  foreach macro $macro_masters {
-    read_lef $platform_dir/lef/$macro.lef
-  }
+  read_kit_lefs
   read_verilog [flow_env NETLIST]
   link_design bael_npu
 }

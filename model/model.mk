@@ -30,6 +30,17 @@ define model_run
 	fi
 endef
 
+# The scheduler pipeline model's released variants, which the tile hold's
+# model runs too before its own
+define scheduler_pipeline_runs
+$(call model_run,scheduler_pipeline,0,pass,No error found)
+$(call model_run,scheduler_pipeline,1,fail,order: word written while a read of it is in flight)
+$(call model_run,scheduler_pipeline,2,pass,No error found)
+$(call model_run,scheduler_pipeline,3,fail,ownership: input writes a buffer in use)
+$(call model_run,scheduler_pipeline,4,fail,deadlock)
+$(call model_run,scheduler_pipeline,5,pass,No error found)
+endef
+
 .PHONY: model
 model:
 	@command -v $(MODEL_RUMUR) > /dev/null || { echo "model: rumur not found, install the Debian package rumur"; exit 1; }
@@ -40,10 +51,5 @@ model:
 	$(call model_run,writeback_messages,3,fail,ownership: input overwrites a tile buffer still being read)
 	$(call model_run,writeback_messages,4,fail,deadlock)
 	$(call model_run,writeback_messages,5,fail,data: buffer read returned another tile)
-	$(call model_run,scheduler_pipeline,0,pass,No error found)
-	$(call model_run,scheduler_pipeline,1,fail,order: word written while a read of it is in flight)
-	$(call model_run,scheduler_pipeline,2,pass,No error found)
-	$(call model_run,scheduler_pipeline,3,fail,ownership: input writes a buffer in use)
-	$(call model_run,scheduler_pipeline,4,fail,deadlock)
-	$(call model_run,scheduler_pipeline,5,pass,No error found)
+	$(scheduler_pipeline_runs)
 	@echo "model: all runs as expected"

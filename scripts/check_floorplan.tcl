@@ -34,13 +34,7 @@ foreach name {CHECK_DEF FLOORPLAN_DEF} {
     exit 1
   }
 }
-read_lef $tech_lef
-foreach vt $vt_tags {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-}
+read_kit_lefs
 read_def $::env(CHECK_DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]

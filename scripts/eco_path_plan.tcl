@@ -3,10 +3,7 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
 # Time both corners, on extracted wires or on placement estimates
-read_corner_scenes
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc [flow_env SDC]
+source [file join [file dirname [info script]] .. flow routed_timing.tcl]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   foreach corner $corners {
     read_spef -corner $corner $::env(SPEF)
