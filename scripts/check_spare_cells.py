@@ -1302,12 +1302,18 @@ def write_moved_input(source, target, instance, pin, from_net, to_net):
             writer.write(line)
 
 
-def self_test(def_path, work, masters, settings):
+def undamaged(work, label, check):
+    """Check the undamaged input of a self-test, and give its report and the check's result."""
     os.makedirs(work, exist_ok=True)
-    progress(f"self-test: the undamaged layout {def_path}")
+    progress(f"self-test: the undamaged {label}")
     good = Report()
-    checker = check_layout(def_path, masters, settings, good)
+    result = check(good)
     print(verdict(good), flush=True)
+    return good, result
+
+
+def self_test(def_path, work, masters, settings):
+    good, checker = undamaged(work, f"layout {def_path}", lambda report: check_layout(def_path, masters, settings, report))
     if checker is None or not checker.members:
         progress("self-test: FAIL, the undamaged layout gives no groups to damage")
         return False
@@ -1547,11 +1553,7 @@ def check_change(start, def_path, changes, report):
 
 
 def change_self_test(start, def_path, changes, work):
-    os.makedirs(work, exist_ok=True)
-    progress(f"self-test: the undamaged change {def_path}")
-    good = Report()
-    layout = check_change(start, def_path, changes, good)
-    print(verdict(good), flush=True)
+    good, layout = undamaged(work, f"change {def_path}", lambda report: check_change(start, def_path, changes, report))
     if layout is None or good.failed:
         progress("self-test: FAIL, the undamaged change must pass first")
         return False
