@@ -8,25 +8,35 @@ BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.
 
 .PHONY: bench-4state
 
-# Run every plusargs entry of design.json, as the sign-off bench check does,
-# and fail unless each run ends with BENCH PASS and exits 0.
-bench-4state:
-	@mkdir -p $(BENCH_4STATE_DIR)
-	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["files"] + d["files"]))' > $(BENCH_4STATE_DIR)/files.f
-	@printf '%s\n' $(BENCH_MODELS) >> $(BENCH_4STATE_DIR)/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_4STATE_DIR)/runs.txt
+# Run every plusargs entry of a design file in the four-state simulator, as
+# the sign-off bench check does, and fail unless each run ends with BENCH PASS
+# and exits 0. $(1) the target, $(2) its folder, $(3) the design file, $(4) the
+# folder of the testbench's includes. A run's log is named by its plusargs,
+# with a case folder cut to its name and spaces as underscores, since a run
+# may list its tests with commas. A passing run shows its first figure.
+define bench_4state
+	@mkdir -p $(2)
+	@python3 -c 'import json; d = json.load(open("$(3)")); print("\n".join(d["bench"]["files"] + d["files"]))' > $(2)/files.f
+	@printf '%s\n' $(BENCH_MODELS) >> $(2)/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("$(3)"))["bench"]["plusargs"]))' > $(2)/runs.txt
 	@failed=0; \
 	while read -r run; do \
-	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-	  log=$(BENCH_4STATE_DIR)/$$name.log; \
-	  if $(SIMULATOR) -f $(BENCH_4STATE_DIR)/files.f --top bael_npu_tb --timescale 1ns/1ps -Itb --threads $(BENCH_THREADS) \
+	  name=$$(echo "$$run" | sed 's|+cases=[^ ]*/|+cases=|' | tr -d '+' | tr ' ' '_'); \
+	  log=$(2)/$$name.log; \
+	  if $(SIMULATOR) -f $(2)/files.f --top bael_npu_tb --timescale 1ns/1ps -I$(4) \
+	       --threads $(BENCH_THREADS) --build-threads $(BENCH_BUILD_THREADS) \
 	       $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
-	    echo "bench-4state: $$name passed"; \
+	    echo "$(1): $$name passed $$(grep -m 1 '^FIGURE' $$log)"; \
 	  else \
-	    echo "bench-4state: $$name FAILED, see $$log"; failed=1; \
+	    echo "$(1): $$name FAILED, see $$log"; failed=1; \
 	  fi; \
-	done < $(BENCH_4STATE_DIR)/runs.txt; \
+	done < $(2)/runs.txt; \
 	exit $$failed
+endef
+
+# Every plusargs entry of design.json
+bench-4state:
+	$(call bench_4state,bench-4state,$(BENCH_4STATE_DIR),design.json,tb)
 
 # Testbench of the functional ECO
 # The patched sources come from the main Makefile's eco-sources target.
@@ -42,23 +52,7 @@ BENCH_BUILD_THREADS ?= 4
 
 # Every plusargs entry of the ECO's design file on the patched sources
 eco-bench-4state: $(ECO_BENCH_SRC)/patched
-	@mkdir -p $(ECO_BENCH_4STATE_DIR)
-	@python3 -c 'import json; d = json.load(open("$(ECO_BENCH_DESIGN)")); print("\n".join(d["bench"]["files"] + d["files"]))' > $(ECO_BENCH_4STATE_DIR)/files.f
-	@printf '%s\n' $(BENCH_MODELS) >> $(ECO_BENCH_4STATE_DIR)/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("$(ECO_BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(ECO_BENCH_4STATE_DIR)/runs.txt
-	@failed=0; \
-	while read -r run; do \
-	  name=$$(echo "$$run" | sed 's|+cases=[^ ]*/|+cases=|' | tr -d '+' | tr ' ' ','); \
-	  log=$(ECO_BENCH_4STATE_DIR)/$$name.log; \
-	  if $(SIMULATOR) -f $(ECO_BENCH_4STATE_DIR)/files.f --top bael_npu_tb --timescale 1ns/1ps -I$(ECO_BENCH_SRC)/tb \
-	       --threads $(BENCH_THREADS) --build-threads $(BENCH_BUILD_THREADS) \
-	       $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
-	    echo "eco-bench-4state: $$name passed"; \
-	  else \
-	    echo "eco-bench-4state: $$name FAILED, see $$log"; failed=1; \
-	  fi; \
-	done < $(ECO_BENCH_4STATE_DIR)/runs.txt; \
-	exit $$failed
+	$(call bench_4state,eco-bench-4state,$(ECO_BENCH_4STATE_DIR),$(ECO_BENCH_DESIGN),$(ECO_BENCH_SRC)/tb)
 
 # The patched bench's extremes run on the released RTL. Release 1.0 saturates
 # to -128, so this target passes only when the run fails and each of the new
@@ -109,23 +103,7 @@ TILE_HOLD_FAILURES = 'refused:HOLD (write of [0-9a-f]+|read) refused' \
 
 # Every plusargs entry of the tile hold's design file on the patched sources
 tile-hold-bench-4state: $(TILE_HOLD_BENCH_SRC)/patched
-	@mkdir -p $(TILE_HOLD_BENCH_4STATE_DIR)
-	@python3 -c 'import json; d = json.load(open("$(TILE_HOLD_BENCH_DESIGN)")); print("\n".join(d["bench"]["files"] + d["files"]))' > $(TILE_HOLD_BENCH_4STATE_DIR)/files.f
-	@printf '%s\n' $(BENCH_MODELS) >> $(TILE_HOLD_BENCH_4STATE_DIR)/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("$(TILE_HOLD_BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(TILE_HOLD_BENCH_4STATE_DIR)/runs.txt
-	@failed=0; \
-	while read -r run; do \
-	  name=$$(echo "$$run" | sed 's|+cases=[^ ]*/|+cases=|' | tr -d '+' | tr ' ' '_'); \
-	  log=$(TILE_HOLD_BENCH_4STATE_DIR)/$$name.log; \
-	  if $(SIMULATOR) -f $(TILE_HOLD_BENCH_4STATE_DIR)/files.f --top bael_npu_tb --timescale 1ns/1ps -I$(TILE_HOLD_BENCH_SRC)/tb \
-	       --threads $(BENCH_THREADS) --build-threads $(BENCH_BUILD_THREADS) \
-	       $$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
-	    echo "tile-hold-bench-4state: $$name passed $$(grep -m 1 '^FIGURE' $$log)"; \
-	  else \
-	    echo "tile-hold-bench-4state: $$name FAILED, see $$log"; failed=1; \
-	  fi; \
-	done < $(TILE_HOLD_BENCH_4STATE_DIR)/runs.txt; \
-	exit $$failed
+	$(call bench_4state,tile-hold-bench-4state,$(TILE_HOLD_BENCH_4STATE_DIR),$(TILE_HOLD_BENCH_DESIGN),$(TILE_HOLD_BENCH_SRC)/tb)
 
 # The patched bench's hold cases on release 1.4's RTL, which has no HOLD
 # register. Each case runs alone with its seed from the design file and goes
