@@ -2013,12 +2013,13 @@ that the new checks fire, and the released variants end as before.
      - ``HOLD`` also stops the layer-2 groups of a started tile
      - ``deadlock``
 
-The figures below come from ``make model`` and ``make tile-hold-model`` on
-the working tree at commit 9d36326, with passing variants on four threads.
-The hold's figures were taken before its model patch and target were
-committed, with the target's lines read from a make file of their own. The
-hold's target runs the pipeline model alone, since the message model does not
-change, with a limit of ten minutes instead of five.
+The figures below come from ``make model`` and ``make tile-hold-model`` at
+commit f6b21a5, with passing variants on four threads, run beside a
+sign-off build on the same machine, so the times are longer than on an idle
+one. The same targets on the working tree at commit 9d36326, before the
+hold's target was committed, had given the same state and rule counts. The
+hold's target runs the pipeline model alone, since the message model does
+not change, with a limit of ten minutes instead of five.
 
 .. list-table:: Pipeline model, released and with the hold
    :header-rows: 1
@@ -2030,15 +2031,15 @@ change, with a limit of ten minutes instead of five.
      - Outcome
    * - 0
      - 5,391,366 states, 15.6 million rules, 38 s
-     - 22,062,209 states, 80.2 million rules, 159 s
+     - 22,062,209 states, 80.2 million rules, 196 s
      - No error found
    * - 2
-     - 6,113,734 states, 17.7 million rules, 40 s
-     - 24,951,881 states, 90.8 million rules, 179 s
+     - 6,113,734 states, 17.7 million rules, 58 s
+     - 24,951,881 states, 90.8 million rules, 214 s
      - No error found
    * - 5
-     - 5,995,158 states, 17.5 million rules, 40 s
-     - 24,477,545 states, 89.5 million rules, 177 s
+     - 5,995,158 states, 17.5 million rules, 58 s
+     - 24,477,545 states, 89.5 million rules, 187 s
      - No error found
    * - 6
      -
@@ -2053,7 +2054,7 @@ change, with a limit of ten minutes instead of five.
      - 6,440 states
      - Expected failure
 
-The whole hold target took 9 min 13 s, translation and compilation included.
+The whole hold target took 10 min 33 s, translation and compilation included.
 The planted faults of variants 1, 3 and 4 still fail with their own
 messages, after 1,257, 441 and 76,476 states.
 
