@@ -1124,8 +1124,8 @@ mode, the APB clock, the uncertainties, the I/O delays and every other limit
 are unchanged. The grade's sign-off configuration is
 ``signoff/bael_npu_1250mhz.toml``, and it builds in ``build/bael_npu_1250mhz/``
 (``make grade-finish``, ``make grade-views``, ``make grade-checks``). The
-released stages, constraints and settings are unchanged and still rebuild
-release 1.0 and release 1.1 byte for byte.
+grade changes none of the released stages, constraints or settings, which
+still rebuild release 1.0 and release 1.1 byte for byte.
 
 Budget
 ~~~~~~

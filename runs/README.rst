@@ -306,6 +306,15 @@ this file.
      -
      - 0
      - 8225
+   * - `eco_tile_hold <eco_tile_hold.rst>`_ clean sign-off (f6b21a5)
+     - GDS of the six layouts; make signoff and release 1.5's --release run
+       from a clean checkout: six configurations signed off
+     - 19.8
+     - 0
+     - 10.7
+     -
+     - 0
+     - 8225
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

@@ -253,6 +253,35 @@ passed. The stock markers are 28 more than release 1.4's. Sign-off found
 none in a class beyond a stock block's, and they were not attributed to
 cells.
 
+Clean build
+~~~~~~~~~~~
+
+At commit f6b21a5, ``make signoff`` in a clean checkout with ``build/``
+empty (8 threads) ended with exit 0 after 5,448 s. It rebuilt releases 1.0
+to 1.4 to their recorded finished DEFs (``make release-defs-check``), built
+release 1.5 to the finished DEF of the working build (SHA-256 08701232…),
+and ran the six configurations and the project's checks on each layout::
+
+    SIGNOFF PASS bael_npu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_symmetric_saturation: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_spare_cells: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_tile_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``check: all passed`` on all six layouts, the spare-cell check of the change
+and its self-test passed, and ``make tile-hold-masks`` listed the twelve
+changed layers above. On the same build::
+
+    signoff run signoff/bael_npu_tile_hold.toml --release
+    SIGNOFF PASS bael_npu_tile_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 792 s, with the same figures as the ``--record`` run (setup +19.8 ps,
+hold +10.7 ps, 18.737 mW of standard cells). Its rtl item notes that 50 of
+35,680 compare points, bits of ``u_requant.high_3``, rest on 20,000 random
+cycles rather than a proof; the other five configurations carry the same
+note.
+
 Classes
 -------
 
@@ -355,5 +384,7 @@ What was not run
 ----------------
 
 The plan's path estimates were written after runs 1 and 2, not before the
-first run. The clean ``make signoff`` of release 1.5 and ``--release`` are
-recorded in the README's Status.
+first run. An earlier clean ``make signoff`` at commit 6e6a751 failed
+release 1.5's sign-off, because the signoff rule named the patched RTL's
+netlist through a variable set later in the Makefile; commit 3f2f3a5 fixed
+the rule, and the clean run at f6b21a5 above passed.

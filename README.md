@@ -27,8 +27,8 @@ of the requantizer (every result saturates to -127..127, see
 [doc/interface.rst](doc/interface.rst)). Its RTL, testbench and model changes
 are patches in `eco/symmetric_saturation/`, and its layout is release 1.0's
 finished layout with a change list of 36 cells, derived from the patched
-RTL's netlist, plus one slew buffer. The released sources and stages are
-unchanged, and `make signoff` still rebuilds release 1.0's finished DEF
+RTL's netlist, plus one slew buffer. The ECO changes none of the released sources
+and stages, and `make signoff` still rebuilds release 1.0's finished DEF
 byte for byte (SHA-256 76e4028a). The ECO, its failing test run on release
 1.0 and its sign-off are in
 [runs/eco_symmetric_saturation.rst](runs/eco_symmetric_saturation.rst), and
@@ -177,21 +177,32 @@ none in the new logic; of 13 placed there by hand, 12 were killed, and the
 one left (`!layer1_pending` taken out of `HELD`) changes no output, because
 that flag is set only while `tile_valid` is.
 
-At commit 6e6a751, `make signoff` in a clean checkout rebuilt releases 1.0
-to 1.4 to their recorded finished DEFs (release 1.4's hash is new in the
-check, which was seen failing with its last digit altered), built release
-1.5 to the same finished DEF as the working build (SHA-256 08701232…), passed
-the sign-off runs of releases 1.0 to 1.4 and the project's checks on all six
-layouts, and listed the same twelve changed masks. Release 1.5's sign-off
-run failed there: the signoff rule named the patched RTL's netlist through a
-variable that the Makefile sets later, so the patched sources and the
-reference netlist were never built. Commit 3f2f3a5 fixes the rule. In the
-same clean build at that commit, `make tile-hold-synth` and release 1.5's
-sign-off run then gave `SIGNOFF PASS bael_npu_tile_hold: 30 passed`, and
-its project checks, spare-cell check with self-test and mask list passed.
-One `make signoff` run of all six configurations at the final commit, and
-`signoff run signoff/bael_npu_tile_hold.toml --release`, have not been made,
-so release 1.5's clean sign-off is open.
+At commit f6b21a5, `make signoff` in a clean checkout (8 threads, 5,448 s,
+exit 0) rebuilt releases 1.0 to 1.4 to their recorded finished DEFs, built
+release 1.5 to the same finished DEF as the working build (SHA-256
+08701232…), and passed all six sign-off runs:
+
+    SIGNOFF PASS bael_npu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_symmetric_saturation: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_spare_cells: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_tile_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The project's checks passed on all six layouts, release 1.5's spare-cell
+check and its self-test passed, and the mask list named the same twelve
+changed layers, M2 to M7 and V1 to V6. On that build,
+`signoff run signoff/bael_npu_tile_hold.toml --release` gave `SIGNOFF PASS
+bael_npu_tile_hold: 30 passed` in 792 s.
+
+CI (`.ci/run` with an empty HOME, a fresh clone of f6b21a5) passed 29 of 29
+steps in 971 s. An earlier clean run at commit 6e6a751 had failed release
+1.5's sign-off because the signoff rule named the patched RTL's netlist
+through a variable that the Makefile sets later; commit 3f2f3a5 fixed the
+rule, and the run at f6b21a5 is the first whole one after that fix. The
+commits between 3f2f3a5 and f6b21a5 change documents and move repeated
+flow, check and bench code into shared procedures and recipes, with the
+same finished DEFs.
 
 Release 1.4 is signed off (`SIGNOFF PASS bael_npu_spare_cells: 28 passed`
 with `--record` at commit cb1c449). It carries 89 groups of 1,934 spare
@@ -311,8 +322,13 @@ Open, and listed as weaknesses rather than failures:
 - Release 1.1's hand-off constraints state the same budgets in other numbers,
   because their script takes another reference register after the mean
   clock arrival moved by 0.02 ps.
-- The functional ECO stage repeats two procedures of the timing ECO stage,
-  which is left as released.
+- Sign-off's comparison of the RTL with the finished netlist proves all but
+  50 of its compare points (35,616 to 35,680 by configuration). The 50 are
+  bits of the requantizer's product register `u_requant.high_3`, and rest on
+  20,000 random cycles, in all six configurations (the note of the rtl item
+  in each run at f6b21a5). The project has run no proof of its own on them.
+- The functional ECO stage repeats two procedures of the timing ECO stage:
+  timing after extraction, and the snapshot of cells and wiring.
 
 ## Building
 
@@ -356,7 +372,7 @@ the same sources, and of the tile hold (release 1.5), whose patched sources
 | `make tile-hold-edit`, `make tile-hold-layout`, `make tile-hold-views`, `make tile-hold-picture` | the net edit on release 1.4's finished layout, the held routing of the changed nets and the final views, the hand-off views (the LEF must equal release 1.0's), and the layout picture with the used groups |
 | `make tile-hold-bench`, `make tile-hold-mutants`, `make tile-hold-bench-4state`, `make tile-hold-bench-release` | the patched bench and mutants in the sign-off command, the bench in the four-state simulator, and the hold cases on release 1.4's RTL, which must each fail by the bench's own hold checks |
 | `make tile-hold-checks`, `make tile-hold-spare-check`, `make tile-hold-spare-check-self-test`, `make tile-hold-masks`, `make tile-hold-plan` | the project's checks on the layout, the spare cells against the change list and the check's self-test, the GDS layers that differ from release 1.4's, and the change's paths against release 1.4's classes |
-| `make release-defs-check` | the finished DEFs of releases 1.0 to 1.3 against their recorded SHA-256 |
+| `make release-defs-check` | the finished DEFs of releases 1.0 to 1.4 against their recorded SHA-256 |
 | `make timing-paths` | worst paths, and setup and hold slack by class, of a sign-off run ([runs/closure_timing.rst](runs/closure_timing.rst)) |
 | `make views` | the hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and the constraints of each mode and corner, checked against the project's constraints and the model against flat timing ([runs/views_model.rst](runs/views_model.rst)) |
 | `make views-compare` | the model against flat timing alone |
