@@ -83,7 +83,8 @@ proc path_facts {end} {
   return [dict create \
     points [lmap point [get_property $end points] { list [get_property $point pin] [get_property $point arrival] }] \
     pins [lreverse [[$end path] pins]] clock $clock slack [ps [$end slack]] check [ps [$end margin]] \
-    capture [ps [$end target_clk_delay]]]
+    capture [ps [$end target_clk_delay]] \
+    ideal_latency [expr {[$clock is_propagated] ? "" : [ps [$end source_clk_latency]]}]]
 }
 
 # Startpoint, slack, depth and the parts of the data path of one path
@@ -149,7 +150,13 @@ proc describe {facts side} {
     if {$launch_pin eq ""} {
       error "the path to [name $finish] has no launching clock pin"
     }
-    set launch [clock_arrival $launch_pin [name $clock] $side]
+    # An ideal clock reaches the pin at its edge plus its set latency, but
+    # the timer's arrival at the pin still carries the unbuffered net's delay.
+    if {$ideal_latency ne ""} {
+      set launch [expr {[ps [lindex [$clock waveform] 0]] + $ideal_latency}]
+    } else {
+      set launch [clock_arrival $launch_pin [name $clock] $side]
+    }
     set origin $launch
     set access [expr {[lindex $points 0 1] - $launch}]
     if {[macro_cell [$start instance]]} {
@@ -170,79 +177,275 @@ proc describe {facts side} {
     data $data wire $wire macro $macro cell $cell check $check launch $launch capture $capture]
 }
 
+# Setup slack by class of the SS sessions, from their reports
+proc write_setup_classes {report_dir header sessions records_name paths_file} {
+  upvar 1 $records_name records
+  set labels {
+    core_registers "Register to register, other core_clk"
+    mac_sums "MAC product sums"
+    accumulator_loop "Accumulator loop"
+    requantizer "Requantizer, before the last stage"
+    requantizer_last "Requantizer, last stage"
+    apb_registers "Register to register, apb_clk"
+    crossings "Clock crossings"
+    input_stream_in "Input stream in (s_axis_t*)"
+    output_stream_in "Output stream in (m_axis_tready)"
+    input_stream_out "Input stream out (s_axis_tready)"
+    output_stream_out "Output stream out (m_axis_t*)"
+    apb_in "APB in"
+    apb_out "APB out"
+    scan_in "Scan in (scan_in[7:0])"
+    scan_shift "Scan shift, flop to flop"
+    scan_out "Scan out (scan_out[7:0])"
+    macro_outputs "Macro reads"
+    macro_inputs "Macro input pins"
+    synchronizers "Synchronizer stages"
+    synchronizer_outputs "Synchronizer outputs"
+    clock_gate_enables "Clock-gate enables"
+    reset_inputs "Reset inputs"
+  }
+  set columns [lsearch -all -inline $sessions *_SS]
+  if {[llength $columns] == 0} {
+    check_fail "none of the sessions $sessions is at SS"
+  }
+  set titles [lmap session $columns { join [lreverse [split $session _]] " " }]
+  set worst {}
+  set counts {}
+  set untimed {}
+  foreach session $columns {
+    foreach record $records($session) {
+      switch [lindex $record 0] {
+        setup_class { dict set worst [lindex $record 1] $session [lrange $record 2 end] }
+        setup_count { dict set counts [lindex $record 1] $session [lindex $record 2] }
+        setup_untimed { dict set untimed $session [lindex $record 1] }
+      }
+    }
+    if {![dict exists $untimed $session]} {
+      check_fail "the report of $session holds no setup classes"
+    }
+    dict for {class label} $labels {
+      if {![dict exists $worst $class $session]} {
+        check_fail "the report of $session holds no setup slack of class $class"
+      }
+    }
+  }
+  set first [lindex $columns 0]
+  set file [open $report_dir/setup_classes.txt w]
+  puts $file "Setup slack by class\n\n$header\n"
+  set row "%-36s[string repeat { %10s} [llength $columns]] %10s  %s"
+  puts $file [format $row Class {*}$titles Endpoints "Worst endpoint, [lindex $titles 0]"]
+  dict for {class label} $labels {
+    set cells {}
+    foreach session $columns {
+      set result [dict get $worst $class $session]
+      lappend cells [expr {[lindex $result 0] eq "timed" ? [format %.1f [dict get [lindex $result 1] slack]] : "not timed"}]
+    }
+    set count [expr {[dict exists $counts $class $first] ? [dict get $counts $class $first] : 0}]
+    set result [dict get $worst $class $first]
+    set where [expr {[lindex $result 0] eq "timed" ? [dict get [lindex $result 1] end] : ""}]
+    puts $file [format $row $label {*}$cells $count $where]
+  }
+  puts $file "\nEndpoints by class\n"
+  set row "%-36s[string repeat { %10s} [llength $columns]]"
+  puts $file [format $row Class {*}$titles]
+  dict for {class label} [dict merge $labels {untimed "Other: no timed setup check"}] {
+    set cells {}
+    foreach session $columns {
+      if {$class eq "untimed"} {
+        lappend cells [llength [dict get $untimed $session]]
+      } elseif {[dict exists $counts $class $session]} {
+        lappend cells [dict get $counts $class $session]
+      } else {
+        lappend cells 0
+      }
+    }
+    puts $file [format $row $label {*}$cells]
+  }
+  set cells {}
+  foreach session $columns {
+    set total [llength [dict get $untimed $session]]
+    dict for {class sessions} $counts {
+      if {[dict exists $sessions $session]} {
+        incr total [dict get $sessions $session]
+      }
+    }
+    lappend cells $total
+  }
+  puts $file [format $row "All endpoints" {*}$cells]
+  puts $file "\nWorst path of each class\n"
+  puts $file [format "%-11s %7s %5s %3s %3s %6s %6s %6s %6s" "" Slack Depth Buf Inv Data Wire Macro Cell]
+  dict for {class label} $labels {
+    puts $file $label
+    foreach session $columns title $titles {
+      set result [dict get $worst $class $session]
+      if {[lindex $result 0] ne "timed"} {
+        puts $file [format "  %-9s no timed setup path" $title]
+        continue
+      }
+      set path [lindex $result 1]
+      puts $file [format "  %-9s %7.1f %5d %3d %3d %6.1f %6.1f %6.1f %6.1f  %s to %s" $title \
+        {*}[lmap key {slack depth buffers inverters data wire macro cell} { dict get $path $key }] \
+        [dict get $path start] [dict get $path end]]
+    }
+  }
+  puts $file "\nEndpoints with no timed setup check\n"
+  foreach session $columns title $titles {
+    puts $file "  $title: [join [lsort [dict get $untimed $session]] {, }]"
+  }
+  puts $file [join {
+    ""
+    "Slack in ps, the worst setup path of each class. The core_clk classes"
+    "have plain flops at both ends and go by the capturing flop. The MAC"
+    "product sums end at the sum_q, carry_q and product_q flops of the MACs."
+    "The requantizer's last stage is the bytes_q and result_pixel flops,"
+    "which its saturation writes, and the class before it holds every other"
+    "u_requant flop. The accumulator loop runs from the accumulator, valid_6"
+    "and first_6 flops to an accumulator's D pin, and every other path to an"
+    "accumulator is register to register. The crossings are the max delay"
+    "paths between plain flops of the two clocks. The stream, APB, reset and"
+    "macro read classes go by the start of the path and end at the data pins"
+    "of plain flops. The scan classes end at the SI pins and scan_out ports."
+    "Output ports, macro inputs, synchronizer stages and clock gates go by the"
+    "endpoint. A reset path that the test-mode case analysis stops inside a"
+    "gate ends at that gate's input and counts under the reset inputs."
+    ""
+    "Each endpoint of the timer is counted once, under the class of the path"
+    "that sets its setup slack, so a class's worst path may end at an endpoint"
+    "that is counted under another class. Depth, Buf, Inv, Data, Wire, Macro"
+  } \n]
+  puts $file "and Cell are as in $paths_file, except that the data time to an"
+  puts $file "output port leaves out the port's external delay."
+  close $file
+}
+
 # Any error of a step ends the run as a failure
 if {[catch {
   set root [file dirname [file dirname [file normalize [info script]]]]
   set signoff_dir [file normalize [env_or SIGNOFF_DIR $root/build/signoff]]
   set report_dir [file normalize [env_or REPORT_DIR $root/build/timing_paths]]
-  set mode [env_or MODE ""]
-  set corner [env_or CORNER ""]
+  set database [env_or DATABASE ""]
+  set placed [expr {$database ne ""}]
+  set mode [env_or MODE [expr {$placed ? "func" : ""}]]
+  set corner [env_or CORNER [expr {$placed ? "SS" : ""}]]
   file mkdir $report_dir
   set failed 0
 
   if {($mode eq "") != ($corner eq "")} {
     check_fail "give both MODE and CORNER for a session, or neither for the tables"
   }
+  if {$placed && "$mode $corner" ne "func SS"} {
+    check_fail "a placed layout is timed in the functional mode at SS only, not $mode $corner"
+  }
 
   if {$mode ne ""} {
     set session ${mode}_$corner
-    set tag "timing_paths: $mode $corner:"
-    set sta_script [need_file $signoff_dir/timing/$mode/$corner/sta.tcl "sign-off timing script"]
-    set settings [recorded $sta_script {here libs spef sdc root helper vars}]
-    set recorded_run [file dirname [file dirname [file dirname [dict get $settings here]]]]
-    set libraries [lmap path [dict get $settings libs] { rebase $path $recorded_run $signoff_dir }]
-    set spef [need_file [rebase [dict get $settings spef] $recorded_run $signoff_dir] parasitics]
-    set sdc_files [lmap path [dict get $settings sdc] { need_file [rebase $path [dict get $settings root] $root] SDC }]
-    set lefs [dict get [recorded [need_file $signoff_dir/layout/export.tcl "sign-off layout export"] lefs] lefs]
-    set def [need_file $signoff_dir/layout/final.def "sign-off layout"]
-    set figures [read_file [need_file $signoff_dir/report.json "sign-off report"]]
 
-    # Read the sign-off run's libraries and layout
-    # The layout is the DEF that sign-off's export wrote beside its database,
-    # which the router can't read. Warnings of the kit's libraries and of the
-    # unrelated clock pair are quieted.
+    # Quiet the kit libraries and the unrelated clock pair
     suppress_message STA 1212
     suppress_message STA 1010
-    puts "$tag [llength $libraries] libraries from $sta_script"
-    foreach library $libraries {
-      read_liberty [need_file $library Liberty]
-    }
-    foreach lef $lefs {
-      read_lef [need_file $lef LEF]
-    }
-    puts "$tag layout from $def"
-    read_def $def
 
-    # Read parasitics, then the mode's SDC behind a built tree
-    # The SPEF is read again after the SDC, because its port budgets ask for
-    # arrivals, after which the timer keeps each net's reduced model.
-    if {[lindex [regexp -inline -line {^\*DIVIDER (\S+)} [read_file $spef]] 1] ne "/"} {
-      check_fail "$spef does not divide its names by /"
-    }
-    puts "$tag parasitics from $spef"
-    read_spef $spef
-    source [dict get $settings helper]
-    set ::clock_tree_built 1
-    dict for {variable value} [dict get $settings vars] {
-      set ::$variable $value
-      set ::env($variable) $value
-    }
-    set here [pwd]
-    cd $root
-    foreach sdc $sdc_files {
-      puts "$tag constraints from $sdc"
-      source $sdc
-    }
-    cd $here
-    foreach clock [all_clocks] {
-      if {![$clock is_virtual]} {
-        set_propagated_clock $clock
+    if {$placed} {
+      set tag "timing_paths: placed $mode $corner:"
+      need_file $database "placed database"
+      set def [need_file [file rootname [file normalize $database]].def "placed layout"]
+      set sdc_files [list [need_file [file normalize [env_or FUNC_SDC $root/constraints/bael_npu_func.sdc]] SDC]]
+
+      # Read the kit's libraries at the corner and the placed layout
+      # The timer can't read the flow's database schema, so the DEF that the
+      # flow writes beside each database is read, with the kit's LEFs.
+      source $root/flow/settings.tcl
+      set layout_settings [env_or LAYOUT_SETTINGS ""]
+      if {$layout_settings ne ""} {
+        source [need_file $layout_settings "layout settings"]
       }
+      set libraries [concat [corner_libraries [string tolower $corner]] \
+        [lmap macro $macro_masters { string cat $lib_dir/$macro.lib }]]
+      puts "$tag [llength $libraries] libraries from $lib_dir"
+      foreach library $libraries {
+        read_liberty [need_file $library Liberty]
+      }
+      read_kit_lefs
+      puts "$tag layout from $def"
+      read_def $def
+
+      # Read the mode's SDC over ideal clocks
+      # No tree is built, so the port budgets count from the clock edge.
+      source /opt/signoff/sdc.tcl
+      set here [pwd]
+      cd $root
+      foreach sdc $sdc_files {
+        puts "$tag constraints from $sdc"
+        source $sdc
+      }
+      cd $here
+      set_operating_conditions -analysis_type on_chip_variation
+      set ::sta_recovery_removal_checks_enabled 1
+      set ::sta_gated_clock_checks_enabled 1
+
+      # Estimate the wires from the placement
+      source $platform_dir/setRC.tcl
+      set_wire_rc -clock -layer $clock_wire_layer
+      foreach {layer resistance} $top_supply_rc {
+        set_layer_rc -layer $layer -resistance $resistance
+      }
+      puts "$tag parasitics estimated from the placement"
+      estimate_parasitics -placement
+    } else {
+      set tag "timing_paths: $mode $corner:"
+      set sta_script [need_file $signoff_dir/timing/$mode/$corner/sta.tcl "sign-off timing script"]
+      set settings [recorded $sta_script {here libs spef sdc root helper vars}]
+      set recorded_run [file dirname [file dirname [file dirname [dict get $settings here]]]]
+      set libraries [lmap path [dict get $settings libs] { rebase $path $recorded_run $signoff_dir }]
+      set spef [need_file [rebase [dict get $settings spef] $recorded_run $signoff_dir] parasitics]
+      set sdc_files [lmap path [dict get $settings sdc] { need_file [rebase $path [dict get $settings root] $root] SDC }]
+      set lefs [dict get [recorded [need_file $signoff_dir/layout/export.tcl "sign-off layout export"] lefs] lefs]
+      set def [need_file $signoff_dir/layout/final.def "sign-off layout"]
+      set figures [read_file [need_file $signoff_dir/report.json "sign-off report"]]
+
+      # Read the sign-off run's libraries and layout
+      # The layout is the DEF that sign-off's export wrote beside its database,
+      # which the router can't read.
+      puts "$tag [llength $libraries] libraries from $sta_script"
+      foreach library $libraries {
+        read_liberty [need_file $library Liberty]
+      }
+      foreach lef $lefs {
+        read_lef [need_file $lef LEF]
+      }
+      puts "$tag layout from $def"
+      read_def $def
+
+      # Read parasitics, then the mode's SDC behind a built tree
+      # The SPEF is read again after the SDC, because its port budgets ask for
+      # arrivals, after which the timer keeps each net's reduced model.
+      if {[lindex [regexp -inline -line {^\*DIVIDER (\S+)} [read_file $spef]] 1] ne "/"} {
+        check_fail "$spef does not divide its names by /"
+      }
+      puts "$tag parasitics from $spef"
+      read_spef $spef
+      source [dict get $settings helper]
+      set ::clock_tree_built 1
+      dict for {variable value} [dict get $settings vars] {
+        set ::$variable $value
+        set ::env($variable) $value
+      }
+      set here [pwd]
+      cd $root
+      foreach sdc $sdc_files {
+        puts "$tag constraints from $sdc"
+        source $sdc
+      }
+      cd $here
+      foreach clock [all_clocks] {
+        if {![$clock is_virtual]} {
+          set_propagated_clock $clock
+        }
+      }
+      set_operating_conditions -analysis_type on_chip_variation
+      set ::sta_recovery_removal_checks_enabled 1
+      set ::sta_gated_clock_checks_enabled 1
+      read_spef $spef
     }
-    set_operating_conditions -analysis_type on_chip_variation
-    set ::sta_recovery_removal_checks_enabled 1
-    set ::sta_gated_clock_checks_enabled 1
-    read_spef $spef
 
     # Write the constraints as the timer holds them
     # A port's budget counts from the clock at its reference pin, which only
@@ -259,21 +462,24 @@ if {[catch {
     puts "$tag [dict size $::references] input ports count from a reference pin"
 
     # Compare the worst slacks with the sign-off figures
+    # A placed layout has no sign-off run to agree with.
     set fragment [open $report_dir/$session.txt w]
-    foreach {side check} {max setup min hold} {
-      set worst [ps [sta::worst_slack_cmd $side]]
-      set key ${check}_slack_${mode}_${corner}_ns
-      set found [regexp -all -inline "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $figures]
-      if {[llength $found] != 2} {
-        check_fail "the sign-off report holds [expr {[llength $found] / 2}] figures $key"
-      }
-      set figure [expr {[lindex $found 1] * 1000.0}]
-      set agrees [expr {abs($worst - $figure) <= 0.1}]
-      puts [format "%s worst %s slack %.3f ps, sign-off %.3f ps, %s" $tag $check $worst $figure \
-        [expr {$agrees ? "equal to 0.1 ps" : "DIFFERENT"}]]
-      puts $fragment [list agreement $check $worst $figure $agrees]
-      if {!$agrees} {
-        set failed 1
+    if {!$placed} {
+      foreach {side check} {max setup min hold} {
+        set worst [ps [sta::worst_slack_cmd $side]]
+        set key ${check}_slack_${mode}_${corner}_ns
+        set found [regexp -all -inline "\"$key\":\\s*(-?\[0-9.eE+-\]+)" $figures]
+        if {[llength $found] != 2} {
+          check_fail "the sign-off report holds [expr {[llength $found] / 2}] figures $key"
+        }
+        set figure [expr {[lindex $found 1] * 1000.0}]
+        set agrees [expr {abs($worst - $figure) <= 0.1}]
+        puts [format "%s worst %s slack %.3f ps, sign-off %.3f ps, %s" $tag $check $worst $figure \
+          [expr {$agrees ? "equal to 0.1 ps" : "DIFFERENT"}]]
+        puts $fragment [list agreement $check $worst $figure $agrees]
+        if {!$agrees} {
+          set failed 1
+        }
       }
     }
 
@@ -366,6 +572,11 @@ if {[catch {
       set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
       set resets [get_ports {core_rst_n apb_rst_n}]
       set scan_ends [concat $plain_si [get_ports {scan_out[*]}]]
+    }
+
+    # Find the worst hold path of each class
+    # Hold is left out on a placed layout, whose clocks are still ideal.
+    if {$corner in {SS FF} && !$placed} {
       set classes [list \
         core_registers [list -from $core_plain -to [get_pins -of_objects $core_plain -filter "lib_pin_name == D"]] \
         apb_registers [list -from $apb_plain -to [get_pins -of_objects $apb_plain -filter "lib_pin_name == D"]] \
@@ -382,8 +593,6 @@ if {[catch {
         reset_inputs [list -from $resets] \
         macro_outputs [list -from $macros -to $plain_d] \
         synchronizer_outputs [list -from $syncs -to $plain_d]]
-
-      # Find the worst hold path of each class
       set class_worst {}
       foreach {class options} $classes {
         set empty 0
@@ -707,6 +916,14 @@ if {[catch {
     }
     puts $fragment [list failed $failed]
     close $fragment
+
+    # Write the setup slack by class of the placed layout
+    if {$placed} {
+      set records($session) [split [string trim [read_file $report_dir/$session.txt]] \n]
+      set header "Generated by scripts/timing_paths.tcl from the placed layout in $def,\nwith ideal clocks and wires estimated from the placement."
+      write_setup_classes $report_dir $header $session records "a sign-off run's worst_paths.txt"
+      puts "timing_paths: wrote setup_classes.txt in $report_dir"
+    }
   } else {
     set sessions [env_or SESSIONS "func_SS func_TT func_FF shift_SS shift_TT shift_FF"]
     set header "Generated by scripts/timing_paths.tcl from the sign-off run in $signoff_dir."
@@ -911,142 +1128,7 @@ if {[catch {
     close $file
 
     # Write the setup slack by class
-    set labels {
-      core_registers "Register to register, other core_clk"
-      mac_sums "MAC product sums"
-      accumulator_loop "Accumulator loop"
-      requantizer "Requantizer, before the last stage"
-      requantizer_last "Requantizer, last stage"
-      apb_registers "Register to register, apb_clk"
-      crossings "Clock crossings"
-      input_stream_in "Input stream in (s_axis_t*)"
-      output_stream_in "Output stream in (m_axis_tready)"
-      input_stream_out "Input stream out (s_axis_tready)"
-      output_stream_out "Output stream out (m_axis_t*)"
-      apb_in "APB in"
-      apb_out "APB out"
-      scan_in "Scan in (scan_in[7:0])"
-      scan_shift "Scan shift, flop to flop"
-      scan_out "Scan out (scan_out[7:0])"
-      macro_outputs "Macro reads"
-      macro_inputs "Macro input pins"
-      synchronizers "Synchronizer stages"
-      synchronizer_outputs "Synchronizer outputs"
-      clock_gate_enables "Clock-gate enables"
-      reset_inputs "Reset inputs"
-    }
-    set columns [lsearch -all -inline $sessions *_SS]
-    if {[llength $columns] == 0} {
-      check_fail "none of the sessions $sessions is at SS"
-    }
-    set titles [lmap session $columns { join [lreverse [split $session _]] " " }]
-    set worst {}
-    set counts {}
-    set untimed {}
-    foreach session $columns {
-      foreach record $records($session) {
-        switch [lindex $record 0] {
-          setup_class { dict set worst [lindex $record 1] $session [lrange $record 2 end] }
-          setup_count { dict set counts [lindex $record 1] $session [lindex $record 2] }
-          setup_untimed { dict set untimed $session [lindex $record 1] }
-        }
-      }
-      if {![dict exists $untimed $session]} {
-        check_fail "the report of $session holds no setup classes"
-      }
-      dict for {class label} $labels {
-        if {![dict exists $worst $class $session]} {
-          check_fail "the report of $session holds no setup slack of class $class"
-        }
-      }
-    }
-    set first [lindex $columns 0]
-    set file [open $report_dir/setup_classes.txt w]
-    puts $file "Setup slack by class\n\n$header\n"
-    set row "%-36s[string repeat { %10s} [llength $columns]] %10s  %s"
-    puts $file [format $row Class {*}$titles Endpoints "Worst endpoint, [lindex $titles 0]"]
-    dict for {class label} $labels {
-      set cells {}
-      foreach session $columns {
-        set result [dict get $worst $class $session]
-        lappend cells [expr {[lindex $result 0] eq "timed" ? [format %.1f [dict get [lindex $result 1] slack]] : "not timed"}]
-      }
-      set count [expr {[dict exists $counts $class $first] ? [dict get $counts $class $first] : 0}]
-      set result [dict get $worst $class $first]
-      set where [expr {[lindex $result 0] eq "timed" ? [dict get [lindex $result 1] end] : ""}]
-      puts $file [format $row $label {*}$cells $count $where]
-    }
-    puts $file "\nEndpoints by class\n"
-    set row "%-36s[string repeat { %10s} [llength $columns]]"
-    puts $file [format $row Class {*}$titles]
-    dict for {class label} [dict merge $labels {untimed "Other: no timed setup check"}] {
-      set cells {}
-      foreach session $columns {
-        if {$class eq "untimed"} {
-          lappend cells [llength [dict get $untimed $session]]
-        } elseif {[dict exists $counts $class $session]} {
-          lappend cells [dict get $counts $class $session]
-        } else {
-          lappend cells 0
-        }
-      }
-      puts $file [format $row $label {*}$cells]
-    }
-    set cells {}
-    foreach session $columns {
-      set total [llength [dict get $untimed $session]]
-      dict for {class sessions} $counts {
-        if {[dict exists $sessions $session]} {
-          incr total [dict get $sessions $session]
-        }
-      }
-      lappend cells $total
-    }
-    puts $file [format $row "All endpoints" {*}$cells]
-    puts $file "\nWorst path of each class\n"
-    puts $file [format "%-11s %7s %5s %3s %3s %6s %6s %6s %6s" "" Slack Depth Buf Inv Data Wire Macro Cell]
-    dict for {class label} $labels {
-      puts $file $label
-      foreach session $columns title $titles {
-        set result [dict get $worst $class $session]
-        if {[lindex $result 0] ne "timed"} {
-          puts $file [format "  %-9s no timed setup path" $title]
-          continue
-        }
-        set path [lindex $result 1]
-        puts $file [format "  %-9s %7.1f %5d %3d %3d %6.1f %6.1f %6.1f %6.1f  %s to %s" $title \
-          {*}[lmap key {slack depth buffers inverters data wire macro cell} { dict get $path $key }] \
-          [dict get $path start] [dict get $path end]]
-      }
-    }
-    puts $file "\nEndpoints with no timed setup check\n"
-    foreach session $columns title $titles {
-      puts $file "  $title: [join [lsort [dict get $untimed $session]] {, }]"
-    }
-    puts $file [join {
-      ""
-      "Slack in ps, the worst setup path of each class. The core_clk classes"
-      "have plain flops at both ends and go by the capturing flop. The MAC"
-      "product sums end at the sum_q, carry_q and product_q flops of the MACs."
-      "The requantizer's last stage is the bytes_q and result_pixel flops,"
-      "which its saturation writes, and the class before it holds every other"
-      "u_requant flop. The accumulator loop runs from the accumulator, valid_6"
-      "and first_6 flops to an accumulator's D pin, and every other path to an"
-      "accumulator is register to register. The crossings are the max delay"
-      "paths between plain flops of the two clocks. The stream, APB, reset and"
-      "macro read classes go by the start of the path and end at the data pins"
-      "of plain flops. The scan classes end at the SI pins and scan_out ports."
-      "Output ports, macro inputs, synchronizer stages and clock gates go by the"
-      "endpoint. A reset path that the test-mode case analysis stops inside a"
-      "gate ends at that gate's input and counts under the reset inputs."
-      ""
-      "Each endpoint of the timer is counted once, under the class of the path"
-      "that sets its setup slack, so a class's worst path may end at an endpoint"
-      "that is counted under another class. Depth, Buf, Inv, Data, Wire, Macro"
-      "and Cell are as in worst_paths.txt, except that the data time to an"
-      "output port leaves out the port's external delay."
-    } \n]
-    close $file
+    write_setup_classes $report_dir $header $sessions records worst_paths.txt
     puts "timing_paths: wrote agreement.txt, worst_paths.txt, hold_classes.txt and setup_classes.txt in $report_dir"
   }
 
