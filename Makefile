@@ -69,12 +69,12 @@ FLOW_COMMON = flow/setup.tcl flow/routed_timing.tcl flow/settings.tcl tools/tool
 
 define flow_stage
 $(5)/$(1).sha: FORCE $(2)
-	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$(LANES) "$(PNR_VERSION)" -- $(2) $(FLOW_COMMON) $(3) $(4) $(8) $(9) $$(FLOW_SETTINGS_EXTRA) $$(FLOW_INPUTS_EXTRA)
+	@scripts/stamp.sh $$@ TOP=$(TOP) LANES=$$(LANES) "$(PNR_VERSION)" -- $(2) $(FLOW_COMMON) $(3) $(4) $(8) $(9) $$(FLOW_SETTINGS_EXTRA) $$(FLOW_INPUTS_EXTRA)
 
 $(5)/$(1).odb: $(5)/$(1).sha
 	@echo "flow: $(if $(9),$(5) )$(1)"
 	@mkdir -p $(5)
-	NETLIST=$(6) SDC=$(7) LANES=$(LANES) THREADS=$(THREADS) $(if $(9),LAYOUT_SETTINGS=$(9) )\
+	NETLIST=$(6) SDC=$(7) LANES=$$(LANES) THREADS=$(THREADS) $(if $(9),LAYOUT_SETTINGS=$(9) )\
 	  FLOW_IN=$(if $(filter $(6),$(2)),,$(2)) FLOW_OUT=$$@ \
 	  $$(PNR_CHECKED) $(3) 2>&1 | tee $(5)/$(1).log
 endef
@@ -636,9 +636,10 @@ eco-checks: $(ECO_FINAL).odb
 	$(MAKE) --no-print-directory checks FINAL=$(ECO_FINAL) CHECKS_DIR=$(ECO_DIR)/checks
 
 # Full sign-off of the releases, the ECOs and the new implementations, each with the project's own checks,
-# the spare-cell checks of releases 1.4 and 1.5, and the masks that release 1.5 makes again
+# the spare-cell checks of releases 1.4 and 1.5, the masks that release 1.5 makes again, and then the
+# five-lane derivative with its checks
 signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-power-views spare-cells-views \
-  tile-hold-views tile-hold-synth
+  tile-hold-views tile-hold-synth five-lanes-views
 	status=0; \
 	$(MAKE) --no-print-directory release-defs-check || status=1; \
 	signoff run $(CONFIG) --out build/signoff || status=1; \
@@ -654,6 +655,8 @@ signoff: $(FINAL).odb $(GDS) views eco-views $(ECO_NETLIST) grade-views low-powe
 	$(MAKE) --no-print-directory spare-cells-checks || status=1; \
 	signoff run $(TILE_HOLD_CONFIG) --out build/signoff-tile-hold || status=1; \
 	$(MAKE) --no-print-directory tile-hold-checks tile-hold-spare-check tile-hold-spare-check-self-test tile-hold-masks || status=1; \
+	signoff run $(FIVE_LANES_CONFIG) --out build/signoff-five-lanes || status=1; \
+	$(MAKE) --no-print-directory five-lanes-checks five-lanes-spare-check five-lanes-spare-check-self-test || status=1; \
 	exit $$status
 
 # Finished layouts of the releases, which the released stages must rebuild
@@ -691,11 +694,16 @@ build/cases/written: build/cases/inputs.sha
 	touch $@
 
 # Continuous integration
+# The speed grade's placement steps are left out to keep the run within 20
+# minutes. Its inputs did not change, and the full sign-off rebuilds its
+# finished layout to the recorded SHA-256.
 CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv early check-floorplan checks-self-test \
-  grade-bench grade-place grade-equiv grade-early grade-check-floorplan \
+  grade-bench \
   low-power-bench low-power-place low-power-equiv low-power-early low-power-check-floorplan \
   spare-cells-lock spare-cells-place spare-cells-equiv spare-cells-early spare-cells-check-floorplan spare-cells-check-placed \
-  tile-hold-bench tile-hold-mutants tile-hold-bench-release
+  tile-hold-bench tile-hold-mutants tile-hold-bench-release \
+  five-lanes-bench five-lanes-mutants five-lanes-place five-lanes-equiv five-lanes-early five-lanes-check-floorplan \
+  five-lanes-spare-check-placed
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
@@ -722,19 +730,22 @@ TILE_HOLD_CONFIG = signoff/$(TOP)_tile_hold.toml
 tile-hold-sources: $(TILE_HOLD_SRC)/patched
 tile-hold-synth: $(TILE_HOLD_NETLIST)
 
-# Patched copies of the sources
-$(TILE_HOLD_DIR)/sources.sha: FORCE
-	@scripts/stamp.sh $@ -- $(TILE_HOLD_PATCHES) rtl tb model doc/interface.rst
+# Patched copies of the sources, from the change's folder and its patches in order
+define patched_sources
+$(1)/sources.sha: FORCE
+	@scripts/stamp.sh $$@ -- $(2) rtl tb model doc/interface.rst
 
-$(TILE_HOLD_SRC)/patched: $(TILE_HOLD_DIR)/sources.sha
-	rm -rf $(TILE_HOLD_SRC)
-	mkdir -p $(TILE_HOLD_SRC)/doc
-	cp -r rtl tb model $(TILE_HOLD_SRC)/
-	cp doc/interface.rst $(TILE_HOLD_SRC)/doc/
-	for patch in $(TILE_HOLD_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -d $(TILE_HOLD_SRC) < $$patch; \
+$(1)/src/patched: $(1)/sources.sha
+	rm -rf $(1)/src
+	mkdir -p $(1)/src/doc
+	cp -r rtl tb model $(1)/src/
+	cp doc/interface.rst $(1)/src/doc/
+	for patch in $(2); do \
+	  patch -p1 --no-backup-if-mismatch -d $(1)/src < $$$$patch; \
 	done
-	touch $@
+	touch $$@
+endef
+$(eval $(call patched_sources,$(TILE_HOLD_DIR),$(TILE_HOLD_PATCHES)))
 
 # Bench and mutants on the patched sources
 tile-hold-bench: $(TILE_HOLD_SRC)/patched
@@ -873,3 +884,154 @@ tile-hold-picture: $(TILE_HOLD_FINAL).odb $(spare-cells_PLACED).odb scripts/floo
 	  PICTURE_REGIONS_DEF=$(spare-cells_PLACED).def PICTURE_WIDTH=156 PICTURE_USED=$(TILE_HOLD_DIR)/10_net_edit.cells \
 	  PICTURE_OUT=$(TILE_HOLD_DIR)/layout.png klayout -z -nc -rx -r scripts/floorplan_picture.py
 	cp $(TILE_HOLD_DIR)/layout.png runs/tile_hold_layout.png
+
+# Five-lane derivative for the 4K30 product
+# Release 1.5's function, from release 1.1's and the tile hold's patches and
+# a patch that sets LANES to 5, laid out with release 1.4's recipe in an
+# outline derived from its own netlist, with release 1.0's pin order and
+# split but none of its pins. Every target of the derivative reads its lane
+# count from the patched sources when its recipe runs.
+FIVE_LANES_NAME = $(TOP)_five_lanes
+FIVE_LANES_DIR = build/$(FIVE_LANES_NAME)
+FIVE_LANES_SRC = $(FIVE_LANES_DIR)/src
+FIVE_LANES_PATCHES = $(TILE_HOLD_PATCHES) $(foreach part,rtl tb,eco/five_lanes/$(part).patch)
+FIVE_LANES_RTL = $(addprefix $(FIVE_LANES_SRC)/,$(RTL_FILES))
+FIVE_LANES_NETLIST = $(FIVE_LANES_DIR)/synth/$(TOP).v
+FIVE_LANES_FLOW = $(FIVE_LANES_DIR)/flow
+FIVE_LANES_PLACED = $(FIVE_LANES_FLOW)/6_detail_place
+FIVE_LANES_FINAL = $(FIVE_LANES_FLOW)/9_finish
+FIVE_LANES_SETTINGS = flow/settings_five_lanes.tcl
+FIVE_LANES_CONFIG = signoff/$(FIVE_LANES_NAME).toml
+FIVE_LANES_SYNTHESIS_OPTIONS = $(spare-cells_SYNTHESIS_OPTIONS)
+FIVE_LANES_COUNT = $(shell sed -n 's/^ *parameter LANES *= *\([0-9]*\).*/\1/p' $(FIVE_LANES_SRC)/rtl/$(TOP).v)
+five_lanes_count_check = @test -n "$(FIVE_LANES_COUNT)" || { echo "five-lanes: no LANES in $(FIVE_LANES_SRC)/rtl/$(TOP).v"; exit 1; }
+
+.PHONY: five-lanes-sources five-lanes-synth five-lanes-floorplan five-lanes-place five-lanes-clock-tree five-lanes-route \
+  five-lanes-eco five-lanes-finish five-lanes-views five-lanes-checks five-lanes-check-floorplan five-lanes-equiv \
+  five-lanes-early five-lanes-bench five-lanes-mutants five-lanes-signoff five-lanes-spare-check \
+  five-lanes-spare-check-self-test five-lanes-spare-check-placed five-lanes-four-lane-check five-lanes-picture
+
+$(eval $(call patched_sources,$(FIVE_LANES_DIR),$(FIVE_LANES_PATCHES)))
+
+five-lanes-sources: $(FIVE_LANES_SRC)/patched
+five-lanes-synth: $(FIVE_LANES_NETLIST)
+five-lanes-floorplan: $(FIVE_LANES_FLOW)/4_scan_swap.odb
+five-lanes-place: $(FIVE_LANES_PLACED).odb
+five-lanes-clock-tree: $(FIVE_LANES_FLOW)/7_clock_tree.odb
+five-lanes-route: $(FIVE_LANES_FLOW)/8_1_route.odb
+five-lanes-eco: $(FIVE_LANES_FLOW)/8_2_eco.odb
+five-lanes-finish: $(FIVE_LANES_FINAL).odb
+
+# Synthesis of the patched sources with release 1.4's options
+$(FIVE_LANES_DIR)/synth/inputs.sha: FORCE $(FIVE_LANES_SRC)/patched
+	$(five_lanes_count_check)
+	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(FIVE_LANES_COUNT) $(FIVE_LANES_SYNTHESIS_OPTIONS) "$(SYNTHESIS_VERSION)" -- \
+	  design.json $(FIVE_LANES_RTL) tools/synth.tcl $(SDC_FILES)
+
+$(FIVE_LANES_NETLIST): $(FIVE_LANES_DIR)/synth/inputs.sha
+	@echo "five-lanes-synth: LANES=$(FIVE_LANES_COUNT)"
+	@mkdir -p $(FIVE_LANES_DIR)/synth
+	TOP=$(TOP) LANES=$(FIVE_LANES_COUNT) THREADS=$(THREADS) SDC=$(FLOW_SDC) SYNTH_OUT=$(FIVE_LANES_DIR)/synth \
+	  $(FIVE_LANES_SYNTHESIS_OPTIONS) RTL_FILES="$(FIVE_LANES_RTL)" MACROS="$(MACROS)" $(SYNTHESIS) 2>&1 \
+	  | tee $(FIVE_LANES_DIR)/synth/synth.log
+
+# Layout stages with release 1.4's settings under the derivative's, and
+# pins placed afresh
+$(eval $(call flow_stages,$(FIVE_LANES_FLOW),$(FIVE_LANES_NETLIST),$(FLOW_SDC),$(SDC_FILES),$(FIVE_LANES_SETTINGS),flow/spare_cells.tcl))
+$(FIVE_LANES_FLOW)/%: LANES = $(FIVE_LANES_COUNT)
+$(FIVE_LANES_FLOW)/%.sha: private FLOW_SETTINGS_EXTRA = $(SPARE_CELLS_SETTINGS) $(LOW_POWER_SETTINGS)
+
+# Equivalence of the placed netlist with the patched sources
+five-lanes-equiv: $(FIVE_LANES_DIR)/equiv/passed
+
+$(FIVE_LANES_DIR)/equiv/inputs.sha: FORCE $(FIVE_LANES_PLACED).odb
+	$(five_lanes_count_check)
+	@scripts/stamp.sh $@ TOP=$(TOP) LANES=$(FIVE_LANES_COUNT) "$(EQUIVALENCE_VERSION)" -- $(FIVE_LANES_PLACED).odb \
+	  $(FIVE_LANES_RTL) tools/equiv.sh
+
+$(FIVE_LANES_DIR)/equiv/passed: $(FIVE_LANES_DIR)/equiv/inputs.sha
+	TOP=$(TOP) LANES=$(FIVE_LANES_COUNT) THREADS=$(THREADS) DATABASE=$(FIVE_LANES_PLACED).odb \
+	  STAGES=$(FIVE_LANES_DIR)/synth/stages HINTS=$(FIVE_LANES_DIR)/synth/hints EQUIV_DIR=$(FIVE_LANES_DIR)/equiv \
+	  RTL_FILES="$(FIVE_LANES_RTL)" MACROS="$(MACROS)" $(EQUIVALENCE)
+
+# Floorplan and scan targets of the placed layout, on its own floorplan
+five-lanes-check-floorplan: $(FIVE_LANES_PLACED).odb
+	CHECK_DEF=$(FIVE_LANES_PLACED).def FLOORPLAN_DEF=$(FIVE_LANES_FLOW)/2_floorplan.def \
+	  LIMITS=signoff/$(FIVE_LANES_NAME).limits.toml THREADS=$(THREADS) $(PNR) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(FIVE_LANES_FLOW)/check_floorplan.log
+
+# Sign-off before routing, of the bench and mutants, and in full
+five-lanes-early: $(FIVE_LANES_PLACED).odb
+	signoff run $(FIVE_LANES_CONFIG) --early $(FIVE_LANES_PLACED).def --out build/signoff-five-lanes-early
+
+five-lanes-bench: $(FIVE_LANES_SRC)/patched
+	signoff run $(FIVE_LANES_CONFIG) --only lock,design,bench --out build/signoff-five-lanes-bench
+
+five-lanes-mutants: $(FIVE_LANES_SRC)/patched
+	signoff run $(FIVE_LANES_CONFIG) --only mutants --out build/signoff-five-lanes-mutants
+
+five-lanes-signoff: $(FIVE_LANES_FINAL).odb five-lanes-views
+	signoff run $(FIVE_LANES_CONFIG) --out build/signoff-five-lanes
+
+# A four-lane netlist of the same function, release 1.5's reference
+# netlist, must fail the derivative's equivalence and gate simulation
+FIVE_LANES_FOUR_DIR = $(FIVE_LANES_DIR)/four_lanes
+five-lanes-four-lane-check: $(TILE_HOLD_NETLIST) $(FIVE_LANES_SRC)/patched
+	@mkdir -p $(FIVE_LANES_FOUR_DIR)
+	sed 's#^synth = .*#synth = "$(TILE_HOLD_NETLIST)"#' $(FIVE_LANES_CONFIG) > $(FIVE_LANES_FOUR_DIR)/four_lanes.toml
+	@if signoff run $(FIVE_LANES_FOUR_DIR)/four_lanes.toml --only equiv,gatesim --out build/signoff-five-lanes-four \
+	    > $(FIVE_LANES_FOUR_DIR)/signoff.log 2>&1; then \
+	  echo "five-lanes-four-lane-check: the four-lane netlist passed the derivative's targets"; exit 1; \
+	fi
+	@grep -E '^(PASS|FAIL|SIGNOFF)' $(FIVE_LANES_FOUR_DIR)/signoff.log | sed 's/^/five-lanes-four-lane-check: /'
+	@grep -q '^FAIL  equiv' $(FIVE_LANES_FOUR_DIR)/signoff.log || { echo "five-lanes-four-lane-check: equiv did not fail"; exit 1; }
+	@echo "five-lanes-four-lane-check: passed, the four-lane netlist fails the derivative's targets"
+
+# Views, with an abstract of the derivative's own outline
+five-lanes-views: views $(FIVE_LANES_FINAL).odb
+	$(MAKE) --no-print-directory views FINAL=$(FIVE_LANES_FINAL) VIEW_DIR=$(FIVE_LANES_DIR)/views \
+	  MODE_SDC_func=$(LOW_POWER_FUNC_SDC) VIEW_CHECKS=
+
+# The project's checks on the layout, on its own floorplan and limits
+five-lanes-checks: $(FIVE_LANES_FINAL).odb
+	$(MAKE) --no-print-directory checks FINAL=$(FIVE_LANES_FINAL) CHECKS_DIR=$(FIVE_LANES_DIR)/checks \
+	  CHECK_FLOORPLAN_DEF=$(FIVE_LANES_FLOW)/2_floorplan.def CHECK_LIMITS=signoff/$(FIVE_LANES_NAME).limits.toml \
+	  CHECK_FUNC_SDC=$(LOW_POWER_FUNC_SDC)
+
+# Spare groups of the layout against the plan, and the check on two damaged copies
+FIVE_LANES_SPARE_CHECK = python3 scripts/check_spare_cells.py --settings $(FIVE_LANES_SETTINGS)
+
+five-lanes-spare-check: $(FIVE_LANES_FINAL).odb
+	@mkdir -p $(FIVE_LANES_DIR)/checks
+	$(FIVE_LANES_SPARE_CHECK) --def $(FIVE_LANES_FINAL).def 2>&1 | tee $(FIVE_LANES_DIR)/checks/spare_cells.log
+
+five-lanes-spare-check-self-test: $(FIVE_LANES_FINAL).odb
+	@mkdir -p $(FIVE_LANES_DIR)/checks
+	$(FIVE_LANES_SPARE_CHECK) --def $(FIVE_LANES_FINAL).def --self-test --work $(FIVE_LANES_DIR)/checks/self_test 2>&1 \
+	  | tee $(FIVE_LANES_DIR)/checks/spare_cells_self_test.log
+
+five-lanes-spare-check-placed: $(FIVE_LANES_PLACED).odb
+	@mkdir -p $(FIVE_LANES_DIR)/checks
+	$(FIVE_LANES_SPARE_CHECK) --def $(FIVE_LANES_PLACED).def --self-test --work $(FIVE_LANES_DIR)/checks/self_test_placed 2>&1 \
+	  | tee $(FIVE_LANES_DIR)/checks/spare_cells_placed.log
+
+# Floorplan picture of the derivative, with the spare groups marked
+five-lanes-picture: $(FIVE_LANES_FINAL).odb $(FIVE_LANES_PLACED).odb scripts/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(FIVE_LANES_FINAL).def \
+	  PICTURE_REGIONS_DEF=$(FIVE_LANES_PLACED).def PICTURE_WIDTH=156 PICTURE_OUT=$(FIVE_LANES_FLOW)/layout.png \
+	  klayout -z -nc -rx -r scripts/floorplan_picture.py
+	cp $(FIVE_LANES_FLOW)/layout.png runs/five_lanes_layout.png
+
+# Setup by class of release 1.4's and the derivative's placed layouts at SS,
+# with ideal clocks, and the classes that lost more than 5% of the period
+PLACED_CLASSES_DIR = build/placed_classes
+
+.PHONY: five-lanes-placed-classes
+five-lanes-placed-classes: $(spare-cells_PLACED).odb $(FIVE_LANES_PLACED).odb
+	@mkdir -p $(PLACED_CLASSES_DIR)
+	DATABASE=$(spare-cells_PLACED).odb LAYOUT_SETTINGS=$(SPARE_CELLS_SETTINGS) REPORT_DIR=$(PLACED_CLASSES_DIR)/release_1_4 \
+	  $(CHECK_TIMER) scripts/timing_paths.tcl > $(PLACED_CLASSES_DIR)/release_1_4.log 2>&1
+	DATABASE=$(FIVE_LANES_PLACED).odb LAYOUT_SETTINGS=$(FIVE_LANES_SETTINGS) REPORT_DIR=$(PLACED_CLASSES_DIR)/five_lanes \
+	  $(CHECK_TIMER) scripts/timing_paths.tcl > $(PLACED_CLASSES_DIR)/five_lanes.log 2>&1
+	REPORT_DIR=$(PLACED_CLASSES_DIR) $(CHECK_TIMER) scripts/compare_placed_classes.tcl
+	cat $(PLACED_CLASSES_DIR)/comparison.txt

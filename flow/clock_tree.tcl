@@ -193,9 +193,39 @@ set ::clock_tree_built 1
 # leaf's registers to 62 ps.
 set spare_clock_buffers {}
 if {[llength $spare_clock_pins] > 0} {
+  # Where the settings name ports in spare_clock_clear_ports, no group hangs
+  # on the input net of a leaf that clocks a register capturing from one of
+  # them or launching to one, so those registers' clock keeps its load.
+  set port_leaf_nets {}
+  if {[info exists spare_clock_clear_ports]} {
+    set port_cells {}
+    foreach port [get_ports $spare_clock_clear_ports] {
+      if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+      } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+      }
+      foreach cell $cells {
+        dict set port_cells [get_full_name $cell] 1
+      }
+    }
+    set port_leaves 0
+    foreach cell [get_cells clkbuf_leaf_*_core_clk] {
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $cell]/Y]]] {
+        if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+          dict set port_leaf_nets [[[$block findInst [get_full_name $cell]] findITerm A] getNet] 1
+          incr port_leaves
+          break
+        }
+      }
+    }
+    puts [format "clock tree: %d port registers on %d leaves, whose %d input nets take no spare group" \
+      [dict size $port_cells] $port_leaves [dict size $port_leaf_nets]]
+  }
   set leaves {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_*_core_clk [$inst getName]]} {
+    if {[string match clkbuf_leaf_*_core_clk [$inst getName]]
+        && ![dict exists $port_leaf_nets [[$inst findITerm A] getNet]]} {
       lassign [$inst getLocation] x y
       lappend leaves [list $x $y [[$inst findITerm A] getNet]]
     }

@@ -16,8 +16,12 @@ global_placement -density $place_density -random_seed $place_seed
 stitch_by_location
 
 # Place again for timing
+# A new implementation may add options, such as routability-driven spreading.
+if {![info exists global_place_options]} {
+  set global_place_options {}
+}
 run_hook global_place
-global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
+global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed {*}$global_place_options
 
 # Legalize, so that the stage leaves a legal layout
 global_connect

@@ -41,8 +41,12 @@ proc violations {report} {
 # platform's adjustment of 0.25, up to 108 gcell edges at the north edge of
 # the MAC array stood over the adjusted capacity, though every one had free
 # tracks and detailed routing closed. At 0.10 none does, and detailed
-# routing still closes, so the stage fails on any overflow.
-set_global_routing_layer_adjustment M2-M7 0.10
+# routing still closes, so the stage fails on any overflow. A new
+# implementation may set its own route_layer_adjustment.
+if {![info exists route_layer_adjustment]} {
+  set route_layer_adjustment 0.10
+}
+set_global_routing_layer_adjustment M2-M7 $route_layer_adjustment
 file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 set edges [violations $reports/congestion.rpt]
