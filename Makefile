@@ -1035,3 +1035,6 @@ five-lanes-placed-classes: $(spare-cells_PLACED).odb $(FIVE_LANES_PLACED).odb
 	  $(CHECK_TIMER) scripts/timing_paths.tcl > $(PLACED_CLASSES_DIR)/five_lanes.log 2>&1
 	REPORT_DIR=$(PLACED_CLASSES_DIR) $(CHECK_TIMER) scripts/compare_placed_classes.tcl
 	cat $(PLACED_CLASSES_DIR)/comparison.txt
+
+# Proof of the HELD mutant of release 1.5
+include tools/held_proof.mk
