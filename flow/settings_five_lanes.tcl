@@ -11,12 +11,13 @@ source [file join [file dirname [info script]] settings_spare_cells.tcl]
 # taken from release 1.0.
 unset core_outline
 
-# Clock tree
-# Release 1.4 hung the spare groups' clock buffers on the input nets of the
-# nearest leaves, and the stream input classes lost about 30 ps of setup to
-# hold buffers. Here a spare group hangs only on an input net whose leaves
-# clock no register that captures from, or launches to, these ports.
-set spare_clock_clear_ports {s_axis_t* m_axis_t* apb_p*}
+# Power grid
+# The regfile in the east column is 8.36 um wide, under the M7 pitch of
+# 10.8 um, and at the release's offset no M7 VSS strap crossed it in the
+# derived outline, so its ground reached the grid through the rows beside
+# it (92.9 mV of static drop). An offset 1.5 um larger puts both supplies'
+# M7 straps over every macro, at least 1 um inside its edges.
+set grid_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 3.5}
 
 # Placement
 # Release 1.4's density of 0.76 left 14 gcell edges one track over the
@@ -30,6 +31,13 @@ set spare_clock_clear_ports {s_axis_t* m_axis_t* apb_p*}
 # them at 0.72.
 set place_density 0.72
 set global_place_options {-routability_driven}
+
+# Clock tree
+# Release 1.4 hung the spare groups' clock buffers on the input nets of the
+# nearest leaves, and the stream input classes lost about 30 ps of setup to
+# hold buffers. Here a spare group hangs only on an input net whose leaves
+# clock no register that captures from, or launches to, these ports.
+set spare_clock_clear_ports {s_axis_t* m_axis_t* apb_p*}
 
 # Global route
 # The hold buffers of the repair on the global routes then put 2 edges one
