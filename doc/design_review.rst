@@ -480,3 +480,80 @@ port checks, and fixed before the first layout of release 1.5.
      - Low
      - ``STATUS[2]`` is ``HELD``.
      - The bench's hold cases
+
+Review of the five-lane derivative
+----------------------------------
+
+The plan of the five-lane derivative (the specification's section Five-lane
+derivative) has five findings against its first form. They were worked from
+the Makefile's rules, the layout settings, the limits, the benches and the
+patched RTL, and each is fixed in the plan. The covering runs are the
+derivative's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Over release 1.4's settings the derivative inherits release 1.0's
+       core (``core_outline`` of the low-power settings), and the shared
+       rule of the release 1.1 implementations gives it release 1.0's pins
+       as a reference and release 1.1's RTL. The floorplan would fill
+       release 1.0's core to about 55% (54.9% with the first five-lane
+       netlist) and report that share as not held, and a die area goal
+       taken over from release 1.4 would lock 34,866 um2 as if it were
+       derived.
+     - High
+     - The derivative has a rule of its own on release 1.5's patched
+       sources, with no outline, pin or outline-check reference, and
+       ``flow/settings_five_lanes.tcl`` unsets ``core_outline``. The
+       outline is derived at 53% (101.520 x 355.320 um).
+     - The floorplan check on the derivative's own floorplan
+       (``make five-lanes-check-floorplan``, 53.0% of 34,117.2 um2) and
+       the outline derivation in its floorplan log
+   * - D2
+     - The bench cannot override ``LANES``, and the Makefile passes
+       synthesis and equivalence the 4 that it reads from the unpatched
+       RTL, so a four-lane netlist would pass CI beside an RTL bench that
+       reports 7,488 cycles a tile. The tile hold's bench patch also fixes
+       a tile at 9,216 cycles.
+     - Medium
+     - ``LANES`` = 5 is an RTL patch applied after release 1.5's, every
+       target of the derivative reads the count from the patched sources
+       (``FIVE_LANES_COUNT``), and a bench patch judges the hold cases and
+       the workload's figure in five-lane tiles of 7,488 cycles.
+     - ``make five-lanes-four-lane-check``, in which release 1.5's
+       four-lane netlist must fail the derivative's equivalence and gate
+       simulation
+   * - D3
+     - A power goal scaled by the tile period (18.737 x 9,216 / 7,488,
+       23.0 mW) ignores the 22,628 cycles that the workload run spends
+       outside tile work, so it admits about 2.5% more standard-cell
+       energy than release 1.5 spends.
+     - Low
+     - The goal is 22.4 mW, release 1.5's 18.737 mW scaled by the run's
+       own cycles (188,516 / 157,412), and sign-off records the
+       standard-cell energy.
+     - Sign-off's ``cell_power_mw`` and ``cell_energy_nj``
+   * - D4
+     - Raising the cell setting to 121,000 relaxes a locked bar that five
+       lanes fit (49,294 cells synthesized in the estimate, 46,963 at the
+       first synthesis, against 96,000).
+     - Low
+     - The setting stays at 96,000.
+     - Sign-off's cell count
+   * - D5
+     - Five-lane runs of the reference model and the write-back ordering
+       models were planned, but none of them holds a lane count or the
+       engine's cycle counts, and the write-back timer starts at slot 71
+       of a layer's last group whatever the lane count.
+     - Low
+     - No new model runs. The specification gives the argument from
+       slot 71 for every lane count up to eight.
+     - The scheduler's assertions in the five-lane bench
+       (``make five-lanes-bench``)

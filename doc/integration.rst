@@ -269,6 +269,47 @@ groups, ``spare_r16_c2`` has given its AND2, OR2 and both OR3, and the others
 are whole. The spare flop that holds ``HOLD`` (``spare_r06_c2_sdfh_0``)
 stays on its scan chain.
 
+Five-lane derivative views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five-lane derivative computes release 1.5's function with five pixel
+lanes, for the SoC's 4K30 product (*Bael-NPU specification*, section
+Five-lane derivative). It is a new hard macro in a slot of its own in the new
+SoC and does not replace releases 1.0 to 1.5 in theirs. Its ports and
+registers are release 1.5's, and only its cycle counts differ (*Bael-NPU
+interface*, section Five-lane derivative).
+
+.. list-table:: Five-lane derivative against releases 1.0 to 1.5
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - Item
+     - Releases 1.0 to 1.5
+     - Five-lane derivative
+   * - Die
+     - 99.792 x 349.380 um
+     - 101.520 x 355.320 um from (0, 0), derived from its own netlist,
+       with the core 2.16 um inside on every side
+   * - Signal pins
+     - 239 on M5, on the north and south edges
+     - The same 239 in release 1.0's order and split by interface, on the
+       north and south edges only and none east or west, but not at
+       release 1.0's positions
+   * - Supplies
+     - VDD and VSS on M9 (see Supplies)
+     - The same grid pitch and widths, on the wider die
+
+``make five-lanes-views`` writes the derivative's views into
+``build/bael_npu_five_lanes/views/`` with the same names as the release's.
+It does not require the abstract to equal release 1.0's, since the outline
+is the derivative's own, and it still compares the hand-off constraints with
+the project's and the model with flat timing. These views are not released.
+They come from the first pass of the layout, and closure and release 1.6
+follow, so take no pin position or timing figure from them for the chip. The
+figures in the rest of this guide (outline, pins, supplies, static drop,
+clock arrivals, port slack and scan chains) are those of releases 1.0 to 1.5
+and do not hold for the derivative.
+
 How a metal-only change uses the spares
 ---------------------------------------
 

@@ -436,3 +436,34 @@ the reset inputs bypass their synchronizers. With ``scan_en`` high every
 flip-flop but the synchronizers shifts along its scan chain, eight chains in
 all, of which chain 0 holds the APB domain alone. The scan chains are stitched
 in the layout; in the RTL, ``scan_out`` is constant 0.
+
+Five-lane derivative
+--------------------
+
+The five-lane derivative, made for the SoC's 4K30 product, computes release
+1.5's function with five pixel lanes instead of four. Its ports, their
+budgets and its register map, ``HOLD`` and ``STATUS.HELD`` included, are
+release 1.5's, and so is everything else that this document states at the
+ports. Only the cycle counts in the table differ.
+
+.. list-table:: Cycle counts of release 1.5 and of the five-lane derivative
+   :header-rows: 1
+
+   * - Item
+     - Release 1.5
+     - Five-lane derivative
+   * - Cycles of ``core_clk`` a tile, through both layers, when neither
+       stream stalls (see Throughput)
+     - 9,216
+     - 7,488
+   * - Pixels of a group, for which the output FIFO must have room before
+       the group starts (see Output stream)
+     - 4
+     - 5, and 1 for the last group of a tile (256 = 51 x 5 + 1)
+   * - Output pixels produced while a tile's layer 2 runs
+     - 4 every 72 cycles
+     - 5 every 72 cycles
+
+The output FIFO holds 16 pixels in both. With ``HOLD`` clear the derivative
+runs at its own cycle counts above, so where section Tile hold compares cycle
+counts with release 1.4, read the derivative's instead.

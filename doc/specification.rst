@@ -2119,3 +2119,565 @@ because one such wire beside the root trunk moved every register's clock
 by 1.6 ps. Every fix of setup and hold is a choice of spares, wire layers
 or spare buffers. The change's paths against release 1.4's classes, the
 runs and the sign-off are in the run record *Tile hold*.
+
+Five-lane derivative
+--------------------
+
+The five-lane derivative carries release 1.5's function with ``LANES`` = 5,
+for the SoC's 4K30 product. It is a new hard macro with a slot of its own in
+that SoC, laid out afresh with release 1.4's recipe in an outline derived
+from its own netlist. Its sources are release 1.5's (release 1.1's and the
+tile hold's patches) with one RTL patch and one testbench patch from
+``eco/five_lanes/`` applied after them. Its settings over release 1.4's are
+``flow/settings_five_lanes.tcl``, its sign-off configuration is
+``signoff/bael_npu_five_lanes.toml``, and it builds in
+``build/bael_npu_five_lanes/`` (``make five-lanes-finish``,
+``make five-lanes-views``, ``make five-lanes-checks``,
+``make five-lanes-signoff``). The ports and the register map are release
+1.5's, and only cycle counts differ (*Bael-NPU interface*, section Five-lane
+derivative).
+
+Throughput at 30 frames a second
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 4K30 product records 3840 by 2160 pixels at 30 frames a second with
+eight engines, one on each stripe of 480 pixels. As section Throughput
+derives, an engine handles at most 4,352 tiles a frame, so 30 frames a second
+make 130,560 tiles a second and leave 1,125 M / 130,560 = 8,617 cycles a tile
+at 1.125 GHz.
+
+.. list-table:: Tile cycles against the budget of 8,617 cycles
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cycles a tile
+     - Share of the budget
+     - Estimated placed cells (section Size by lane count)
+   * - 4
+     - 9,216
+     - 107%
+     - 52,363
+   * - 5
+     - 7,488
+     - 87%
+     - 58,535
+   * - 6
+     - 6,192
+     - 72%
+     - 65,596
+
+Four lanes cannot carry the rate. Five lanes use 87% of the budget, close to
+the 86% that four lanes use at 24 frames a second (9,216 of 10,771 cycles in
+section Throughput), so the margin for stalls is kept. Six lanes would carry
+the rate too, with about 12% more cells than five and a margin that the
+product does not need. ``LANES`` is therefore 5.
+
+Size
+~~~~
+
+The derivative's first synthesis is compared below with the netlists of
+releases 1.4 and 1.5 and with the estimate of section Size by lane count.
+
+.. list-table:: Synthesized netlists
+   :header-rows: 1
+
+   * - Netlist
+     - ``LANES``
+     - Cells
+     - Registers
+     - Macros
+   * - Estimate of section Size by lane count (``make lanes``, without
+       clock gates from synthesis)
+     - 5
+     - 49,294
+     -
+     -
+   * - Release 1.4 (``make spare-cells-synth``,
+       ``build/bael_npu_spare_cells/``)
+     - 4
+     - 40,996
+     - 11,449
+     - 9
+   * - Release 1.5's reference netlist (``make tile-hold-synth``,
+       ``build/eco/tile_hold/``)
+     - 4
+     - 41,034
+     - 11,450
+     - 9
+   * - Derivative, first synthesis (``make five-lanes-synth`` on the
+       working tree after commit 330dac0)
+     - 5
+     - 46,963
+     - 12,945
+     - 9
+
+The last three are made with release 1.4's synthesis options, clock gates
+inferred by synthesis included, so they compare directly. The fifth lane adds
+5,929 cells and 1,495 registers to release 1.5's netlist, close to the 1,493
+register bits that the RTL gives one lane (eight MACs of 119 bits, 157 bits of
+lane and control registers, and a holding register of 384 bits). The first
+synthesis lies 2,331 cells (4.7%) under the estimate, which was made with other
+options. The first full pass (commit 831bc01, run record *Five-lane
+derivative*) placed 50,710 standard cells and 2,023 spares, taps left out,
+and finished with 61,580 and the same spares, against the estimate's 58,535
+placed. The locked cell setting stays at 96,000, which five lanes fit.
+
+Outline and floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The release's floorplan script derives the outline from the five-lane netlist
+at the starting utilization of 53% and 3.5 times as tall as wide, as section
+Core area describes. ``flow/settings_five_lanes.tcl`` unsets the core
+outline that the low-power settings take from release 1.0, and the
+derivative's floorplan places its pins without a reference. The floorplan
+stage (``make five-lanes-floorplan``,
+``build/bael_npu_five_lanes/flow/2_floorplan.log``) logged::
+
+    floorplan: outline derivation
+      standard cells           46963 cells     7257.4 um2
+      macros                       9          10814.5 um2
+      core at 53%                           34097.9 um2
+      die width from (w - 2*2.16)(3.5 w - 2*2.16) = 34097.9: 101.492 um
+      core 97.200 x 351.000 um (width in steps of 0.432, height in rows of 0.270)
+      die  101.520 x 355.320 um, height over width 3.500
+      utilization after snapping 53.0%
+
+.. list-table:: Outline of releases 1.0 to 1.5 and of the derivative
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.0 to 1.5
+     - Derivative
+   * - Die
+     - 99.792 x 349.380 um
+     - 101.520 x 355.320 um
+   * - Die area
+     - 34,865 um2 (goal 34,866 um2 in release 1.4)
+     - 36,072 um2
+   * - Core
+     - 95.472 x 345.060 um, 1,278 rows
+     - 97.200 x 351.000 um, 1,300 rows
+   * - Channel between the macro columns
+     - 18.880 to 80.912 um
+     - 18.880 to 82.640 um
+   * - MAC array region at 45%
+     - 3,087.4 um2, 57.71 x 119.07 um (release 1.4)
+     - 3,855.5 um2, 59.44 x 144.18 um
+   * - Starting utilization
+     - 52.9% (release 1.0), 52.1% (releases 1.3 and 1.4)
+     - 53.0%
+
+The die area of 36,072 um2 becomes the derivative's locked goal
+``die_area_um2`` once it joins the locked limits.
+
+The pins stand on the north and south edges only, with none on the east or
+west edge, in release 1.0's order and split by interface (section Floorplan,
+table Pins). They are placed afresh along the new edges, so no pin stands at
+release 1.0's position. The macro columns, the order and orientation of the
+macros, the 0.48 um gap in a column, and the pitch and widths of the power
+grid are the release's. The west column, 337.92 um tall with its gaps, leaves
+13.08 um of the 351.000 um core. The MAC array's placement region holds its
+40 MACs at the release's density of 0.45, from (21.040, 105.570) to
+(80.480, 249.750) um.
+
+The project's floorplan check on the placed layout
+(``make five-lanes-check-floorplan``,
+``build/bael_npu_five_lanes/flow/check_floorplan.log``) passed. It read the
+outline as 101.520 x 355.320 um with height over width 3.500, the starting
+utilization as 53.0% of 34,117.2 um2, and found every macro in its column and
+orientation, the region, the pins, the layers and the eight scan chains as
+planned (``check: all passed``).
+
+Timing budget by class
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 1.4's constraint files
+(``constraints/bael_npu_flow.sdc``, ``bael_npu_func.sdc``,
+``bael_npu_shift.sdc`` and ``bael_npu_interfaces.sdc``) and its budgets.
+The limits give the ports 0.400 ns on the input stream, 0.445 ns on the
+output stream and 4.0 ns on APB. The reference is release 1.4's sign-off by
+class (run record *Spare cells*, sections Setup by class and Hold by class).
+At sign-off every setup class must be at or above zero at SS, and every hold
+class at its allowance at FF (17 ps for ports, 6 ps for internal classes).
+The stream input classes are aimed at release 1.3's margin rather than
+release 1.4's.
+
+.. list-table:: Setup at SS, functional mode (ps)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.3
+     - Release 1.4
+     - Derivative's aim
+   * - Output stream in (``m_axis_tready``)
+     - +54.1
+     - +20.3
+     - About +50
+   * - Input stream in
+     - +53.4
+     - +25.9
+     - About +50
+   * - Requantizer, before the last stage
+     - +97.6
+     - +64.4
+     - 0 or more
+   * - MAC product sums
+     - +86.9
+     - +98.0
+     - 0 or more
+   * - Clock-gate enables
+     - +105.4
+     - +98.7
+     - 0 or more
+   * - Other core registers
+     - +77.1
+     - +103.2
+     - 0 or more
+   * - Requantizer, last stage
+     - +137.4
+     - +105.0
+     - 0 or more
+   * - Macro input pins
+     - +170.1
+     - +146.5
+     - 0 or more
+   * - Output stream out
+     - +162.8
+     - +167.7
+     - 0 or more
+   * - Accumulator loop
+     - +179.6
+     - +197.9
+     - 0 or more
+
+.. list-table:: Hold at FF, functional mode (ps)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.4
+     - Allowance
+   * - Scan shift links
+     - 10.7
+     - 6
+   * - Core registers
+     - 16.3
+     - 6
+   * - Synchronizers
+     - 17.1
+     - 6
+   * - Macro input pins
+     - 35.8
+     - 6
+   * - APB inputs
+     - 36.1
+     - 17
+   * - ``m_axis_tready``
+     - 43.4
+     - 17
+   * - Input stream in
+     - 45.4
+     - 17
+   * - Clock-gate enables
+     - 46.6
+     - 6
+   * - APB registers
+     - 51.7
+     - 6
+   * - Output stream out
+     - 74.2
+     - 17
+   * - APB outputs
+     - 81.8
+     - 17
+
+Release 1.4 lost about 30 ps of setup on the two stream input classes to hold
+buffers, after the spare groups' clock buffers had been hung on the input nets
+of the leaves that clock their capture registers (run record *Tile hold*,
+section Release 1.4's stream input classes). The derivative's clock-tree
+stage therefore hangs no spare group on the input net of a leaf that clocks a
+register capturing from, or launching to, the stream and APB ports
+(``spare_clock_clear_ports`` in ``flow/settings_five_lanes.tcl``, applied
+in ``flow/clock_tree.tcl``).
+
+The RTL is release 1.5's and does not change, so every path must be closed in
+the layout. Before the first route, the placed layout's setup by class at
+SS, with the scan flops, clock gates, OCV and uncertainty of the functional
+mode and ideal clocks, is read against release 1.4's placed layout (``make
+five-lanes-placed-classes``). A class that falls short by more than about 5%
+of the period (44 ps) is fixed at placement before the layout is routed, and
+a class that loses more than that against release 1.4 is named in the run
+record with its cause.
+
+Power budget
+~~~~~~~~~~~~
+
+The standard-cell power goal lets the sustained workload cost no more
+standard-cell energy than in release 1.5. Release 1.5's sign-off took
+18.737 mW of standard-cell power on that workload at TT, in a run of
+188,516 cycles in which 18 tiles take 9,216 cycles each. At five lanes each
+tile takes 1,728 cycles fewer, so the same run takes
+188,516 - 18 x 1,728 = 157,412 cycles, and the same energy allows
+18.737 x 188,516 / 157,412 = 22.44 mW. The locked goal ``cell_power_mw``
+is therefore at most 22.4 mW. Sign-off also records ``cell_energy_nj``,
+(``power_mw`` - ``macro_power_mw``) x ``workload_ns`` / 1000, which is
+compared with release 1.5's.
+
+.. list-table:: Sustained workload, standard cells at TT
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Derivative
+   * - Cycles of the run
+     - 188,516
+     - 157,412
+   * - Tile work
+     - 18 x 9,216 = 165,888
+     - 18 x 7,488 = 134,784
+   * - Outside tile work
+     - 22,628
+     - 22,628
+   * - Power
+     - 18.737 mW
+     - Goal, at most 22.4 mW
+   * - Energy
+     - 3,140 nJ
+     - About 3,135 nJ at the goal
+
+Release 1.5's figures come from its sign-off run with ``--record`` at commit
+6bbbf12 (``cell_power_mw`` 18.737, ``workload_ns`` 167,591.6). A goal scaled
+by the tile alone, 18.737 x 9,216 / 7,488 = 23.06 mW, would be 23.0 mW and
+admit about 2.5% more energy than release 1.5 spends (23.0 against
+22.44 mW). The 22,628 cycles that the run spends outside tile work
+(188,516 - 18 x 9,216) do not shrink with more lanes.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative takes release 1.4's spare-cell mix and reach: every cell
+within 20 um of each base function and of the flop, within 25 um of a clock
+gate, and the requantizer and scheduler cells of a datapath tile within
+20 um of its datapath cells. The spare-cell stage derives the grid again for
+the new outline. The figures below come from its log in the first full pass (``make
+five-lanes-place`` at commit 831bc01,
+``build/bael_npu_five_lanes/flow/5_1_spare_cells.log``) and from release
+1.4's (``build/bael_npu_spare_cells/``).
+
+.. list-table:: Spare grid
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Derivative
+   * - Channel
+     - 21.040 to 78.752 um
+     - 21.040 to 80.480 um
+   * - Grid
+     - 21 rows by 4 columns, tiles 14.43 x 16.43 um
+     - 22 rows by 4 columns, tiles 14.86 x 15.95 um
+   * - Groups
+     - 89 (84 on the grid, 5 in pockets)
+     - 93 (88 on the grid, 5 in pockets)
+   * - Datapath groups
+     - 15, rows 4 to 8 and 14 to 17
+     - 16, rows 3 and 4 and 15 to 17
+   * - Spare cells
+     - 1,934, 228.37 um2, 2.98% of the placed standard cells
+     - 2,023, 238.78 um2, 2.70% of the placed standard cells
+
+.. list-table:: Spare cells by master
+   :header-rows: 1
+
+   * - Cells (count of each)
+     - Release 1.4, RVT
+     - Release 1.4, LVT
+     - Derivative, RVT
+     - Derivative, LVT
+   * - INVx1, NAND2x1, NOR2x1, BUFx2
+     - 148
+     - 30
+     - 154
+     - 32
+   * - NAND3x1, NOR3x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1,
+       XNOR2x1
+     - 74
+     - 15
+     - 77
+     - 16
+   * - AO21x1
+     - 74
+     - 45
+     - 77
+     - 48
+   * - OR3x1
+     -
+     - 30
+     -
+     - 32
+   * - AND2x2, OR2x2, AND3x1
+     -
+     - 15
+     -
+     - 16
+   * - SDFHx1, TIEHIx1, TIELOx1
+     - 89
+     -
+     - 93
+     -
+   * - ICGx1
+     - 49
+     -
+     - 51
+     -
+
+The spare-cell check on the placed layout
+(``make five-lanes-spare-check-placed``) passed every item, and its
+self-test failed both damaged copies (a group removed, and a spare input
+moved onto a logic net). Its reach is shorter than release 1.4's at the same
+stage. In the derivative 95.6% of the requantizer and scheduler cells lie
+within 20 um of a datapath group, against 92.3%. The check of the finished
+layout (``make five-lanes-spare-check``) passed too, with 16.88 um to each
+base function and 23.87 um to a clock gate.
+
+.. list-table:: Reach on the placed layout (um)
+   :header-rows: 1
+
+   * - Spare cells
+     - Limit
+     - Release 1.4
+     - Derivative
+   * - Every base function and the flop
+     - 20
+     - 19.09
+     - 16.79
+   * - Clock gate
+     - 25
+     - 22.00
+     - 21.14
+   * - Datapath cells, in the datapath tiles
+     - 20
+     - 16.52
+     - 15.93
+
+What five lanes change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives what ``LANES`` = 5 changes in release 1.5's RTL, read from
+the patched sources in ``build/bael_npu_five_lanes/src/rtl/``.
+
+.. list-table:: Four and five lanes
+   :header-rows: 1
+   :widths: 22 22 30 26
+
+   * - Part
+     - Four lanes
+     - Five lanes
+     - In the RTL
+   * - MACs
+     - 32
+     - 40, five lanes of eight channels
+     - ``g_lane`` over ``LANES`` and ``g_channel`` over 8 in
+       ``npu_mac_array``
+   * - Weight chain
+     - Four registers, lane 3 at cycle 7
+     - Five registers, lane 4 at cycle 8
+     - ``weight_q`` of lane l from lane l - 1
+   * - Groups of a layer
+     - 64 of four pixels
+     - 51 of five pixels and a last one of one pixel, with lanes 1 to 4
+       masked (256 = 51 x 5 + 1)
+     - ``next_lanes``, ``next_last`` in ``npu_tile_sched``, ``active``
+       in ``npu_mac_array``
+   * - Sample reads
+     - Four of every eight slots
+     - Five of every eight slots (one in the last group)
+     - ``issue_sample``
+   * - Requantizer
+     - 32 totals a group
+     - 40 totals a group, one a cycle, within the next group's 72 cycles
+     - ``step_end`` in ``npu_requant``
+   * - Holding registers
+     - Four, each behind its clock gate
+     - Five, so the RTL holds ten clock gates
+     - ``g_hold``
+   * - Output credits
+     - Four a layer-2 group
+     - Five a layer-2 group, one for the last
+     - ``credit_count``
+   * - Layer-1 result pairs
+     - Inside a group
+     - A pair can span two groups (pixels 4 and 5, for example), and the
+       even pixel waits in the write-back's register until the odd one
+       arrives
+     - ``even_pixel`` in ``npu_writeback``
+
+Write-back window at five lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-back timer keys on the slot counter, not on the reads, so its window
+does not depend on ``LANES``. Count cycles from the one in which the
+scheduler's slot register holds slot 71 of a layer's last group.
+
+* ``npu_tile_sched`` ends the layer with ``layer_end = group_end &&
+  group_last``, where ``group_end = issue_valid && issue_slot == 7'd71``.
+  ``trigger_count`` then loads 7 and counts down, and ``job_start`` is set
+  in slot 71 + 9. None of these expressions holds ``LANES``.
+* A group with n active lanes reads in slots 8k + l with l below n
+  (``issue_sample``), so its last read is in slot 64 + n - 1, which is at
+  most slot 71 for any n up to eight.
+* A read issued in slot s has its address registered in s + 1 in
+  ``npu_fetch`` (``ram_address_q``, ``column_read_address``), the read
+  register ``read_q`` in s + 3 and the transport register ``sample`` in
+  s + 4. ``pixel_q`` in ``npu_mac_array`` follows in s + 5, and ``sum_q``
+  and ``carry_q``, ``product_q`` and the accumulator rows in ``npu_mac`` in
+  s + 6, s + 7 and s + 8. The data of a group's last read therefore
+  reaches the accumulators in slot 71 + n, no later than slot 71 + 5 at
+  five lanes. The last group of a layer has one lane at five lanes, so
+  there it is slot 71 + 1.
+* ``npu_writeback`` sets ``job_active`` in slot 71 + 10 and
+  ``read_request`` in 71 + 11, so the job's first address is registered in
+  slot 71 + 12 and its first write address in 71 + 16.
+
+For every lane count up to eight, the job starts at least one cycle after the
+last read's data has reached the accumulators, and its first access comes at
+least 11 cycles after the last read's address. The eight cycles of section
+Write-back order, counted from the last read's address, are the least gap,
+which only eight lanes reach. At five lanes the gap is 15 cycles, because the
+layer's last group reads in slot 64 alone (a full group's last read would
+leave 11). Note that the RTL's lane counts (``issue_lanes``,
+``group_lanes``, ``credit_count`` and ``lanes_q``) are three bits wide, so
+the RTL itself takes at most seven lanes.
+
+Models
+~~~~~~
+
+The reference model (``model/bael_model.py``) computes output pixels and holds
+no lane count and no timing. Of the write-back ordering models, the message
+model has no timing, and the pipeline model holds no lane count and runs at a
+short timing of its own, groups of four slots and two groups a layer, that
+does not follow the engine's cycle counts (*Bael-NPU write-back ordering
+models*, section Pipeline model). None of them changes with ``LANES``, so
+they are not run again for the derivative, and the argument above stands in
+for a five-lane model of the write-back window.
+
+Tests
+~~~~~
+
+The testbench cannot override a parameter of the design, so ``LANES`` = 5 is
+a short RTL patch (``eco/five_lanes/rtl.patch``), applied after release
+1.5's patches. Every make target of the derivative reads its lane count from
+the patched ``bael_npu.v`` when its recipe runs (``FIVE_LANES_COUNT``), and
+synthesis and equivalence stop if they find none. The derivative's testbench
+patch sets a tile to 7,488 cycles (``TILE_CYCLES``), so the hold cases wait
+up to two five-lane tiles for ``HELD`` and hold for as long, and the workload
+case accepts only 7,488 as its tile figure. The locked goal
+``bench_tile_cycles`` is at most 7,488.
+
+A four-lane netlist must fail the derivative's targets.
+``make five-lanes-four-lane-check`` runs the derivative's equivalence and gate
+simulation on release 1.5's four-lane reference netlist and passes only if
+equivalence fails. Its run at commit ebb496e failed both, as it must.
+Sign-off's equivalence of the five-lane layout with that netlist found 163
+of 11,665 registers whose next state differs (the output credits among
+them) and 1,466 registers of the layout with no partner, and the gate
+simulation's workload read 9,216 cycles a tile against the bench's 7,488.
