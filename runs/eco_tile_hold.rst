@@ -194,6 +194,13 @@ Runs
        path to the port registers gain at most 0.02 fF in the router's
        extraction.
 
+Run 6 failed sign-off on one goal, ``nets_rerouted 52 (at most 51)``. The
+bound of 51 was set in commit 1573414 from that commit's change list. The
+change list of runs 4 and 5 (commit 0c92492) changes the pins of one more
+net, and the bound was not updated with it. Commit a3e5295 raised the bound
+to 52, together with run 6's routing change, and run 7 was judged against
+52. No other goal has changed since commit 1573414.
+
 Sign-off
 --------
 
@@ -278,9 +285,10 @@ changed layers above. On the same build::
 
 in 792 s, with the same figures as the ``--record`` run (setup +19.8 ps,
 hold +10.7 ps, 18.737 mW of standard cells). Its rtl item notes that 50 of
-35,680 compare points, bits of ``u_requant.high_3``, rest on 20,000 random
-cycles rather than a proof; the other five configurations carry the same
-note.
+35,680 compare points, bits of ``u_requant.high_3`` and ``u_requant.low_3``
+(25 of each, as the rtl folder's ``points.txt`` lists them), rest on 20,000
+random cycles rather than a proof; the other five configurations carry the
+same note.
 
 Classes
 -------

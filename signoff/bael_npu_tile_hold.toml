@@ -113,7 +113,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only change on release 1.4's spare cells: every cell, tap and fill cell keeps its place, and the wires and vias above M7 stay"
 
-# ECO goals, from the change list before the first full run
+# ECO goals, from the change list
 # The change list connects 26 spare cells, moves one input pin of four other
 # cells and changes the pins of 52 nets. Those nets are routed again while
 # every other wire is held, so the router touches no other net.
@@ -133,6 +133,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Raised from 51 to 52 in commit a3e5295, after run 6's sign-off had failed
+# on it (52 nets rerouted, at most 51). The bound of 51 was set in commit
+# 1573414, and the change list of runs 4 and 5 (commit 0c92492) changes the
+# pins of one more net.
 [[goal]]
 figure = "nets_rerouted"
 max = 52
