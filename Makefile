@@ -695,8 +695,8 @@ build/cases/written: build/cases/inputs.sha
 
 # Continuous integration
 # The speed grade's placement steps are left out to keep the run within 20
-# minutes. Its inputs did not change, and the full sign-off rebuilds its
-# finished layout to the recorded SHA-256.
+# minutes. Its sources, settings and constraints did not change, and the
+# full sign-off rebuilds its finished layout to the recorded SHA-256.
 CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv early check-floorplan checks-self-test \
   grade-bench \
   low-power-bench low-power-place low-power-equiv low-power-early low-power-check-floorplan \
@@ -1038,3 +1038,6 @@ five-lanes-placed-classes: $(spare-cells_PLACED).odb $(FIVE_LANES_PLACED).odb
 
 # Proof of the HELD mutant of release 1.5
 include tools/held_proof.mk
+
+# Proof of the five-lane derivative's surviving hold mutant
+include scripts/five_lanes_hold_proof.mk

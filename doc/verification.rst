@@ -419,10 +419,43 @@ write-back ends, about 67 cycles, while ``tile_valid`` stays set through
 layer 2. The assertion in the scheduler that every write-back is covered
 by its layer's pending flag, on which ``HELD`` rests, fired in no run.
 
+``make tile-hold-held-proof`` proves that survivor equal to the released
+``HELD`` by k-induction in SymbiYosys, on the scheduler and the write-back
+unit wired as in the top level with every other input free, from the first
+reset on. Its lemmas tie the write-back's steps to a cycle count from each
+layer's end, so that the layer-1 write-back ends at cycle 67, before layer
+2's first group can end. The same harness refutes ``HELD`` without its
+``!tile_valid`` term with a trace from reset, so the proof is not vacuous.
+The equivalence checker could not decide it. On the scheduler alone the
+mutant differs, because the write-back's done input is then free, and on
+the whole design the checker found no relation between the registers
+within its budget.
+
 Sign-off's equivalence check proves the finished netlist of release 1.5
 equal to the patched RTL's synthesis with scan enable held at 0. The scan
 shift check flushes every chain through the finished layout, the ``HOLD``
 flop's chain included.
+
+Five-lane testbench
+-------------------
+
+The five-lane derivative runs release 1.5's testbench with one more patch
+(``eco/five_lanes/tb.patch``) on the sources that ``make
+five-lanes-sources`` writes. A tile is 7,488 cycles there, so the hold
+cases wait and hold in five-lane tiles, and the sustained workload accepts
+only 7,488 as its tile figure. The twelve runs are release 1.5's.
+
+In the derivative's sign-off run with ``--record`` (commit 831bc01) the
+bench, coverage, mutants and gate simulation items passed, with
+``FIGURE tile_cycles 7488``. Sign-off's draw caught 29 of 30 mutants, and
+19 of 20 in control logic. The survivor over all modules is release 1.5's
+column cache read (section Mutant survivors). The survivor in control
+logic is new, and is described in that section.
+
+``make five-lanes-four-lane-check`` runs the derivative's equivalence and
+gate simulation on release 1.5's four-lane netlist, and passes only when
+both fail. At commit ebb496e they did: 163 registers' next states differed
+and the workload read 9,216 cycles a tile.
 
 Review findings
 ---------------
@@ -542,3 +575,42 @@ logic):
   changes. The only trace is the column cache's power and the design's own
   assertion against a read and a write of one word, which mutant runs leave
   out. No testbench run can catch it, and it stays a survivor.
+
+The five-lane derivative's draw left that survivor again, and one in control
+logic that the four-lane draws never placed:
+
+* Lane 4's ``done_q`` stuck at 1 as the condition of its holding register
+  in the requantizer (``npu_requant.v``, ``g_hold``). The register's clock
+  gate opens only on that lane's done or in reset, so the condition adds
+  nothing in operation. ``make five-lanes-hold-proof`` proves the mutant
+  equal to the released requantizer by k-induction in SymbiYosys, on a
+  miter of both requantizers with the scheduler, the fetch unit and the MAC
+  array's control, the MAC datapath replaced by free accumulators, every
+  other input free and ``scan_en`` at 0, from the first reset on. With
+  ``scan_en`` free the mutant does differ, because the clock gate also
+  opens on its test enable: a single cycle of ``scan_en`` between lane 4's
+  done and its drain changes a result. The interface holds ``scan_en`` at 0
+  in operation, so no testbench run can catch it, and it stays a survivor.
+  The same target refutes a mutant that loads lane 4's register in every
+  cycle, with a trace from reset.
+
+Continuous integration
+----------------------
+
+CI (``.ci/run``) runs ``make ci``, which runs each step of ``CI_STEPS`` in
+the Makefile in order, also after a failure, and fails if any step failed.
+The steps are the bench and mutants of every release and of the five-lane
+derivative, the placement, equivalence, early sign-off and floorplan check
+of releases 1.0, 1.3, 1.4 and the derivative, the spare-cell checks of
+release 1.4 and the derivative on their placed layouts, the checks'
+self-tests, and the must-fail runs of releases 1.1 and 1.5 on their older
+RTL.
+
+The speed grade's placement, equivalence, early sign-off and floorplan
+check (release 1.2) are left out, to keep the run within 20 minutes once
+the derivative's steps joined. The grade's sources, settings and
+constraints did not change. The stage scripts that the derivative changed
+(global placement, the clock tree and global route) take new options only
+from settings that the grade does not set, and ``make signoff`` rebuilds
+the grade's finished layout and holds it to its recorded SHA-256 (``make
+release-defs-check``).
