@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the layout stages on the four-lane netlist. Slack is
-in picoseconds: WNS and TNS are setup at ss, hold is the worst hold slack at
-ff. Overflow counts gcell edges over the adjusted capacity after global route,
-DRC the markers that detailed routing left, and area the standard cell area
-without fill. A run that decided something has a record of its own beside
+Each row is one run of the layout stages, on the four-lane netlist unless
+it names the five-lane derivative. Slack is in picoseconds: WNS and TNS are
+setup at ss, hold is the worst hold slack at ff (sign-off's, where the row
+names a sign-off run). Overflow counts gcell edges over the adjusted capacity
+after global route, DRC the markers that detailed routing left, and area the
+standard cell area without fill. A run that decided something has a record of its own beside
 this file.
 
 .. list-table::
@@ -315,6 +316,42 @@ this file.
      -
      - 0
      - 8225
+   * - `releases <releases.rst>`_
+     - no run of its own; releases 1.0 to 1.5 with the figures of each
+       release's sign-off run, and the open items and known weaknesses
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `five_lanes <five_lanes.rst>`_ run 1 (7cf4489)
+     - five-lane derivative, global route failed: 14 edges over at the
+       MAC array's north edge
+     -
+     -
+     -
+     - 14
+     -
+     -
+   * - `five_lanes <five_lanes.rst>`_ run 8 (ebb496e)
+     - routability-driven placement at 0.72, reserve 0.05; sign-off failed
+       on static drop at the regfile, power and the record
+     - 9.8
+     - 0
+     - 9.9
+     - 0
+     - 0
+     - 9824
+   * - `five_lanes <five_lanes.rst>`_ run 9 (831bc01)
+     - M7 straps moved over the regfile; the first full pass, sign-off
+       open on clock slew at TT and standard-cell power
+     - 10.5
+     - 0
+     - 11.6
+     - 0
+     - 0
+     - 9808
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in
