@@ -422,3 +422,36 @@ compares a GDS with itself (no layer changed) and with a copy that has one
 ``scripts/eco_path_plan.tcl`` (``make tile-hold-plan``) times the change's
 paths and their classes in release 1.4, on the edited layout with placement
 estimates and on the finished one, and judges nothing.
+
+Five-lane derivative
+--------------------
+
+``make five-lanes-checks`` runs every check above on the five-lane
+derivative's finished layout (``build/bael_npu_five_lanes/flow/9_finish.odb``),
+with the released functional constraints, its own limits file and its own
+floorplan. Its outline is derived from its own netlist, so the floorplan
+check holds the starting utilization of 53% on the derivative's floorplan
+and takes no outline reference (53.0% of 34,117.2 um2 in the first pass).
+``make five-lanes-check-floorplan`` holds its placed layout to the same
+targets, as CI does. ``make five-lanes-spare-check`` and its self-test run
+the spare-cell check with the derivative's settings, whose grid the
+spare-cell stage derives again for the new outline, and ``make
+five-lanes-spare-check-placed`` runs both on the placed layout in CI.
+
+``make five-lanes-placed-classes`` runs ``scripts/timing_paths.tcl`` in its
+placed mode on release 1.4's and the derivative's placed layouts. Given a
+placed database, the script reads the DEF beside it, the SS libraries, the
+sign-off helper and the functional constraints, leaves the clocks ideal,
+estimates placement parasitics and writes the setup classes of the sign-off
+mode through the same code. ``scripts/compare_placed_classes.tcl`` then
+flags every class of the derivative that is negative or that lost more than
+5% of the period against release 1.4. The comparison reports and judges
+nothing. When the placed mode was added, the script's sign-off mode gave
+byte-identical outputs on release 1.5's record run.
+
+``make five-lanes-four-lane-check`` runs the derivative's sign-off
+equivalence and gate simulation on release 1.5's four-lane netlist, and
+passes only when equivalence fails. ``make tile-hold-held-proof`` and ``make
+five-lanes-hold-proof`` prove the two surviving control mutants equivalent
+(*Bael-NPU verification*, section Mutant survivors), and each fails unless
+its bad mutant is refuted.
