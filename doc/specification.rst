@@ -2288,6 +2288,27 @@ utilization as 53.0% of 34,117.2 um2, and found every macro in its column and
 orientation, the region, the pins, the layers and the eight scan chains as
 planned (``check: all passed``).
 
+Layout settings
+~~~~~~~~~~~~~~~
+
+The derivative's settings over release 1.4's change five things, the first
+two from this plan and the rest found in the first pass (run record
+*Five-lane derivative*):
+
+* The outline is derived, not taken from release 1.0.
+* No spare group's clock buffer hangs on the input net of a leaf that clocks
+  a stream or APB port register (section Timing budget by class).
+* The M7 supply straps stand 1.5 um further east (offset 3.5 um), because
+  at the release's offset no M7 VSS strap crossed the 8.36 um regfile
+  ``u_cc`` in the derived outline.
+* Placement runs at a density of 0.72, and its timing-driven pass is also
+  routability-driven, because the 1,920 accumulator bits that cross into
+  the requantizer at the MAC array's north edge overflowed the global routes
+  at release 1.4's 0.76.
+* Global routing reserves 0.05 of each layer for the detailed router, not
+  0.10, because the repair on the global routes put two edges one track
+  over again, each with free tracks.
+
 Timing budget by class
 ~~~~~~~~~~~~~~~~~~~~~~
 
