@@ -601,16 +601,19 @@ CI (``.ci/run``) runs ``make ci``, which runs each step of ``CI_STEPS`` in
 the Makefile in order, also after a failure, and fails if any step failed.
 The steps are the bench and mutants of every release and of the five-lane
 derivative, the placement, equivalence, early sign-off and floorplan check
-of releases 1.0, 1.3, 1.4 and the derivative, the spare-cell checks of
+of releases 1.0 and 1.4 and of the derivative, the spare-cell checks of
 release 1.4 and the derivative on their placed layouts, the checks'
 self-tests, and the must-fail runs of releases 1.1 and 1.5 on their older
 RTL.
 
-The speed grade's placement, equivalence, early sign-off and floorplan
-check (release 1.2) are left out, to keep the run within 20 minutes once
-the derivative's steps joined. The grade's sources, settings and
-constraints did not change. The stage scripts that the derivative changed
-(global placement, the clock tree and global route) take new options only
-from settings that the grade does not set, and ``make signoff`` rebuilds
-the grade's finished layout and holds it to its recorded SHA-256 (``make
-release-defs-check``).
+The placement, equivalence, early sign-off and floorplan check of the speed
+grade (release 1.2) and of the low-power implementation (release 1.3) are
+left out, to keep the run within 20 minutes once the derivative's steps
+joined. With them, a run on this machine while another build was running
+took 1,290 s, and the steps that the derivative added took 352 s of it.
+The sources, settings and constraints of both releases did not change.
+Release 1.4's steps, which stay, place with release 1.3's settings. The
+stage scripts that the derivative changed (global placement, the clock tree
+and global route) take new options only from settings that neither release
+sets, and ``make signoff`` rebuilds both finished layouts and holds them to
+their recorded SHA-256 (``make release-defs-check``).
