@@ -352,6 +352,15 @@ this file.
      - 0
      - 0
      - 9808
+   * - `five_lanes <five_lanes.rst>`_ clean sign-off (9424490)
+     - make signoff from a clean checkout: six releases signed off at their
+       recorded DEFs, the derivative open on its two pending items
+     - 10.5
+     - 0
+     - 11.6
+     - 0
+     - 0
+     - 9808
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

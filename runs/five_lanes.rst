@@ -506,11 +506,36 @@ On run 9's finished layout (``make five-lanes-checks``,
 sources at five lanes, and the early sign-off run (``make
 five-lanes-early``) passed its placement and constraint items.
 
+Clean build
+-----------
+
+A fresh clone of commit 9424490 with an empty build folder ran ``make
+signoff THREADS=8`` to exit 0 in 6,316 s. ``make release-defs-check``
+found releases 1.0 to 1.4 at their recorded SHA-256, release 1.5's finished
+DEF equals the working build's, and so does the derivative's (SHA-256
+561486965e0d5dcf...). Its sign-off and checks gave::
+
+    SIGNOFF PASS bael_npu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_symmetric_saturation: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_spare_cells: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_tile_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN bael_npu_five_lanes (not signed off): 27 passed; open: clocks, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+and the project's checks passed on all seven layouts. CI (``.ci/run`` with
+an empty HOME) passed 28 steps on a fresh clone of commit 444d6ed in
+1,055 s, on this machine while the clean build ran beside it.
+
 What was not done
 -----------------
 
 * The clock slew at TT (62.3 ps) and the standard-cell power (24.389 mW)
-  stay open for closure.
+  stay open for closure. The worst clock pins belong to the 12 registers of
+  ``u_axis_in.clockgate$_2``, an ICGx1 whose registers lie within 3 um of
+  it. Its clock comes from ``clknet_leaf_7_core_clk``, which also feeds six
+  BUFx12f buffers and two other clock gates over 45 um, so the gate's input
+  slew and its drive are where the fix starts.
 * The stream input classes missed their aim of +50 ps.
 * The spare groups' clock buffers were moved off the port registers'
   leaves, but their link to the hold buffers of release 1.4 was not

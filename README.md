@@ -39,10 +39,12 @@ section Figures, has the figures of every release.
 
 ## Status
 
-Releases 1.0 to 1.5 are signed off. At commit f6b21a5 a clean `make signoff`
-rebuilt releases 1.0 to 1.4 to their recorded finished DEFs, built release
-1.5 and passed all six sign-off runs and the project's checks on every
-layout. CI passed on a fresh clone of the same commit.
+Releases 1.0 to 1.5 are signed off. At commit 9424490 a clean `make signoff`
+(6,316 s at eight threads) rebuilt releases 1.0 to 1.4 to their recorded
+finished DEFs, built release 1.5 and the five-lane derivative, passed all six
+released sign-off runs and the project's checks on every layout, and ended
+the derivative's run `SIGNOFF OPEN` on its two pending items. CI passed on a
+fresh clone of commit 444d6ed.
 
 The five-lane derivative for the 4K30 product (*Five-lane derivative*) has
 made its first full pass to GDS and views in an outline derived from its own
