@@ -302,6 +302,29 @@ array's cells may lie outside it (19 of 17,623 did on the current layout).
 The routing layers are read from the routed nets of the DEF. A copy of the
 finished DEF with one signal wire moved from M3 to M8 failed the layer check.
 
+The check also holds the power grid over the nine macros. On every grid
+layer above a macro's top layer, at least one stripe of VDD and one of VSS
+must pass over the macro with its full width inside the macro's edges. The
+grid layers are the ``grid_m*`` layers of ``flow/settings.tcl`` and the
+limits' top supply layer (M5 to M9). The top layer of each macro is read
+from its LEF pins and obstructions, and is M4 for all three masters. A
+stripe that only overlaps a macro edge is not counted, because the macro
+grid's own straps stop short of the edges, so no via joins it to them.
+You get one line for each macro and layer, with the stripe of each supply
+that lies deepest inside and its margin. A failing line gives the nearest
+stripe instead, with the part of its width that lies over the macro or its
+distance from the edge. Each layer then ends with one summary check line.
+
+``make check-floorplan`` also runs the check on broken copies of the placed
+DEF (``scripts/check_floorplan_fails.sh``), and each copy must fail on its
+own rule. One copy moves the M7 stripes of both supplies and their V6 and
+V7 vias 1.5 um west. On the five-lane derivative's placed layout this puts
+the M7 grid back at the release's offset, as in run 8 of its first pass
+(*Five-lane derivative* run record, section Runs). That copy failed on
+``u_cc``, whose nearest VSS stripe lay 0.168 um west of the regfile's edge.
+On release 1.0's placed layout the same move left 0.060 um of a VSS stripe
+over ``u_cc``, and the check failed there too.
+
 The 1.25 GHz grade
 ------------------
 

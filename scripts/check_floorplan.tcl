@@ -225,6 +225,138 @@ foreach row [$block getRows] {
 }
 check "row keep-outs" [expr {$rows_inside == 0}] "$rows_inside rows inside a halo"
 
+# Supply straps over the macros
+# A strap counts only with its full width over a macro. The macro grid's
+# straps stop short of the macro edges, so a strap that merely grazes an
+# edge gets no via to them, and the macro then draws its current through
+# the rows beside it.
+set supply_nets {VDD VSS}
+
+# Take the grid layers from the settings, up to the supply pins
+set grid_layers [list [layer_number $top_supply_layer]]
+foreach name [info vars grid_m*] {
+  if {[regexp {^grid_m([0-9]+)$} $name -> number]} {
+    lappend grid_layers $number
+  }
+}
+set grid_layers [lsort -integer -unique $grid_layers]
+
+# Find the top routing level of a macro's pins and obstructions
+proc top_level {master} {
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set level 0
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL"} {
+      set level [expr {max($level, [$layer getRoutingLevel])}]
+    }
+  }
+  return $level
+}
+
+# Collect the stripes of each supply by layer
+set straps [dict create]
+foreach supply $supply_nets {
+  set net [$block findNet $supply]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getWireShapeType] eq "STRIPE"} {
+        dict lappend straps [[$box getTechLayer] getName],$supply [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+# Find the strap of one supply that lies deepest inside a macro
+# The margin is the smaller distance from the strap's sides to the macro's
+# edges across the strap, and is negative for a strap not wholly inside.
+proc deepest_strap {macro_box stripes} {
+  lassign $macro_box macro_x0 macro_y0 macro_x1 macro_y1
+  set best {}
+  foreach stripe $stripes {
+    lassign $stripe x0 y0 x1 y1
+    if {$y1 - $y0 > $x1 - $x0} {
+      set axis x
+      lassign [list $x0 $x1 $macro_x0 $macro_x1 $y0 $y1 $macro_y0 $macro_y1] low high edge_low edge_high start end along_low along_high
+    } else {
+      set axis y
+      lassign [list $y0 $y1 $macro_y0 $macro_y1 $x0 $x1 $macro_x0 $macro_x1] low high edge_low edge_high start end along_low along_high
+    }
+    if {min($end, $along_high) <= max($start, $along_low)} {
+      continue
+    }
+    set margin [expr {min($low - $edge_low, $edge_high - $high)}]
+    if {$best eq "" || $margin > [lindex $best 0]} {
+      set over [expr {min($high, $edge_high) - max($low, $edge_low)}]
+      set best [list $margin $axis $low $high $over]
+    }
+  }
+  return $best
+}
+
+# Check every grid layer above each macro
+set tech [$db getTech]
+foreach number $grid_layers {
+  set layer M$number
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    check "straps $layer" 0 "no such layer in the technology"
+    continue
+  }
+  set checked 0
+  set short {}
+  foreach macro $macros {
+    if {[top_level [$macro getMaster]] >= [$tech_layer getRoutingLevel]} {
+      continue
+    }
+    incr checked
+    set box [$macro getBBox]
+    set macro_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set ok 1
+    set found {}
+    foreach supply $supply_nets {
+      set stripes [expr {[dict exists $straps $layer,$supply] ? [dict get $straps $layer,$supply] : {}}]
+      set best [deepest_strap $macro_box $stripes]
+      if {$best eq ""} {
+        set ok 0
+        lappend found "$supply none across the macro"
+        continue
+      }
+      lassign $best margin axis low high over
+      set place [format "%s %.3f-%.3f um" $axis [um $low] [um $high]]
+      if {$margin >= 0} {
+        lappend found [format "%s at %s, %.3f um inside" $supply $place [um $margin]]
+      } else {
+        set ok 0
+        if {$over > 0} {
+          lappend found [format "%s none inside, nearest at %s, %.3f of %.3f um over the macro" \
+            $supply $place [um $over] [um [expr {$high - $low}]]]
+        } else {
+          lappend found [format "%s none inside, nearest at %s, %.3f um off the macro" $supply $place [um [expr {-$over}]]]
+        }
+      }
+    }
+    if {!$ok} {
+      lappend short [$macro getName]
+    }
+    puts [format "check: %-4s  straps %s over %s (%s)" [expr {$ok ? "pass" : "FAIL"}] $layer [$macro getName] [join $found ", "]]
+  }
+  if {[llength $short] == 0} {
+    set detail "$checked macros below the layer, each with a full strap of both supplies"
+  } else {
+    set detail "$checked macros below the layer, [llength $short] without a full strap of both supplies: [join $short {, }]"
+  }
+  check "straps $layer" [expr {[llength $macros] > 0 && [llength $short] == 0}] $detail
+}
+
 # Placement regions hold their units
 # The clock tree stage drops the regions, so a finished layout is held to the
 # region boxes of the floorplan, with 5% of the members allowed outside.
