@@ -237,8 +237,8 @@ has a bubble.
      - 7 cycles
      - 7 cycles
    * - Job start after the layer's last read
-     - 8 cycles
-     - 8 cycles
+     - 8 cycles, with no lane count
+     - 12 cycles at four lanes, 8 to 15 by lane count
    * - Layer-1 results ready after the group's last slot
      - 8 cycles
      - tens of cycles
@@ -280,11 +280,16 @@ The specification holds layer-1 results while a job runs. The message model
 shows that this is still not enough when the layer-2 job is due but has not
 started (variant 5, 29 steps): A's layer-2 reads complete, A's layer-1 job
 runs and ends, B starts and writes both result words while no job runs, and
-A's layer-2 job then copies B's results into the caches. In the engine this
-gap is closed by timing. The layer-2 job starts eight cycles after layer 2's
-last read, and only the same tile's layer-1 job can hold it back, which holds
-back the next tile as well. The next tile's first results come more than 80
-cycles after that tile starts. The pipeline model agrees: it passes with results held
+A's layer-2 job then copies B's results into the caches. The message model
+lets the job's start arrive at any time after layer 2's last read completes.
+In the engine this gap is closed by timing. The layer-2 job starts nine
+cycles after the last slot of layer 2 at every lane count, which is 8 to 15
+cycles after the last read of layer 2, with 12 at the default of four lanes
+and 15 at five (*Bael-NPU specification*, section Write-back order). Only the
+same tile's layer-1 job can hold it back, which holds back the next tile as
+well. The next tile starts no earlier than the cycle after that last slot,
+and its first results come more than 80 cycles after that tile starts.
+The pipeline model agrees: it passes with results held
 only while a job runs, and with no hold at all (variants 5 and 2).
 
 The rule should read: layer-1 results wait while a write-back job is due or

@@ -406,10 +406,9 @@ and the engine stalls only between groups.
 Write-back order
 ~~~~~~~~~~~~~~~~
 
-Each layer's write-back job starts eight cycles after the address of that
-layer's last sample read was registered, which is one cycle after its data
-reached the accumulators. Every read of the rows and columns that the job
-overwrites is then done.
+Each layer's write-back job starts nine cycles after slot 71 of the layer's
+last group, at every lane count. Every read of the rows and columns that the
+job overwrites is then done.
 
 * The layer-1 job runs while the same tile computes layer 2. When it ends,
   the tile's buffer returns to the input stream.
@@ -418,6 +417,62 @@ overwrites is then done.
   engine otherwise. It never waits for a next tile.
 * Only one job runs at a time, which the scheduler asserts. A tile is
   finished when both of its jobs are.
+
+The gap between the layer's last sample read and the job's start depends on
+the lane count. With n lanes in the layer's last group (256 mod ``LANES``,
+or ``LANES`` when that is zero), the last read is issued in slot 64 + n - 1
+and its address is registered in slot 64 + n, so the job starts 16 - n
+cycles after that address.
+
+.. list-table:: Write-back gap by lane count
+   :header-rows: 1
+
+   * - ``LANES``
+     - Lanes in the last group
+     - Slot of the last read
+     - Gap after its address (cycles)
+   * - 1
+     - 1
+     - 64
+     - 15
+   * - 2
+     - 2
+     - 65
+     - 14
+   * - 3
+     - 1
+     - 64
+     - 15
+   * - 4
+     - 4
+     - 67
+     - 12
+   * - 5
+     - 1
+     - 64
+     - 15
+   * - 6
+     - 4
+     - 67
+     - 12
+   * - 7
+     - 4
+     - 67
+     - 12
+   * - 8, beyond the RTL's three-bit lane counts
+     - 8
+     - 71
+     - 8
+
+Eight lanes would give the least gap, but the RTL takes at most seven. The
+gaps for one to seven lanes were also seen in simulation. The testbench's
+``registers`` test (seed 4) was run once for each of these lane counts with
+``LANES`` overridden, and each of the eight write-back jobs in a run started
+at the gap of the table, on the RTL of commit e6ae6c4. The probe top that
+overrode ``LANES`` and traced the jobs is not kept in the repository, so the
+table stands on the derivation above. The gap for eight lanes is derived
+only. Section Five-lane derivative traces the timing slot
+by slot (Write-back window at five lanes).
 
 From the last issue of layer 2 until its layer-2 job ends, layer-1 results
 wait in a four-word queue and are not written into the result buffer. This
@@ -2661,9 +2716,9 @@ scheduler's slot register holds slot 71 of a layer's last group.
 
 For every lane count up to eight, the job starts at least one cycle after the
 last read's data has reached the accumulators, and its first access comes at
-least 11 cycles after the last read's address. The eight cycles of section
-Write-back order, counted from the last read's address, are the least gap,
-which only eight lanes reach. At five lanes the gap is 15 cycles, because the
+least 11 cycles after the last read's address. Section Write-back order gives
+the gap from that address at every lane count, and only eight lanes reach
+its minimum of eight cycles. At five lanes the gap is 15 cycles, because the
 layer's last group reads in slot 64 alone (a full group's last read would
 leave 11). Note that the RTL's lane counts (``issue_lanes``,
 ``group_lanes``, ``credit_count`` and ``lanes_q``) are three bits wide, so
