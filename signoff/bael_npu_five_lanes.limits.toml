@@ -67,6 +67,12 @@ output_ns = [0.0, 4.0]
 figure = "bench_tile_cycles"
 max = 7488
 
+# Outline derived from the five-lane netlist at the starting utilization
+# of 53%: 101.520 x 355.320 um die
+[[goal]]
+figure = "die_area_um2"
+max = 36073
+
 # Standard-cell power on the sustained workload at TT: release 1.5's
 # energy over the same workload, 18.737 mW x 188,516 / 157,412 cycles,
 # where 18 tiles each take 1,728 cycles fewer at five lanes
