@@ -666,13 +666,14 @@ RELEASE_1_1_DEF_SHA256 = a923467506ef7cfffbd26b0db0afb8d409176b3ff5048e1d005249d
 RELEASE_1_2_DEF_SHA256 = 55ba9c60d75214bf945dd0210b29eecad1902c5e89944330a7684fd3599f54eb
 RELEASE_1_3_DEF_SHA256 = bd077b056b018d1a486d4194ba44e0c2e89946fee5c92fc4f59a8a9386783961
 RELEASE_1_4_DEF_SHA256 = f140100cbc707fa510b2aa0c1f818ea71739d3ed8255d621c9ce538727b073c0
+RELEASE_1_5_DEF_SHA256 = 087012322ab1c43abab65d4f65f6d65a22dab709699080582ceab2a9eb67f557
 
 .PHONY: release-defs-check
 release-defs-check: $(FINAL).odb $(ECO_FINAL).odb $(grade_FINAL).odb $(low-power_FINAL).odb $(spare-cells_FINAL).odb
 	@status=0; \
 	for entry in "1.0 $(FINAL).def $(RELEASE_1_0_DEF_SHA256)" "1.1 $(ECO_FINAL).def $(RELEASE_1_1_DEF_SHA256)" \
 	  "1.2 $(grade_FINAL).def $(RELEASE_1_2_DEF_SHA256)" "1.3 $(low-power_FINAL).def $(RELEASE_1_3_DEF_SHA256)" \
-	  "1.4 $(spare-cells_FINAL).def $(RELEASE_1_4_DEF_SHA256)"; do \
+	  "1.4 $(spare-cells_FINAL).def $(RELEASE_1_4_DEF_SHA256)" "1.5 $(TILE_HOLD_FINAL).def $(RELEASE_1_5_DEF_SHA256)"; do \
 	  set -- $$entry; \
 	  found=$$(sha256sum $$2 | cut -d' ' -f1); \
 	  if [ "$$found" = "$$3" ]; then \
@@ -813,6 +814,9 @@ $(TILE_HOLD_FINAL).odb: $(TILE_HOLD_FINAL).sha
 	$(TILE_HOLD_FLOW) FLOW_IN=$(TILE_HOLD_DIR)/11_route.odb FLOW_OUT=$@ ECO_CELLS=$(TILE_HOLD_DIR)/10_net_edit.cells \
 	  $(PNR_CHECKED) flow/eco_metal_finish.tcl 2>&1 | tee $(basename $@).log
 
+# Release 1.5's finished layout is held to its SHA-256 with the others
+release-defs-check: $(TILE_HOLD_FINAL).odb
+
 # Views, whose abstract must equal release 1.0's
 tile-hold-views: views $(TILE_HOLD_FINAL).odb
 	$(MAKE) --no-print-directory views FINAL=$(TILE_HOLD_FINAL) VIEW_DIR=$(TILE_HOLD_DIR)/views MODE_SDC_func=$(LOW_POWER_FUNC_SDC)
@@ -894,7 +898,7 @@ tile-hold-picture: $(TILE_HOLD_FINAL).odb $(spare-cells_PLACED).odb scripts/floo
 FIVE_LANES_NAME = $(TOP)_five_lanes
 FIVE_LANES_DIR = build/$(FIVE_LANES_NAME)
 FIVE_LANES_SRC = $(FIVE_LANES_DIR)/src
-FIVE_LANES_PATCHES = $(TILE_HOLD_PATCHES) $(foreach part,rtl tb,eco/five_lanes/$(part).patch)
+FIVE_LANES_PATCHES = $(TILE_HOLD_PATCHES) $(foreach part,rtl bias_clock_gates lane_select tb,eco/five_lanes/$(part).patch)
 FIVE_LANES_RTL = $(addprefix $(FIVE_LANES_SRC)/,$(RTL_FILES))
 FIVE_LANES_NETLIST = $(FIVE_LANES_DIR)/synth/$(TOP).v
 FIVE_LANES_FLOW = $(FIVE_LANES_DIR)/flow
@@ -1036,8 +1040,51 @@ five-lanes-placed-classes: $(spare-cells_PLACED).odb $(FIVE_LANES_PLACED).odb
 	REPORT_DIR=$(PLACED_CLASSES_DIR) $(CHECK_TIMER) scripts/compare_placed_classes.tcl
 	cat $(PLACED_CLASSES_DIR)/comparison.txt
 
+# Standard-cell energy by net group of the derivative's sign-off run and of
+# release 1.5's, with the routed length of each group's nets
+FIVE_LANES_SIGNOFF_DIR ?= build/signoff-five-lanes
+TILE_HOLD_SIGNOFF_DIR ?= build/signoff-tile-hold
+FIVE_LANES_ENERGY_DIR = $(FIVE_LANES_DIR)/energy
+
+.PHONY: five-lanes-energy
+five-lanes-energy: $(FIVE_LANES_FINAL).odb $(TILE_HOLD_FINAL).odb
+	@mkdir -p $(FIVE_LANES_ENERGY_DIR)
+	DATABASE=$(TILE_HOLD_FINAL).odb NET_TABLE=$(FIVE_LANES_ENERGY_DIR)/release_1_5.tsv $(PNR) scripts/net_dump.tcl \
+	  > $(FIVE_LANES_ENERGY_DIR)/release_1_5.log 2>&1
+	DATABASE=$(FIVE_LANES_FINAL).odb NET_TABLE=$(FIVE_LANES_ENERGY_DIR)/five_lanes.tsv $(PNR) scripts/net_dump.tcl \
+	  > $(FIVE_LANES_ENERGY_DIR)/five_lanes.log 2>&1
+	python3 scripts/power_nets.py $(TILE_HOLD_SIGNOFF_DIR) $(FIVE_LANES_ENERGY_DIR)/release_1_5.tsv --label "Release 1.5" \
+	  > $(FIVE_LANES_ENERGY_DIR)/release_1_5.txt
+	python3 scripts/power_nets.py $(FIVE_LANES_SIGNOFF_DIR) $(FIVE_LANES_ENERGY_DIR)/five_lanes.tsv --label "Five lanes" \
+	  > $(FIVE_LANES_ENERGY_DIR)/five_lanes.txt
+	cat $(FIVE_LANES_ENERGY_DIR)/release_1_5.txt $(FIVE_LANES_ENERGY_DIR)/five_lanes.txt
+
+# Hold buffers by the class of path they pad, after each layout stage of the
+# derivative and of release 1.4
+FIVE_LANES_HOLD_CLASSES_DIR = $(FIVE_LANES_DIR)/hold_classes
+HOLD_CLASS_STAGES = 7_clock_tree 8_1_route 8_2_eco 9_finish
+
+.PHONY: five-lanes-hold-classes
+five-lanes-hold-classes: $(FIVE_LANES_FINAL).odb $(spare-cells_FINAL).odb
+	@mkdir -p $(FIVE_LANES_HOLD_CLASSES_DIR)
+	for stage in $(HOLD_CLASS_STAGES); do \
+	  for line in release_1_4:$(spare-cells_FLOW) five_lanes:$(FIVE_LANES_FLOW); do \
+	    DATABASE=$${line#*:}/$$stage.odb NET_TABLE=$(FIVE_LANES_HOLD_CLASSES_DIR)/$${line%%:*}_$$stage.tsv \
+	      $(PNR) scripts/net_dump.tcl > $(FIVE_LANES_HOLD_CLASSES_DIR)/$${line%%:*}_$$stage.log 2>&1 || exit 1; \
+	  done; \
+	done
+	python3 scripts/hold_buffer_classes.py $(foreach stage,$(HOLD_CLASS_STAGES),$(foreach line,release_1_4 five_lanes,\
+	  $(line)_$(stage)=$(FIVE_LANES_HOLD_CLASSES_DIR)/$(line)_$(stage).tsv)) > $(FIVE_LANES_HOLD_CLASSES_DIR)/classes.txt
+	cat $(FIVE_LANES_HOLD_CLASSES_DIR)/classes.txt
+
 # Proof of the HELD mutant of release 1.5
 include tools/held_proof.mk
 
 # Proof of the five-lane derivative's surviving hold mutant
 include scripts/five_lanes_hold_proof.mk
+
+# Proof of the five-lane derivative's bias clock gates
+include scripts/five_lanes_bias_gate_proof.mk
+
+# Proof of the five-lane derivative's requantizer lane select
+include scripts/five_lanes_lane_select_proof.mk

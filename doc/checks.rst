@@ -478,3 +478,17 @@ passes only when equivalence fails. ``make tile-hold-held-proof`` and ``make
 five-lanes-hold-proof`` prove the two surviving control mutants equivalent
 (*Bael-NPU verification*, section Mutant survivors), and each fails unless
 its bad mutant is refuted.
+
+``make five-lanes-lane-select-proof`` proves the requantizer with the
+derivative's lane select, which picks the step's channel within each lane and
+then the lane, equal to the first pass's requantizer with its single 40-way
+select. Both trees are built from the released sources and their own patch
+lists, and SymbiYosys proves by k-induction that a miter of the two
+requantizers with 5 lanes gives the same outputs in every cycle. Both copies
+power up in the same arbitrary state, and every input, reset included, is
+free except scan_en, which is held at 0 as in operation. Induction needs
+helper lemmas that every register is equal in both copies, because without
+them the induction step fails at depth 2. A case whose lane select reads
+step_channel in place of step_lane must be refuted by a trace, or the check
+fails. In the recorded run the proof passed in 7 s and the case was refuted
+at step 6 in 54 s, for 63 s in all.

@@ -483,6 +483,49 @@ if {[catch {
       }
     }
 
+    # Sort the clock pins' slew by the kind of cell that drives their net
+    if {$corner eq "TT" && !$placed} {
+      if {![regexp "\"slew/$mode/TT\",\\s*\"status\": \"\[a-z\]+\",\\s*\"text\": \"\[0-9.\]+ ps \\(at most (\[0-9.\]+)\\)" \
+          $figures -> slew_limit]} {
+        check_fail "the sign-off report holds no clock slew limit at TT"
+      }
+      set clock_pins [concat [all_registers -edge_triggered -clock_pins] \
+        [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
+      set worst {}
+      foreach pin $clock_pins {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        set driver_name [expr {$driver eq "" ? "port" : [name [get_cells -of_objects $driver]]}]
+        set driver_cell [expr {$driver eq "" ? "" : [get_property [get_cells -of_objects $driver] ref_name]}]
+        if {[string match ICG* $driver_cell]} {
+          set kind "clock gate"
+        } elseif {[regexp {^(macro_spine|macro_branch)} $driver_name]} {
+          set kind "macro spine"
+        } elseif {[string match clkbuf_spare* $driver_name]} {
+          set kind "spare group buffer"
+        } elseif {[regexp {^(clkbuf|clkload)} $driver_name]} {
+          set kind "tree buffer"
+        } else {
+          set kind "other ($driver_cell)"
+        }
+        set slew [get_property $pin slew_max]
+        if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
+          dict set worst $kind [list $slew [name $pin] $driver_name $driver_cell]
+        }
+        dict incr counts $kind
+      }
+      set slew_file [open $report_dir/clock_slew_$session.txt w]
+      puts $slew_file [format "%-20s %7s %9s %9s  %s" "Driver kind" Pins "Slew ps" "Margin" "Worst pin, driver"]
+      dict for {kind facts} $worst {
+        lassign $facts slew pin driver_name driver_cell
+        set line [format "%-20s %7d %9.1f %9.1f  %s, %s (%s)" $kind [dict get $counts $kind] $slew \
+          [expr {$slew_limit - $slew}] $pin $driver_name $driver_cell]
+        puts $slew_file $line
+        puts "$tag clock slew: $line"
+      }
+      close $slew_file
+      unset counts
+    }
+
     # Find the loop registers as the accumulator loop check finds them
     if {$corner eq "SS"} {
       set accumulators [get_cells -quiet -regexp {u_mac_array\.g_lane\[\d+\]\.g_channel\[\d+\]\.u_mac\.accumulator_(sum|carry)\[\d+\].*}]

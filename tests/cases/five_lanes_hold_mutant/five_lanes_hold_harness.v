@@ -257,6 +257,7 @@ module five_lanes_hold_harness #(
   ) u_mac_array (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_enable),
     .sample       (sample),
     .sample_valid (sample_valid),
     .sample_lane  (sample_lane),

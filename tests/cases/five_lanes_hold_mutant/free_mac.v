@@ -2,6 +2,7 @@
 
 module npu_mac (
   input             clk,
+  input             bias_clk,
   input      [7:0]  weight,
   input      [11:0] booth,
   input             valid,
