@@ -256,9 +256,25 @@ set previous_lly 0.0
 set previous_ury 0.0
 foreach {name pattern density side} $placement_regions {
   set members {}
-  foreach inst [$block getInsts] {
-    if {[string match $pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
-      dict set members $inst 1
+  foreach glob $pattern {
+    if {[string match driver:* $glob]} {
+      # Take the drivers of the matching nets
+      foreach net [$block getNets] {
+        if {![string match [string range $glob 7 end] [$net getName]]} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [[$iterm getInst] getGroup] eq "NULL"} {
+            dict set members [$iterm getInst] 1
+          }
+        }
+      }
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {[string match $glob [$inst getName]] && [$inst getGroup] eq "NULL"} {
+        dict set members $inst 1
+      }
     }
   }
   if {[dict size $members] == 0} {

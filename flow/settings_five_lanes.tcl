@@ -1,7 +1,8 @@
 # Bael-NPU flow settings, five-lane derivative for the 4K30 product
-# Release 1.4's settings for release 1.5's function at five lanes. The plan
-# and its budgets are in the specification's section on the five-lane
-# derivative.
+# Release 1.4's settings for release 1.5's function at five lanes, with the
+# derivative's own outline, grid offset, MAC array region and spare clock
+# rule. The plan and its budgets are in the specification's section on the
+# five-lane derivative.
 
 source [file join [file dirname [info script]] settings_spare_cells.tcl]
 
@@ -15,22 +16,22 @@ unset core_outline
 # The regfile in the east column is 8.36 um wide, under the M7 pitch of
 # 10.8 um, and at the release's offset no M7 VSS strap crossed it in the
 # derived outline, so its ground reached the grid through the rows beside
-# it (92.9 mV of static drop). An offset 1.5 um larger puts both supplies'
-# M7 straps over every macro, at least 1 um inside its edges.
+# it (92.9 mV of static drop). An offset 1.5 um larger puts a strap of
+# each supply over every macro with its full width, 0.79 um inside the
+# regfile's edge at the least.
 set grid_m7 {width 0.544 spacing 0.256 pitch 10.8 offset 3.5}
 
-# Placement
-# Release 1.4's density of 0.76 left 14 gcell edges one track over the
-# adjusted capacity at the MAC array's north edge, where the five lanes'
-# 1,920 accumulator bits cross into the requantizer's hold registers and
-# its channel select, and 0.72 still left 5, all in the middle of the
-# channel. A region of the requantizer's own above the MAC array (7 left),
-# more rounds of the global router (5 left) and a density of 0.70 (9 left)
-# moved the edges without clearing them. Routability-driven placement,
-# which spreads the cells where the router's estimate runs over, cleared
-# them at 0.72.
-set place_density 0.72
-set global_place_options {-routability_driven}
+# Placement regions in the channel
+# Each lane's hold registers and its channel pick join the MAC array's
+# region, so that the carry-save sums, which change in nearly every cycle,
+# stay short beside their accumulators, and only the 48 bits of each lane's
+# pick cross the region's north edge to the lane select. With the 1,920 sums
+# crossing there, release 1.4's density overflowed the global routes, and
+# the routability-driven placement that cleared them spread the MAC array's
+# logic over its whole region.
+set placement_regions {
+  mac_array {u_mac_array.* u_requant.g_hold* driver:u_requant.g_pick*channel_pick*} 0.45 middle
+}
 
 # Clock tree
 # Release 1.4 hung the spare groups' clock buffers on the input nets of the
@@ -40,7 +41,10 @@ set global_place_options {-routability_driven}
 set spare_clock_clear_ports {s_axis_t* m_axis_t* apb_p*}
 
 # Global route
-# The hold buffers of the repair on the global routes then put 2 edges one
-# track over again, each with free tracks, so the derivative reserves 0.05
-# of every layer for the detailed router in place of the release's 0.10.
+# The first pass reserved 0.05 of every layer for the detailed router, where
+# the release reserves 0.10. With the picks in the MAC array's region both
+# reserves closed the global routes with no edge over, and the router with
+# no marker. At 0.10 the register ending scan chain 1, behind a clock gate,
+# read 45.1 ps of port skew at sign-off (limit 44.45), against 41.8 ps at
+# 0.05, so the derivative keeps 0.05.
 set route_layer_adjustment 0.05
