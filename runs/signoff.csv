@@ -28,21 +28,21 @@ bael_npu_1250mhz,synth_cells,43973
 bael_npu_1250mhz,timed_endpoints,48029
 bael_npu_1250mhz,wire_length_um,554347
 bael_npu_five_lanes,bench_tile_cycles,7488
-bael_npu_five_lanes,cell_area_um2,9808.39
-bael_npu_five_lanes,cell_energy_nj,3412.54
-bael_npu_five_lanes,cell_power_mw,24.3889
+bael_npu_five_lanes,cell_area_um2,9524.24
+bael_npu_five_lanes,cell_energy_nj,2894.71
+bael_npu_five_lanes,cell_power_mw,20.6881
 bael_npu_five_lanes,core_area_um2,34117.2
 bael_npu_five_lanes,die_area_um2,36072.1
-bael_npu_five_lanes,excepted_endpoints,2716
+bael_npu_five_lanes,excepted_endpoints,2724
 bael_npu_five_lanes,exceptions,12
-bael_npu_five_lanes,hold_slack_ns,0.01161
+bael_npu_five_lanes,hold_slack_ns,0.011983
 bael_npu_five_lanes,max_delays_ns,5.889
 bael_npu_five_lanes,period_ns,0.889
-bael_npu_five_lanes,power_mw,76.0984
-bael_npu_five_lanes,setup_slack_ns,0.010456
-bael_npu_five_lanes,synth_cells,46963
-bael_npu_five_lanes,timed_endpoints,54332
-bael_npu_five_lanes,wire_length_um,721418
+bael_npu_five_lanes,power_mw,72.4429
+bael_npu_five_lanes,setup_slack_ns,0.045712
+bael_npu_five_lanes,synth_cells,46679
+bael_npu_five_lanes,timed_endpoints,54351
+bael_npu_five_lanes,wire_length_um,584564
 bael_npu_low_power,bench_tile_cycles,9216
 bael_npu_low_power,cell_area_um2,7801.47
 bael_npu_low_power,cell_power_mw,18.3694

@@ -492,6 +492,8 @@ if {[catch {
       set clock_pins [concat [all_registers -edge_triggered -clock_pins] \
         [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]]
       set worst {}
+      set gates {}
+      set gate_pins {}
       foreach pin $clock_pins {
         set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
         set driver_name [expr {$driver eq "" ? "port" : [name [get_cells -of_objects $driver]]}]
@@ -507,23 +509,41 @@ if {[catch {
         } else {
           set kind "other ($driver_cell)"
         }
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+          set kind "$kind, gate inputs"
+        }
         set slew [get_property $pin slew_max]
         if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
           dict set worst $kind [list $slew [name $pin] $driver_name $driver_cell]
         }
         dict incr counts $kind
+        if {$kind eq "clock gate"} {
+          if {![dict exists $gates $driver_name] || $slew > [lindex [dict get $gates $driver_name] 0]} {
+            dict set gates $driver_name [list $slew $driver_cell]
+          }
+          dict incr gate_pins $driver_name
+        }
       }
       set slew_file [open $report_dir/clock_slew_$session.txt w]
-      puts $slew_file [format "%-20s %7s %9s %9s  %s" "Driver kind" Pins "Slew ps" "Margin" "Worst pin, driver"]
+      puts $slew_file [format "%-32s %7s %9s %9s  %s" "Driver kind" Pins "Slew ps" "Margin" "Worst pin, driver"]
       dict for {kind facts} $worst {
         lassign $facts slew pin driver_name driver_cell
-        set line [format "%-20s %7d %9.1f %9.1f  %s, %s (%s)" $kind [dict get $counts $kind] $slew \
+        set line [format "%-32s %7d %9.1f %9.1f  %s, %s (%s)" $kind [dict get $counts $kind] $slew \
           [expr {$slew_limit - $slew}] $pin $driver_name $driver_cell]
         puts $slew_file $line
         puts "$tag clock slew: $line"
       }
       close $slew_file
       unset counts
+
+      # List every clock gate by the worst slew behind it
+      set gate_file [open $report_dir/clock_slew_gates_$session.txt w]
+      puts $gate_file [format "%-40s %-22s %5s %9s" "Clock gate" Cell Pins "Slew ps"]
+      foreach entry [lsort -real -decreasing -index 1 [lmap {gate facts} $gates {list $gate [lindex $facts 0] [lindex $facts 1]}]] {
+        lassign $entry gate slew cell
+        puts $gate_file [format "%-40s %-22s %5d %9.1f" $gate $cell [dict get $gate_pins $gate] $slew]
+      }
+      close $gate_file
     }
 
     # Find the loop registers as the accumulator loop check finds them
