@@ -704,7 +704,7 @@ CI_STEPS = bench mutants eco-bench eco-mutants eco-bench-release place equiv ear
   spare-cells-lock spare-cells-place spare-cells-equiv spare-cells-early spare-cells-check-floorplan spare-cells-check-placed \
   tile-hold-bench tile-hold-mutants tile-hold-bench-release \
   five-lanes-bench five-lanes-mutants five-lanes-place five-lanes-equiv five-lanes-early five-lanes-check-floorplan \
-  five-lanes-spare-check-placed
+  five-lanes-spare-check-placed five-lanes-bias-gate-proof five-lanes-lane-select-proof
 ci:
 	scripts/ci_steps.sh $(CI_STEPS)
 
@@ -1024,7 +1024,7 @@ five-lanes-picture: $(FIVE_LANES_FINAL).odb $(FIVE_LANES_PLACED).odb scripts/flo
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$(FIVE_LANES_FINAL).def \
 	  PICTURE_REGIONS_DEF=$(FIVE_LANES_PLACED).def PICTURE_WIDTH=156 PICTURE_OUT=$(FIVE_LANES_FLOW)/layout.png \
 	  klayout -z -nc -rx -r scripts/floorplan_picture.py
-	cp $(FIVE_LANES_FLOW)/layout.png runs/five_lanes_layout.png
+	cp $(FIVE_LANES_FLOW)/layout.png runs/five_lanes_closure_layout.png
 
 # Setup by class of release 1.4's and the derivative's placed layouts at SS,
 # with ideal clocks, and the classes that lost more than 5% of the period

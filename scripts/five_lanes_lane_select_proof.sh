@@ -42,19 +42,9 @@ done
 start=$SECONDS
 mkdir -p "$WORK"
 
-# Build a source tree from the released sources and a list of patches
-build_tree() {
-    local name=$1 dir=$WORK/$1/src
-    shift
-    rm -rf "$dir"
-    mkdir -p "$dir/doc"
-    cp -r rtl tb model "$dir/"
-    cp doc/interface.rst "$dir/doc/"
-    for patch in "$@"; do
-        patch -s -p1 --no-backup-if-mismatch -d "$dir" < "$patch" || fail "$patch does not apply to the $name tree"
-    done
-    say "$name tree in $dir, $# patches"
-}
+# Build the source trees
+proof_name=five-lanes-lane-select-proof
+source "$(dirname "$0")/proof_trees.sh"
 
 build_tree first_pass $FIRST_PASS_PATCHES
 build_tree changed $CHANGED_PATCHES
