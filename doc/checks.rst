@@ -492,3 +492,35 @@ them the induction step fails at depth 2. A case whose lane select reads
 step_channel in place of step_lane must be refuted by a trace, or the check
 fails. In the recorded run the proof passed in 7 s and the case was refuted
 at step 6 in 54 s, for 63 s in all.
+
+``make five-lanes-bias-gate-proof`` proves the MAC array with clock gates
+over its bias registers equal to the array without them, by k-induction on a
+miter of both arrays with every input free but scan_en, which is held at 0.
+The helper lemma is that a MAC's bias registers agree in both copies
+whenever its ``first_6`` is set, which is the only cycle in which the
+accumulator reads them. A case whose gates open one cycle late, on
+``first_6``, must be refuted by a trace. The proof passed in 49 s, and the
+case failed at step 6.
+
+``make five-lanes-energy`` writes each net's routed length, driver and
+loads from the derivative's and release 1.5's finished layouts
+(``scripts/net_dump.tcl``), and ``scripts/power_nets.py`` splits each
+sign-off run's switching power by the group of nets that the driver feeds:
+the clock nets, the MAC array's logic, the accumulators' carry-save sums, the
+hold registers' held sums, the weight and sample broadcasts and the repair
+and hold buffers. A net's power is its driver's, and the script fails unless
+the groups add up to the run's switching power within 0.01 mW. It also gives
+leakage by threshold voltage. ``make five-lanes-hold-classes`` counts the
+hold buffers of each stage from the clock tree to the finished layout, for
+release 1.4 and the derivative, by the class of path they pad
+(``scripts/hold_buffer_classes.py``). A buffer's class comes from the pins
+it delays and the cells that drive its chain, four levels of logic back.
+Both scripts count and judge nothing. Given the first pass's sign-off run
+with release 1.6's net table, the power split stopped with "groups add up to
+8.563 mW, the table holds 9.806 mW", and the hold count stopped on a table
+cut short before its first hold buffer.
+
+In the TT sessions, ``make timing-paths`` also writes
+``clock_slew_MODE_TT.txt``, the worst clock slew at a register or clock gate
+by the kind of cell that drives the pin (tree buffer, clock gate, macro
+spine or a spare group's buffer), with its margin to sign-off's limit.

@@ -557,3 +557,72 @@ derivative's own.
        slot 71 for every lane count up to eight.
      - The scheduler's assertions in the five-lane bench
        (``make five-lanes-bench``)
+
+Review of the five-lane closure plan
+------------------------------------
+
+The plan that closes the five-lane derivative as release 1.6 has five
+findings against its first form. They were worked from the first pass's
+sign-off reports (power by instance, clock slew, timing by class), its
+layout logs and the release 1.5 run. Each is fixed in the plan, and the
+covering figures are those of the derivative's release run (run record
+*Five-lane closure*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 34 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The plan expected the clock and register energy to fall at five
+       lanes. The MAC array's registers are ungated and clock in every
+       cycle of the run, tile work or not, so five lanes clock
+       5 x 157,412 = 787,060 lane-cycles against 4 x 188,516 = 754,064
+       (+4.4%). At release 1.5's energy per lane-cycle the block would
+       still take about 3,214 nJ (22.97 mW) against the goal's 3,134 nJ.
+     - High
+     - A savings budget by net group with a reserve, measured on the first
+       pass and on release 1.5's sign-off run before the next run, and
+       clock gates over the MACs' bias registers as one of its measures.
+     - Sign-off's ``cell_power_mw`` and ``cell_energy_nj``, and the energy
+       by net group in the run record (``make five-lanes-energy``)
+   * - C2
+     - Moving each lane's hold registers beside its accumulators still
+       leaves 1,920 held-sum nets crossing the MAC array's north edge to
+       the channel select, and grows the array's region by about 18%.
+     - Medium
+     - A channel pick within each lane, kept as nets and placed in the MAC
+       array's region with the hold registers, so that 240 bits cross.
+       The region is sized with them (4,991 um2 of cells at 45%).
+     - Global route overflow, and the placed class of the requantizer
+       before its last stage (``make five-lanes-placed-classes``)
+   * - C3
+     - Trimming the port hold repair frees about 24 ps at SS on
+       ``m_axis_tready``, short of +50 ps. The rest would come out of the
+       port hold margin set after release 1.2's 18.1 ps case.
+     - Medium
+     - The rest from placement or the port-skew room, never from the hold
+       margin, or the figure reached stated.
+     - The setup and hold classes at sign-off in both modes
+       (``make timing-paths``)
+   * - C4
+     - A lower macro lead would add hold buffers on the macro inputs (47.4
+       ps at FF in the first pass) rather than remove them from the macro
+       outputs, which held +100 ps unpadded in release 1.4.
+     - Medium
+     - Sort the hold buffers by class first, derive the lead's bounds in
+       the specification, and fix the tree's depth at its cause.
+     - Hold buffer counts by class and stage
+       (``make five-lanes-hold-classes``) and the macro-input hold class
+   * - C5
+     - The energy fallback left a pending row while the release asked for
+       ``--release`` to pass, which admits nothing open.
+     - Medium
+     - The fallback's verdict lines are stated: the plain run ends
+       ``SIGNOFF OPEN`` with the energy row alone open, and ``--release``
+       fails on it.
+     - The clean run's verdict lines

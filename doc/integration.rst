@@ -269,46 +269,75 @@ groups, ``spare_r16_c2`` has given its AND2, OR2 and both OR3, and the others
 are whole. The spare flop that holds ``HOLD`` (``spare_r06_c2_sdfh_0``)
 stays on its scan chain.
 
-Five-lane derivative views
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.6 views
+~~~~~~~~~~~~~~~~~
 
-The five-lane derivative computes release 1.5's function with five pixel
-lanes, for the SoC's 4K30 product (*Bael-NPU specification*, section
-Five-lane derivative). It is a new hard macro in a slot of its own in the new
-SoC and does not replace releases 1.0 to 1.5 in theirs. Its ports and
-registers are release 1.5's, and only its cycle counts differ (*Bael-NPU
-interface*, section Five-lane derivative).
+Release 1.6 is the five-lane derivative. It computes release 1.5's function
+with five pixel lanes, for the SoC's 4K30 product (*Bael-NPU specification*,
+section Five-lane derivative). It is a new hard macro in a slot of its own in
+the new SoC and does not replace releases 1.0 to 1.5 in theirs. Its ports
+and registers are release 1.5's, and only its cycle counts differ
+(*Bael-NPU interface*, section Five-lane derivative). ``make
+five-lanes-views`` writes its views into ``build/bael_npu_five_lanes/views/``
+with the same names as the release's, from the finished layout of run 15 of
+the *Five-lane closure* record. The abstract is the derivative's own, and
+the hand-off constraints and the model are compared as for the other
+releases. The sections below this one give releases 1.0 to 1.5, and this
+one gives the slot of release 1.6.
 
-.. list-table:: Five-lane derivative against releases 1.0 to 1.5
+.. list-table:: Release 1.6 against releases 1.0 to 1.5
    :header-rows: 1
    :widths: 20 35 45
 
    * - Item
      - Releases 1.0 to 1.5
-     - Five-lane derivative
+     - Release 1.6
    * - Die
      - 99.792 x 349.380 um
-     - 101.520 x 355.320 um from (0, 0), derived from its own netlist,
-       with the core 2.16 um inside on every side
+     - 101.520 x 355.320 um from (0, 0), with the core 2.16 um inside on
+       every side
    * - Signal pins
      - 239 on M5, on the north and south edges
-     - The same 239 in release 1.0's order and split by interface, on the
-       north and south edges only and none east or west, but not at
-       release 1.0's positions
+     - The same 239 on M5, on the north and south edges only, in release
+       1.0's order and split by interface but at positions of their own
+       (table below)
    * - Supplies
-     - VDD and VSS on M9 (see Supplies)
-     - The same grid pitch and widths, on the wider die
+     - Five M9 pins of each rail, 21.6 um apart
+     - The same pitch and widths, with VSS at x = 6.16 + 21.6k and VDD at
+       x = 8.76 + 21.6k (k 0 to 4), from y = 2.151 to 353.169 um
+   * - M8 straps below the pins
+     - See Supplies
+     - VSS at y = 6.16 + 21.6k (k 0 to 16) from x = 5.360 to 93.360 um,
+       VDD at y = 8.76 + 21.6k (k 0 to 15) from x = 6.188 to 95.960 um
 
-``make five-lanes-views`` writes the derivative's views into
-``build/bael_npu_five_lanes/views/`` with the same names as the release's.
-It does not require the abstract to equal release 1.0's, since the outline
-is the derivative's own, and it still compares the hand-off constraints with
-the project's and the model with flat timing. These views are not released.
-They come from the first pass of the layout, and closure and release 1.6
-follow, so take no pin position or timing figure from them for the chip. The
-figures in the rest of this guide (outline, pins, supplies, static drop,
-clock arrivals, port slack and scan chains) are those of releases 1.0 to 1.5
-and do not hold for the derivative.
+.. table:: Release 1.6 signal pins (finished DEF, x of the pin centres in um)
+
+   ==================================================  =====  ================
+   Pins                                                Edge   x
+   ==================================================  =====  ================
+   ``s_axis_tdata[63:0]``, ``tvalid``, ``tuser``,      North  19.116 to 31.596
+   ``tlast``, ``tready``
+   ``scan_in[7:0]``, ``scan_en``, ``core_clk``,        North  45.708 to 55.788
+   ``apb_clk``, ``core_rst_n``, ``apb_rst_n``,
+   ``test_mode``
+   APB (``apb_p*``)                                    North  55.884 to 71.628
+   ``scan_out[7:0]``                                   South  53.676 to 55.020
+   ``m_axis_tdata[63:0]``, ``tvalid``, ``tready``,     South  56.652 to 78.444
+   ``tlast``, ``tuser``
+   ==================================================  =====  ================
+
+The north pins stand at y = 355.278 um and the south pins at y = 0.042 um.
+The east VDD pin of one engine and the west VSS pin of an abutting
+neighbour are 12.52 um apart, because the die is 101.520 um wide. As for the
+other releases, your grid meets the block at the M9 pins alone and must feed
+each pin along its length.
+
+Static drop at TT on the sustained workload (72.4 mW, the ir check of the
+record run on run 15's layout) is 1.91% on VDD (13.4 mV) and 2.25% on VSS
+(15.8 mV), both worst at ``u_cc.u_macro`` (95.18, 198.5 um), with the
+specification's estimates for the macros. Against the limit of 3% of 0.7 V,
+your grid may drop 1.09% (7.6 mV) on VDD and 0.75% (5.2 mV) on VSS up to
+the pins.
 
 How a metal-only change uses the spares
 ---------------------------------------

@@ -2346,9 +2346,9 @@ planned (``check: all passed``).
 Layout settings
 ~~~~~~~~~~~~~~~
 
-The derivative's settings over release 1.4's change five things, the first
-two from this plan and the rest found in the first pass (run record
-*Five-lane derivative*):
+The derivative's settings over release 1.4's change four things, the first
+two from this plan and the rest found in the first pass and in closure (run
+records *Five-lane derivative* and *Five-lane closure*):
 
 * The outline is derived, not taken from release 1.0.
 * No spare group's clock buffer hangs on the input net of a leaf that clocks
@@ -2356,13 +2356,18 @@ two from this plan and the rest found in the first pass (run record
 * The M7 supply straps stand 1.5 um further east (offset 3.5 um), because
   at the release's offset no M7 VSS strap crossed the 8.36 um regfile
   ``u_cc`` in the derived outline.
-* Placement runs at a density of 0.72, and its timing-driven pass is also
-  routability-driven, because the 1,920 accumulator bits that cross into
-  the requantizer at the MAC array's north edge overflowed the global routes
-  at release 1.4's 0.76.
-* Global routing reserves 0.05 of each layer for the detailed router, not
-  0.10, because the repair on the global routes put two edges one track
-  over again, each with free tracks.
+* The MAC array's region also holds the requantizer's hold registers and
+  each lane's channel pick (section Closure for release 1.6), so that 240
+  bits, not 1,920, cross its north edge.
+
+Placement density (0.76) and the global router's reserve (0.10) are release
+1.4's. The first pass placed at 0.72 with routability-driven placement and
+reserved 0.05, because the 1,920 accumulator bits that crossed into the
+requantizer overflowed the global routes at release 1.4's settings. With
+the picks in the region the global routes closed at release 1.4's settings,
+and the routability-driven pass had spread the MAC array's logic over its
+whole region, which cost the energy that section Closure for release 1.6
+measures.
 
 Timing budget by class
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -2475,8 +2480,7 @@ register capturing from, or launching to, the stream and APB ports
 (``spare_clock_clear_ports`` in ``flow/settings_five_lanes.tcl``, applied
 in ``flow/clock_tree.tcl``).
 
-The RTL is release 1.5's and does not change, so every path must be closed in
-the layout. Before the first route, the placed layout's setup by class at
+Before the first route, the placed layout's setup by class at
 SS, with the scan flops, clock gates, OCV and uncertainty of the functional
 mode and ideal clocks, is read against release 1.4's placed layout (``make
 five-lanes-placed-classes``). A class that falls short by more than about 5%
@@ -2526,6 +2530,118 @@ by the tile alone, 18.737 x 9,216 / 7,488 = 23.06 mW, would be 23.0 mW and
 admit about 2.5% more energy than release 1.5 spends (23.0 against
 22.44 mW). The 22,628 cycles that the run spends outside tile work
 (188,516 - 18 x 9,216) do not shrink with more lanes.
+
+
+Closure for release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pass missed the power goal by 1.99 mW and the clock slew at TT by
+2.3 ps (run record *Five-lane derivative*). Its energy was measured by net
+group against release 1.5's before any change (``make five-lanes-energy``),
+and three measures came out of that measurement (run record *Five-lane
+closure*, sections Where the energy went and Savings budget).
+
+* The MAC array's registers clock in every cycle of the run, so five lanes
+  clock 5 x 157,412 = 787,060 lane-cycles against 4 x 188,516 = 754,064.
+  Even at release 1.5's energy a lane-cycle, the block would take about
+  3,214 nJ against the goal's 3,134 nJ, so the layout alone could not close
+  the goal. The 920 bias registers, which load in every cycle, took
+  1.195 mW. Each lane's bias registers now sit behind a clock gate of their
+  own (``eco/five_lanes/bias_clock_gates.patch``), opened by the lane's
+  ``first_5`` and in reset. The accumulator reads a bias register only in the
+  cycle after ``first_5``, so every load sees the value the ungated register
+  would hold. The accumulators and their valid and first copies keep the
+  ungated branch, as section Clock gates requires.
+* The first pass's routability-driven placement spread the MAC array's logic
+  over its whole region, and that logic's nets took 447 nJ against about
+  308 nJ at release 1.5's energy a lane-cycle. It was needed because the
+  1,920 held-sum bits crossed the array's north edge to the requantizer. The
+  requantizer now picks the step's channel within each lane, as kept nets,
+  before the lane select (``eco/five_lanes/lane_select.patch``), and each
+  lane's hold registers and pick are placed in the MAC array's region. Only
+  240 bits cross, and release 1.4's density routes without the
+  routability-driven pass.
+* The hold and repair buffers follow from the shorter wires and the tree.
+
+Both patches come after ``eco/five_lanes/rtl.patch``. Each is proved equal
+to the first pass's sources by k-induction with ``scan_en`` at 0, and each
+proof refutes a wrong version (``make five-lanes-bias-gate-proof`` and
+``make five-lanes-lane-select-proof``). The derivative holds 15 clock gates
+in its RTL.
+
+.. list-table:: Energy budget of the closure (nJ over the workload run)
+   :header-rows: 1
+
+   * - Measure
+     - First pass
+     - Saving estimated
+     - Saving measured
+   * - MAC array's logic nets, packed again
+     - 447.1
+     - 140
+     - 232.4
+   * - Bias registers behind clock gates
+     - 167.1
+     - 150
+     - 164.5
+   * - Repair buffer nets
+     - 126.3
+     - 30
+     - 25.8
+   * - Hold buffers
+     - 105.6
+     - 30
+     - 24.0
+   * - Carry-save sums beside the hold registers
+     - 71.8
+     - 10
+     - 11.9
+   * - Block, all groups
+     - 3,412.5
+     - 360, with 278 needed and 35 of reserve
+     - 517.8, to 2,894.7 (20.688 mW)
+
+Macro clock lead
+^^^^^^^^^^^^^^^^
+
+The macros lead the registers by the spine, so the lead moves with the
+register tree's depth. Two classes bound it, read from the released layout
+at a least lead of 110.0 ps at SS and 57.1 ps at FF.
+
+* Macro-input hold at FF is 33.0 ps with no hold buffer on a macro input. A
+  smaller lead takes from it, and the routed repair pads every input whose
+  hold falls under its 10 ps margin. The lead at FF must therefore stay over
+  57.1 - (33.0 - 10) = 34.1 ps, about 66 ps at SS, since the lead at FF is
+  0.52 of the lead at SS.
+* Macro-input setup at SS is +128.6 ps. A larger lead takes from it, and
+  every setup class keeps 15 ps, so the lead at SS must stay under
+  110.0 + 128.6 - 15 = 223.6 ps.
+* Macro reads gain setup with the lead, and their hold at FF (86.2 ps) binds
+  only above about 250 ps at SS.
+
+The lead is held between about 66 and 224 ps at SS, and the release stands
+at 110.0 ps. The bounds are first-order, because the paths into the macros
+change with each layout. The first pass stood at 179.7 ps after its tree,
+inside them, and its 47.4 ps of macro-input hold at a lead of 110.9 ps at FF
+shows that the hold does not fall by the lead alone.
+
+Clock slew
+^^^^^^^^^^
+
+The first pass's worst clock slew at TT was 62.3 ps, at the 12 registers
+behind an ICGx1 in ``u_axis_in``, itself clocked from a leaf that also drove
+six BUFx12f buffers and two clock gates over 45 um. The size of the gate set
+that slew. In the release the same gate is an ICGx2, 9.6 um of wire from its
+registers, which read 34.7 ps. Its leaf still drives two BUFx12f buffers and
+three gates over 44.5 um, and reads 51.8 ps at the gates' inputs. The worst
+register clock pin of the release is 51.6 ps, behind an ICGx1 with eight
+registers in ``u_fetch``. By the kind of cell that drives the pin (``make
+timing-paths``, ``clock_slew_func_TT.txt``), a clock gate reaches 51.6 ps,
+a tree buffer 46.4 ps at registers and 51.8 ps at gate inputs, the macro
+spine 33.8 ps and a spare group's buffer 17.5 ps, against the limit of
+60 ps. The gates are sized by the repair, and no step of the flow holds a
+gate's output to the limit, so the 8.4 ps margin is the layout's, not a
+rule's.
 
 Spare cells
 ~~~~~~~~~~~

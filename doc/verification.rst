@@ -594,6 +594,12 @@ logic that the four-lane draws never placed:
   The same target refutes a mutant that loads lane 4's register in every
   cycle, with a trace from reset.
 
+Release 1.6's draw, on the sources with the bias clock gates and the lane
+select, left the same two survivors (29 of 30 and 19 of 20 caught). It also
+drew ``~rst_n`` stuck at 0 in the enable of lane 1's bias clock gate, which
+sign-off proved equivalent: the bias registers have no reset, and the gate
+opens on ``first_5`` before any load that reads them.
+
 Continuous integration
 ----------------------
 
@@ -603,8 +609,9 @@ The steps are the bench and mutants of every release and of the five-lane
 derivative, the placement, equivalence, early sign-off and floorplan check
 of releases 1.0 and 1.4 and of the derivative, the spare-cell checks of
 release 1.4 and the derivative on their placed layouts, the checks'
-self-tests, and the must-fail runs of releases 1.1 and 1.5 on their older
-RTL.
+self-tests, the must-fail runs of releases 1.1 and 1.5 on their older
+RTL, and the proofs that the derivative's bias clock gates and lane select
+keep the first pass's function.
 
 The placement, equivalence, early sign-off and floorplan check of the speed
 grade (release 1.2) and of the low-power implementation (release 1.3) are

@@ -361,6 +361,51 @@ this file.
      - 0
      - 0
      - 9808
+   * - `five_lanes_closure <five_lanes_closure.rst>`_ run 10
+     - both RTL patches, the hold registers and picks in the MAC array's
+       region, release 1.4's density; partial sign-off passed power,
+       slack, clocks and electrical
+     - 45.7
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 9524
+   * - `five_lanes_closure <five_lanes_closure.rst>`_ run 12
+     - run 10 at density 0.72, four threads; register mean 457 ps, not
+       taken further
+     - 20.8
+     - 0
+     - 7.9
+     - 0
+     - 0
+     -
+   * - `five_lanes_closure <five_lanes_closure.rst>`_ run 13
+     - run 10 with the release's reserve of 0.10; sign-off failed on port
+       skew (45.1 of 44.45 ps at the end of scan chain 1)
+     - 34.4
+     - 0
+     - 10.3
+     - 0
+     - 0
+     - 9433
+   * - `five_lanes_closure <five_lanes_closure.rst>`_ run 14
+     - run 13 with no gated flop at a chain's end; register mean 498 ps,
+       dropped
+     - 7.8
+     - 0
+     - 10.0
+     - 0
+     - 0
+     - 10164
+   * - `five_lanes_closure <five_lanes_closure.rst>`_ run 15 (7586f12)
+     - run 10's settings again; release 1.6, signed off with ``--record``
+     - 45.7
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 9524
 
 The hand-off views of the finished layout, their constraints against the
 project's and the model against flat timing are recorded in

@@ -9,7 +9,8 @@ last, and ``make five-lanes-finish`` lays them out with release 1.4's recipe
 and the settings in ``flow/settings_five_lanes.tcl``. This record covers
 the first full pass: synthesis, the derived outline, placement, the clock
 tree, routing, the routed timing ECO, fill, GDS and views, the sign-off runs
-and the project's checks. Closure and release follow separately.
+and the project's checks. Its closure as release 1.6 is recorded in
+`Five-lane closure <five_lanes_closure.rst>`__.
 
 Every run below is ``make five-lanes-finish`` at eight threads on the
 working tree after the commit named. Slack is in ps, setup at SS and hold
@@ -149,8 +150,10 @@ VSS strap over it. The M7 pitch is 10.8 um, and the release's offset put
 the VSS strap at 90.56 um, 0.17 um west of the regfile's edge in the derived
 outline, while release 1.4's regfile started at 89.27 um. Its ground then
 reached the grid only through the rows beside it (92.9 mV). Run 9 moves the
-M7 straps 1.5 um east, so both supplies' straps lie at least 1 um inside
-every macro, and each has five or six V6 vias over ``u_cc``.
+M7 straps 1.5 um east, so a strap of each supply lies over every macro with
+its full width, the VSS strap 0.79 um inside ``u_cc`` at the least (read by
+the floorplan check's strap rule), and each has five or six V6 vias over
+``u_cc``.
 
 Clock tree and hold
 -------------------

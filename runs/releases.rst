@@ -8,9 +8,11 @@ outline, pins and macros. Release 1.1 adds a functional ECO to release 1.0's
 layout. Release 1.2 is the 1.25 GHz grade (800 ps) of release 1.1, and
 release 1.3 lays out the same RTL again at 1.125 GHz with less power.
 Release 1.4 is that low-power layout with spare cells for metal-only
-changes, and release 1.5 is a metal-only change on those spares. Each
-release below names the commit and the run that made its figures, and the
-record of each run stands beside this file.
+changes, and release 1.5 is a metal-only change on those spares. Release
+1.6 is the five-lane derivative, release 1.5's function with five lanes, a
+new hard macro in an outline of its own. Each release below names the commit
+and the run that made its figures, and the record of each run stands beside
+this file.
 
 Figures
 -------
@@ -618,6 +620,34 @@ the same finished DEFs.
        change list and the check's self-test, the GDS layers that differ from
        release 1.4's, and the change's paths against release 1.4's classes
 
+Release 1.6
+-----------
+
+Release 1.6 is the five-lane derivative for the 4K30 product (*Bael-NPU
+specification*, section Five-lane derivative). It computes release 1.5's
+function with ``LANES`` = 5, 7,488 cycles a tile, in a die of 101.520 x
+355.320 um derived from its own netlist. Its sources are release 1.5's with
+four patches in ``eco/five_lanes/``: the lane count, clock gates over the
+MACs' bias registers, a channel pick within each lane ahead of the lane
+select, and the testbench's tile length. The two RTL patches of the closure
+are each proved equal to the first pass's sources. The layout is release
+1.4's recipe with the derivative's outline, its M7 offset, the hold registers
+and picks in the MAC array's region and no spare group on the port
+registers' leaves (``flow/settings_five_lanes.tcl``). It builds in
+``build/bael_npu_five_lanes/`` and signs off with
+``signoff/bael_npu_five_lanes.toml``. The first pass is recorded in
+`Five-lane derivative <five_lanes.rst>`__ and the closure in `Five-lane
+closure <five_lanes_closure.rst>`__, with the layout in
+``five_lanes_closure_layout.png`` and the hand-off in *Bael-NPU
+integration*, section Release 1.6 views.
+
+Release 1.6 is signed off with ``--record`` on run 15's layout (settings of
+commit 6fe1709, row at 7586f12): ``SIGNOFF PASS bael_npu_five_lanes: 28
+passed``. The standard cells take 20.688 mW on the sustained workload
+(goal 22.4 mW), 2,894.7 nJ against release 1.5's 3,140.2 nJ. Setup is
++45.7 ps at SS, hold +12.0 ps at FF, clock slew 51.6 ps at TT, port skew
+41.8 of 44.45 ps, and static drop 1.91% on VDD and 2.25% on VSS.
+
 Open items and known weaknesses
 -------------------------------
 
@@ -690,3 +720,15 @@ release 1.4 against its own plan are given in section Release 1.4.
   against its patched sources.
 - The functional ECO stage repeats two procedures of the timing ECO stage,
   the timing after extraction and the snapshot of cells and wiring.
+- Release 1.6's register tree stood at a mean of 352.6 ps at SS after the
+  clock-tree stage, but a run that changed only the scan order put it at
+  498.3 ps (run 14 of `Five-lane closure <five_lanes_closure.rst>`__). The
+  shift was over the whole tree, and its cause inside the tree builder was
+  not found, so a new layout of the derivative may come out deeper.
+- Release 1.6's scan chain 1 ends on a register behind a clock gate, which
+  keeps 2.6 ps of port skew margin (41.8 of 44.45 ps). A layout with the
+  release's routing reserve of 0.10 read 45.1 ps there.
+- No step of the flow holds a clock gate's output slew to sign-off's limit.
+  Release 1.6's worst is 51.6 ps behind an ICGx1, and sign-off does not judge
+  the slew at the gates' own clock inputs (99.2 ps in the five-lane first
+  pass, 51.8 ps in release 1.6).

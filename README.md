@@ -7,15 +7,17 @@ tile by tile, and keeps the halo that neighbouring tiles share in row and
 column caches. The engine is one flat hard macro, `bael_npu`, in ASAP7 with
 its core clock at 1.125 GHz (889 ps). It contains nine SRAM macros and four
 MAC lanes, and its outline was sized for about 48,000 placed cells. The same
-function is also laid out as a 1.25 GHz grade in the same outline, and a
-five-lane derivative is in its first pass. This repository holds the RTL and
+function is also laid out as a 1.25 GHz grade in the same outline, and as a
+five-lane derivative for the 4K30 product in an outline of its own (release
+1.6). This repository holds the RTL and
 testbench, the constraints by mode, the layout flow from synthesis to GDS,
 the sign-off configurations and the records of the runs.
 
-<p align="center"><img src="runs/tile_hold_layout.png" alt="Layout of release 1.5"><br>
-<em>Release 1.5 (tile hold), the signed-off layout of run 7 at commit
-6bbbf12, drawn by <code>make tile-hold-picture</code>. The spare groups are
-black and the groups that the change uses are magenta.</em></p>
+<p align="center"><img src="runs/five_lanes_closure_layout.png" alt="Layout of release 1.6"><br>
+<em>Release 1.6, the five-lane derivative, signed off on run 15 of its
+closure, drawn by <code>make five-lanes-picture</code>. The dashed box is the
+MAC array's region, which also holds each lane's hold registers and channel
+pick (orange among the red), and the spare groups are black.</em></p>
 
 ## Targets and figures
 
@@ -23,34 +25,28 @@ Each target comes from a section of *Bael-NPU specification* or from the
 sign-off limits, and each figure from the run in the first row. *Releases*,
 section Figures, has the figures of every release.
 
-| Figure | Target | Source | 1.125 GHz, release 1.5 | 1.25 GHz grade, release 1.2 | Five-lane derivative, first pass |
+| Figure | Target | Source | 1.125 GHz, release 1.5 | 1.25 GHz grade, release 1.2 | Five-lane derivative, release 1.6 |
 |---|---|---|---|---|---|
-| Run | | | Sign-off with `--record` at 6bbbf12 (*Tile hold*, run 7) | `make signoff` at e5138ae on run 1's layout (*Release 1.2*, *1.25 GHz grade*) | Sign-off with `--record` on the first full pass (layout of 831bc01, *Five-lane derivative*, run 9) |
+| Run | | | Sign-off with `--record` at 6bbbf12 (*Tile hold*, run 7) | `make signoff` at e5138ae on run 1's layout (*Release 1.2*, *1.25 GHz grade*) | Sign-off with `--record` on the layout of run 15 at 6fe1709, recorded at 7586f12 (*Five-lane closure*) |
 | Core clock | 889 ps, 800 ps for the grade | sections Clocks and Speed grade at 1.25 GHz | 889 ps | 800 ps | 889 ps |
-| Setup slack, SS with 5% OCV, functional mode | at least 0 | sign-off limits | +19.8 ps (`m_axis_tready`) | +24.9 ps (`m_axis_tready`) | +10.5 ps (`m_axis_tready`) |
-| Hold slack, FF, both modes | at least 0 | sign-off limits | +10.7 ps | +8.5 ps | +11.6 ps |
+| Setup slack, SS with 5% OCV, functional mode | at least 0 | sign-off limits | +19.8 ps (`m_axis_tready`) | +24.9 ps (`m_axis_tready`) | +45.7 ps (requantizer, before its last stage) |
+| Hold slack, FF, both modes | at least 0 | sign-off limits | +10.7 ps | +8.5 ps | +12.0 ps |
 | Tile cycles, sustained workload | at most 9,216 | section Sizes and margins | 9,216 with `HOLD` clear | 9,216 | 7,488 (at most 7,488 at five lanes) |
-| Standard-cell power, TT | at most 19.7 mW from release 1.3 | section Low-power implementation | 18.737 mW | 24.7 mW, reported only | 24.389 mW against its goal of 22.4 mW (pending) |
+| Standard-cell power, TT | at most 19.7 mW from release 1.3 | section Low-power implementation | 18.737 mW | 24.7 mW, reported only | 20.688 mW (goal at most 22.4 mW), 2,894.7 nJ against release 1.5's 3,140.2 |
 | Static IR drop per rail | at most 3% | section Power grid and layers | 2.14% (VDD), 2.26% (VSS) | 2.37% (VDD), 2.51% (VSS) | 1.91% (VDD), 2.25% (VSS) |
-| Die area and outline | at most 34,866 um2 | sign-off goal | 34,865 um2, 99.792 x 349.380 um | the same outline | 36,072 um2, 101.520 x 355.320 um, derived at 53% |
-| Placed cells | about 48,000, at most 96,000 | section Sizes and margins | 51,412, of them 1,934 spares (26 used) | 52,154 | 63,603, of them 2,023 spares |
-| DRC and LVS | no error class beyond a stock block's | sign-off | 0 markers beyond 56,010 stock ones, LVS clean | 0 markers beyond 48,033 stock ones, LVS clean | 0 markers beyond 55,400 stock ones, LVS clean |
-| Sign-off verdict | `SIGNOFF PASS` | `signoff` | `SIGNOFF PASS bael_npu_tile_hold: 29 passed` | `SIGNOFF PASS bael_npu_1250mhz: 29 passed` | `SIGNOFF OPEN`, with clock slew at TT (62.3 ps) and standard-cell power pending |
+| Die area and outline | at most 34,866 um2 | sign-off goal | 34,865 um2, 99.792 x 349.380 um | the same outline | 36,072 um2, 101.520 x 355.320 um, derived at 53% (goal at most 36,073) |
+| Placed cells | about 48,000, at most 96,000 | section Sizes and margins | 51,412, of them 1,934 spares (26 used) | 52,154 | 60,274, of them 2,072 spares |
+| DRC and LVS | no error class beyond a stock block's | sign-off | 0 markers beyond 56,010 stock ones, LVS clean | 0 markers beyond 48,033 stock ones, LVS clean | 0 markers beyond 56,596 stock ones, LVS clean |
+| Sign-off verdict | `SIGNOFF PASS` | `signoff` | `SIGNOFF PASS bael_npu_tile_hold: 29 passed` | `SIGNOFF PASS bael_npu_1250mhz: 29 passed` | `SIGNOFF PASS bael_npu_five_lanes: 28 passed` (with `--record`) |
 
 ## Status
 
-Releases 1.0 to 1.5 are signed off. At commit 9424490 a clean `make signoff`
-(6,316 s at eight threads) rebuilt releases 1.0 to 1.4 to their recorded
-finished DEFs, built release 1.5 and the five-lane derivative, passed all six
-released sign-off runs and the project's checks on every layout, and ended
-the derivative's run `SIGNOFF OPEN` on its two pending items. CI passed on a
-fresh clone of commit 444d6ed.
-
-The five-lane derivative for the 4K30 product (*Five-lane derivative*) has
-made its first full pass to GDS and views in an outline derived from its own
-netlist. Its sign-off passes every item but two, which stand in
-`signoff/pending`: the clock slew at TT and the standard-cell power goal.
-Its closure and release follow.
+Releases 1.0 to 1.6 are signed off. Release 1.6 is the five-lane derivative
+for the 4K30 product (*Five-lane closure*), in its own outline with two RTL
+patches over release 1.5's function, clock gates over the MACs' bias
+registers and a channel pick within each lane, each proved equal to the
+first pass. It meets its power goal with 20.688 mW against 22.4 mW, and
+its clock slew at TT with 51.6 ps against 60.
 
 The items below are open. They are weaknesses rather than failures, and
 *Releases*, section Open items and known weaknesses, gives each in full.
@@ -72,7 +68,9 @@ The items below are open. They are weaknesses rather than failures, and
 - Release 1.1's hand-off constraints state the same budgets in other numbers.
 - Sign-off's rtl item leaves 50 bits of `u_requant.high_3` and `low_3` to random cycles; the project's equivalence step proves them only through the outputs.
 - The functional ECO stage repeats two procedures of the timing ECO stage.
-- Five-lane derivative, first pass: clock slew at TT is 62.3 ps (limit 60) and standard-cell power 24.389 mW (goal 22.4).
+- Release 1.6's tree builder put the register mean 146 ps later when only the scan order changed.
+- Release 1.6's register at the end of scan chain 1 keeps 2.6 ps of port skew margin.
+- No step of the flow holds a clock gate's output slew to sign-off's limit, and sign-off does not judge the slew at a gate's own clock input.
 
 ## Building
 
@@ -109,14 +107,14 @@ releases 1.1 and 1.5, and releases 1.2 and 1.3 run on release 1.1's):
 | `make bench`, `make mutants`, `make model` | testbench, mutants, write-back models |
 | `make equiv`, `make early`, `make check-floorplan`, `make checks` | equivalence, early sign-off, floorplan and scan targets, the project's own checks |
 | `make timing-paths`, `make release-defs-check` | slack by path class, the released DEFs against their SHA-256 |
-| `make signoff` | all six released layouts and the five-lane derivative, their sign-off runs and the project's checks |
+| `make signoff` | all seven released layouts, their sign-off runs and the project's checks |
 | `make ci` | what CI runs on every landing |
 
 Releases 1.1 to 1.5 have their own targets under the prefixes `eco-`,
 `grade-`, `low-power-`, `spare-cells-` and `tile-hold-`, listed in the
 release record, and the five-lane derivative under `five-lanes-`
-(*Five-lane derivative*). `make tile-hold-held-proof` proves release 1.5's
-surviving `HELD` mutant equivalent. Nothing for releases 1.0 to 1.5 stands in
+(*Five-lane derivative*, *Five-lane closure*). `make tile-hold-held-proof`
+proves release 1.5's surviving `HELD` mutant equivalent. Nothing stands in
 `signoff/pending` or `tb/pending`.
 
 ## Documents
@@ -135,6 +133,9 @@ surviving `HELD` mutant equivalent. Nothing for releases 1.0 to 1.5 stands in
   open items and known weaknesses.
 - [runs/five_lanes.rst](runs/five_lanes.rst): the five-lane derivative's first
   pass, its outline, runs, sign-off, power and timing by class.
+- [runs/five_lanes_closure.rst](runs/five_lanes_closure.rst): its closure as
+  release 1.6, the energy by net group, the RTL patches, the clock tree and
+  hold buffers by class, and the release's sign-off.
 - [runs/README.rst](runs/README.rst): the table of runs and a record of each
   run that decided something.
 - [tools/README.rst](tools/README.rst): the tools, their versions and the step each runs.
