@@ -25,49 +25,56 @@ first pass's ``--release`` run and on release 1.5's sign-off run before
 anything was changed. Energy is the power times the run's workload
 (139,921 ns at five lanes, 167,592 ns for release 1.5).
 
-.. list-table:: Switching energy by net group, first pass against release 1.5
+.. list-table:: Switching energy by net group (nJ), with the routed length in mm
    :header-rows: 1
 
    * - Net group
-     - Release 1.5, nJ
-     - First pass, nJ
-     - Routed, mm (release 1.5, first pass)
+     - Release 1.5
+     - First pass
+     - Release 1.6
    * - Clock nets
-     - 460.2
-     - 460.1
-     - 17.1, 20.6
+     - 460.2 (17.1)
+     - 460.1 (20.6)
+     - 420.8 (21.3)
    * - MAC array's logic
-     - 294.6
-     - 447.1
-     - 69.9, 160.6
+     - 294.6 (69.9)
+     - 447.1 (160.6)
+     - 214.7 (44.9)
    * - Repair and port buffers
-     - 79.7
-     - 126.3
-     - 105.3, 166.2
+     - 79.7 (105.3)
+     - 126.3 (166.2)
+     - 100.5 (165.4)
    * - MAC product pipeline
-     - 74.1
-     - 77.7
-     - 18.9, 28.7
+     - 74.1 (18.9)
+     - 77.7 (28.7)
+     - 62.4 (16.4)
    * - Carry-save sums (accumulator outputs)
-     - 60.7
-     - 71.8
-     - 4.7, 8.4
+     - 60.7 (4.7)
+     - 71.8 (8.4)
+     - 59.9 (5.6)
+   * - Requantizer's logic, the lane picks in release 1.6
+     - 38.9 (24.7)
+     - 37.6 (31.5)
+     - 53.6 (33.0)
    * - Weight broadcast
-     - 47.1
-     - 50.2
-     - 5.0, 7.0
+     - 47.1 (5.0)
+     - 50.2 (7.0)
+     - 48.2 (6.0)
    * - Hold buffers
-     - 18.9
-     - 25.5
-     - 6.9, 10.6
+     - 18.9 (6.9)
+     - 25.5 (10.6)
+     - 19.8 (7.3)
    * - Held sums (hold registers to the select)
-     - 0.7
-     - 0.8
-     - 7.7, 11.5
+     - 0.7 (7.7)
+     - 0.8 (11.5)
+     - 0.8 (13.4)
    * - All nets, macros included
-     - 1,130.3
-     - 1,372.0
-     - 513.5, 722.2
+     - 1,130.3 (513.5)
+     - 1,372.0 (722.2)
+     - 1,042.9 (585.2)
+
+The release 1.6 column is ``make five-lanes-energy`` on the record run of
+run 15, and the first two columns were measured before run 10.
 
 The MAC array's logic spent 0.568 pJ a lane-cycle against release 1.5's
 0.391 pJ. Its nets were 1.8 times as long per lane for the same count, and
@@ -708,6 +715,16 @@ passed on run 15's layout:
   scan flop and 23.87 um to a clock gate, and the self-test with both
   damaged copies failing.
 
+Hand-off views
+--------------
+
+``make five-lanes-views`` wrote the GDS, LEF, netlist, SPEF, the Liberty
+model of each corner (each in a session of its own) and the hand-off SDC of
+both modes at SS, TT and FF from run 15's layout. The LEF check passed, the
+hand-off constraints gave the project's port slack within 1.0 ps in every
+group, and the model agreed with flat timing within 5.0 ps in every group
+outside the reset inputs, which the model does not carry.
+
 What was not done
 -----------------
 
@@ -716,4 +733,7 @@ What was not done
   it.
 - The register that ends scan chain 1 sits 41.8 ps after the mean, 2.6 ps
   inside the port skew limit, because it is behind a clock gate.
-- The placed classes were read after run 10 had been routed.
+- The placed classes were read after run 10 had been routed. Runs 11, 13
+  and 15 share its placement. Those of runs 12 and 14 were not read.
+- Runs 13 and 14 were not measured by net group, and run 13's sign-off run
+  was stopped when run 14 began.

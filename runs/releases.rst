@@ -648,6 +648,36 @@ passed``. The standard cells take 20.688 mW on the sustained workload
 +45.7 ps at SS, hold +12.0 ps at FF, clock slew 51.6 ps at TT, port skew
 41.8 of 44.45 ps, and static drop 1.91% on VDD and 2.25% on VSS.
 
+.. list-table:: Release 1.6 targets
+   :header-rows: 1
+
+   * - Target
+     - What it builds or checks
+   * - ``make five-lanes-sources``, ``make five-lanes-synth``,
+       ``make five-lanes-finish``, ``make five-lanes-views``,
+       ``make five-lanes-picture``
+     - the patched sources in ``build/bael_npu_five_lanes/src/``, the
+       netlist, the layout from floorplan to fill, the hand-off views and the
+       layout picture
+   * - ``make five-lanes-bench``, ``make five-lanes-mutants``,
+       ``make five-lanes-hold-proof``, ``make five-lanes-bias-gate-proof``,
+       ``make five-lanes-lane-select-proof``,
+       ``make five-lanes-four-lane-check``
+     - the patched bench and mutants in the sign-off command, the proof of
+       the surviving control mutant, the proofs of both closure patches
+       against the first pass, and the four-lane netlist's must-fail run
+   * - ``make five-lanes-checks``, ``make five-lanes-check-floorplan``,
+       ``make five-lanes-equiv``, ``make five-lanes-spare-check`` and its
+       self-test
+     - the project's checks on the layout, the floorplan and chain check on
+       the placed layout, the placed netlist's equivalence with the patched
+       sources, and the spare-cell check
+   * - ``make five-lanes-placed-classes``, ``make five-lanes-energy``,
+       ``make five-lanes-hold-classes``
+     - setup by class on the placed layout against release 1.4's, the
+       switching energy by net group against release 1.5's, and the hold
+       buffers by class after each stage against release 1.4's
+
 Open items and known weaknesses
 -------------------------------
 
