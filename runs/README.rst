@@ -371,6 +371,15 @@ this file.
      - 0
      - 0
      - 9524
+   * - `five_lanes_closure <five_lanes_closure.rst>`_ run 11
+     - run 10 with the release's reserve of 0.10, four threads; routed
+       clean, judged at global route
+     - 34.8
+     - 0
+     - 8.2
+     - 0
+     - 0
+     -
    * - `five_lanes_closure <five_lanes_closure.rst>`_ run 12
      - run 10 at density 0.72, four threads; register mean 457 ps, not
        taken further
