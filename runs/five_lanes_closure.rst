@@ -431,6 +431,31 @@ settings (``build/signoff-five-lanes-record``, 755 s) wrote the row of
 
     SIGNOFF PASS bael_npu_five_lanes: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+At commit 2c36295, ``make signoff THREADS=8`` in a clean checkout with an
+empty build folder exited 0 in 7,358 s. It rebuilt releases 1.0 to 1.5 to
+their recorded finished DEFs (``make release-defs-check``, release 1.5's
+08701232… included), built release 1.6 to the same finished DEF as the
+working build (211bda3981a6…), passed all seven sign-off runs and the
+project's checks on all seven layouts, the floorplan check's strap rule
+included::
+
+    SIGNOFF PASS bael_npu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_symmetric_saturation: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_1250mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_spare_cells: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_tile_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS bael_npu_five_lanes: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+On that clean build, ``signoff run signoff/bael_npu_five_lanes.toml
+--release``, which admits nothing open or pending, gave::
+
+    SIGNOFF PASS bael_npu_five_lanes: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+CI (``.ci/run`` with an empty HOME, on a fresh clone of 9f3b529) passed 30
+of 30 steps in 1,347 s, with the clean run going on beside it. The two
+closure proofs add about two minutes to it.
+
 .. list-table:: Release 1.6 against the first pass and release 1.5
    :header-rows: 1
 

@@ -648,6 +648,19 @@ passed``. The standard cells take 20.688 mW on the sustained workload
 +45.7 ps at SS, hold +12.0 ps at FF, clock slew 51.6 ps at TT, port skew
 41.8 of 44.45 ps, and static drop 1.91% on VDD and 2.25% on VSS.
 
+At commit 2c36295, ``make signoff`` in a clean checkout (8 threads, 7,358 s,
+exit 0) rebuilt releases 1.0 to 1.5 to their recorded finished DEFs, release
+1.5's 08701232… now among them in ``make release-defs-check``, built release
+1.6 to the same finished DEF as the working build (SHA-256 211bda3981a6…),
+and passed all seven sign-off runs (``SIGNOFF PASS bael_npu_five_lanes: 29
+passed`` for the derivative, the others as in section Release 1.5). The
+project's checks passed on all seven layouts. On that build,
+``signoff run signoff/bael_npu_five_lanes.toml --release`` gave
+``SIGNOFF PASS bael_npu_five_lanes: 29 passed``. CI (``.ci/run`` with an
+empty HOME, on a fresh clone of 9f3b529) passed 30 of 30 steps, the two
+closure proofs among them, in 1,347 s while the clean run was going on
+beside it.
+
 .. list-table:: Release 1.6 targets
    :header-rows: 1
 

@@ -46,7 +46,12 @@ for the 4K30 product (*Five-lane closure*), in its own outline with two RTL
 patches over release 1.5's function, clock gates over the MACs' bias
 registers and a channel pick within each lane, each proved equal to the
 first pass. It meets its power goal with 20.688 mW against 22.4 mW, and
-its clock slew at TT with 51.6 ps against 60.
+its clock slew at TT with 51.6 ps against 60. At commit 2c36295 a clean
+`make signoff` (7,358 s at eight threads) rebuilt releases 1.0 to 1.5 to
+their recorded finished DEFs, built release 1.6 to the working build's,
+passed all seven sign-off runs and the project's checks on every layout.
+On that build `signoff run signoff/bael_npu_five_lanes.toml --release`
+passed as well.
 
 The items below are open. They are weaknesses rather than failures, and
 *Releases*, section Open items and known weaknesses, gives each in full.
@@ -84,8 +89,8 @@ each one runs are listed in [tools/README.rst](tools/README.rst).
 Results go to `build/`, which may be a link to a folder elsewhere. Every
 stage redoes itself when the content of its inputs changes.
 
-CI runs `.ci/run`, which calls `make ci`. Its test commands are these
-(`make eco-sources` and `make tile-hold-sources` write the patched sources of
+CI runs `.ci/run`, which calls `make ci` and its `CI_STEPS`. Among them are
+these (`make eco-sources` and `make tile-hold-sources` write the patched sources of
 releases 1.1 and 1.5, and releases 1.2 and 1.3 run on release 1.1's):
 
     signoff run signoff/bael_npu.toml --only lock,design,bench
@@ -97,6 +102,7 @@ releases 1.1 and 1.5, and releases 1.2 and 1.3 run on release 1.1's):
     signoff run signoff/bael_npu_tile_hold.toml --only lock,design,bench
     make five-lanes-sources
     signoff run signoff/bael_npu_five_lanes.toml --only lock,design,bench
+    make five-lanes-bias-gate-proof five-lanes-lane-select-proof
 
 | Target | What it builds or checks |
 |---|---|
