@@ -649,7 +649,8 @@ the block, on assertion and on release. No register has an asynchronous
 reset, so both clocks must run while a reset is low. Hold each reset low for
 at least 3 cycles of ``apb_clk`` plus 3 of ``core_clk`` (33 ns at the nominal
 clocks), and start APB accesses from the sixth rising ``apb_clk`` edge after
-``core_rst_n`` rises, since an earlier one may be refused. The interface sets
+``core_rst_n`` rises, and from 3 cycles of ``apb_clk`` plus 3 of ``core_clk``
+after the rise, since an earlier one may be refused. The interface sets
 no order between the two resets. ``core_rst_n`` alone clears the engine and
 every register, closes both streams and leaves the weight memory as it was,
 while the APB side runs on and refuses accesses. ``apb_rst_n`` alone clears

@@ -24,7 +24,7 @@ rising edge of their clock.
    * - ``core_clk``
      - in
      -
-     - Engine clock, 889 ps nominal (800 ps in release 1.2)
+     - Engine clock, 889 ps nominal (800 ps in release 1.2), up to 14 ns
    * - ``core_rst_n``
      - in
      - async
@@ -32,7 +32,7 @@ rising edge of their clock.
    * - ``apb_clk``
      - in
      -
-     - Control clock, 10 ns nominal, asynchronous to ``core_clk``
+     - Control clock, 10 ns nominal or slower, asynchronous to ``core_clk``
    * - ``apb_rst_n``
      - in
      - async
@@ -227,6 +227,10 @@ The engine counts the beats itself:
 * ``s_axis_tuser`` high on a beat that is not the first of a frame sets
   ``STATUS.USER_ERROR`` and is otherwise ignored. Dropped beats set no error.
 
+A beat's markers are checked when it enters a tile buffer, so a beat taken
+ahead of a free buffer sets its error only then, and none if a stop discards
+it.
+
 Output stream
 -------------
 
@@ -267,7 +271,8 @@ as 0 and are ignored on writes.
      - ``STATUS``
      - RO, W1C
      - 0x0
-     - [0] ``BUSY`` (RO), [1] ``FRAME`` (RO, a frame is in progress),
+     - [0] ``BUSY`` (RO), [1] ``FRAME`` (RO, from a frame's first beat
+       until its last beat is taken),
        [8] ``LAST_ERROR`` (W1C), [9] ``USER_ERROR`` (W1C)
    * - 0x010
      - ``GEOMETRY``
@@ -334,16 +339,18 @@ effect, when:
 * the engine is in reset (see Resets).
 
 Every access has wait states while it crosses to the engine's clock and back,
-typically five to seven cycles of ``apb_clk``. Configuration can change only
-while ``BUSY`` is clear, so it holds for a whole run. The engine takes
-``GEOMETRY`` at the start of each frame.
+typically four wait states at the nominal clocks (six cycles of ``apb_clk`` in
+all), more with a slower ``core_clk``. Configuration can change only while
+``BUSY`` is clear, so it holds for a whole run. The engine takes ``GEOMETRY``
+at the start of each frame.
 
 Run and stop
 ------------
 
 Setting ``RUN`` starts the engine, which then waits for a frame start on the
-input stream. ``BUSY`` is set while ``RUN`` is set and until a stop has
-completed. Clearing ``RUN`` requests a stop, which abandons the frame:
+input stream. Writing ``RUN`` = 1 while it is set has no effect. ``BUSY`` is
+set while ``RUN`` is set and until a stop has completed. Clearing ``RUN``
+requests a stop, which abandons the frame:
 
 * the input stream is no longer accepted, and tiles that are buffered but not
   yet started, including a partly received tile, are discarded;
@@ -385,12 +392,13 @@ still held by the bus is carried out as a new access.
    * - Case
      - Outcome
    * - Access starts while the engine is in reset
-     - Ends with ``apb_pslverr``, no effect.
+     - Ends with ``apb_pslverr`` within two wait states, no effect.
    * - Access whose setup phase is sampled at one of the first five rising
        ``apb_clk`` edges after ``core_rst_n`` rises
      - Ends with ``apb_pslverr`` and no effect, or is served, depending on
        the phase of the two clocks. An access sampled at the first edge is
-       always refused. From the sixth edge on every access is served.
+       always refused. From the sixth edge on, and from 3 ``apb_clk`` plus 3
+       ``core_clk`` cycles after the rise, every access is served.
    * - Core reset asserted while an access waits for the engine
      - If the APB side sees the engine's answer before it sees the reset, the
        access ends normally: a read returns the value read before the reset.
@@ -431,7 +439,8 @@ set.
 Test ports
 ----------
 
-In operation, ``test_mode`` and ``scan_en`` must be 0. With ``test_mode`` high
+In operation, ``test_mode`` and ``scan_en`` must be 0. After test mode, reset
+both domains with ``test_mode`` at 0 before operation. With ``test_mode`` high
 the reset inputs bypass their synchronizers. With ``scan_en`` high every
 flip-flop but the synchronizers shifts along its scan chain, eight chains in
 all, of which chain 0 holds the APB domain alone. The scan chains are stitched

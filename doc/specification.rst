@@ -242,9 +242,9 @@ read in a cycle, in ``LANES`` of every eight slots.
 Each lane carries its own control bits down the chain with the weight (valid,
 first, last, layer and the group's lane count). A lane is active when its
 valid bit is set and its index is below the lane count. The active bit is
-registered in stage 5. Stage 6 registers the valid and first bits in three
-copies, one for channels 0 to 2, one for 3 to 5 and one for 6 and 7, and
-synthesis keeps the copies. The last bit becomes the lane's done bit.
+registered in stage 5. Stage 6 registers a copy of the valid and first bits
+for each MAC, eight a lane, and synthesis keeps the copies. The last bit
+becomes the lane's done bit.
 
 .. list-table:: Read path, in cycles after the address register
    :header-rows: 1
@@ -619,8 +619,8 @@ before a core reset therefore ends normally with the value read before the
 reset.
 
 The APB side also synchronizes the core's reset. While it sees the core in
-reset, a new access ends at once with ``apb_pslverr``, and an access still
-waiting for its answer is abandoned in the same way.
+reset, a new access ends with ``apb_pslverr`` after one wait state, and an
+access still waiting for its answer is abandoned in the same way.
 
 After a core reset the engine takes a request only after it has seen the
 request line low. A request that was refused or abandoned while the core was
@@ -1050,10 +1050,10 @@ Accumulator loop
 The accumulator loop runs from the two accumulator rows through one full-adder
 row, the first select that loads the bias and product instead, and the hold
 select of the enable, back to the rows. The carry propagation of the total is
-outside the loop, in stage 2 of the requantizer. In the same cycle a copy of
-the first bit and a copy of the valid bit each drive the selects of up to 144
-register bits (three channels of two 24-bit rows), which is why they are
-registered in three copies.
+outside the loop, in stage 2 of the requantizer. In the same cycle a MAC's
+copy of the first bit and its copy of the valid bit each drive the selects of
+48 register bits (one channel's two 24-bit rows), which is why they are
+registered once for each MAC.
 
 .. list-table:: Accumulator loop budget at SS
    :header-rows: 1

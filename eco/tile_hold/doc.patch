@@ -1,14 +1,14 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -268,6 +268,7 @@
-      - RO, W1C
+@@ -273,6 +273,7 @@
       - 0x0
-      - [0] ``BUSY`` (RO), [1] ``FRAME`` (RO, a frame is in progress),
+      - [0] ``BUSY`` (RO), [1] ``FRAME`` (RO, from a frame's first beat
+        until its last beat is taken),
 +       [2] ``HELD`` (RO, the tile hold has taken effect),
         [8] ``LAST_ERROR`` (W1C), [9] ``USER_ERROR`` (W1C)
     * - 0x010
       - ``GEOMETRY``
-@@ -280,6 +281,11 @@
+@@ -285,6 +286,11 @@
       - RW
       - 0x0
       - [0] layer 1, [1] layer 2
@@ -20,7 +20,7 @@
     * - 0x020
       - ``WADDR``
       - RW
-@@ -330,7 +336,8 @@
+@@ -335,7 +341,8 @@
  * the address is not in the table, or ``apb_paddr[1:0]`` is not 0;
  * it writes ``GEOMETRY`` with ``WIDTH`` outside 1 to 32 or ``HEIGHT`` 0;
  * it writes a ``BIAS`` register whose bits 31:22 are not all equal;
@@ -30,7 +30,7 @@
  * the engine is in reset (see Resets).
  
  Every access has wait states while it crosses to the engine's clock and back,
-@@ -356,6 +363,46 @@
+@@ -363,6 +370,48 @@
  ``s_axis_tuser`` high, so the stripe DMA must restart at a frame start. Setting
  ``RUN`` before ``BUSY`` has cleared is allowed and starts the wait at once.
  
@@ -58,6 +58,8 @@
 +not wait for the output stream. Pixels of the last tile can still be in the
 +output FIFO, and they leave as ``m_axis_tready`` allows. ``BUSY`` and
 +``FRAME`` keep their meaning, so both normally stay set through a pause.
++You may stop ``core_clk`` while ``HELD`` reads 1 and no APB access is in
++progress.
 +
 +When you clear ``HOLD``, the next tile starts. The output stream then carries
 +exactly what an uninterrupted run carries, and only the cycle counts differ.
@@ -77,7 +79,7 @@
  Resets
  ------
  
-@@ -424,9 +471,53 @@
+@@ -432,9 +481,53 @@
  and each layer reads the values of the preceding tile. Configuration writes
  never meet a running engine, because they are refused while ``BUSY`` is set.
  Reads of ``STATUS`` while the engine runs return its value at a point during
