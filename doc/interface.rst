@@ -271,8 +271,8 @@ as 0 and are ignored on writes.
      - ``STATUS``
      - RO, W1C
      - 0x0
-     - [0] ``BUSY`` (RO), [1] ``FRAME`` (RO, from a frame's first beat
-       until its last beat is taken),
+     - [0] ``BUSY`` (RO), [1] ``FRAME`` (RO, from when a frame's first
+       beat enters a tile buffer until its last beat does),
        [8] ``LAST_ERROR`` (W1C), [9] ``USER_ERROR`` (W1C)
    * - 0x010
      - ``GEOMETRY``

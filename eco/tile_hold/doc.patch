@@ -2,8 +2,8 @@
 +++ b/doc/interface.rst
 @@ -273,6 +273,7 @@
       - 0x0
-      - [0] ``BUSY`` (RO), [1] ``FRAME`` (RO, from a frame's first beat
-        until its last beat is taken),
+      - [0] ``BUSY`` (RO), [1] ``FRAME`` (RO, from when a frame's first
+        beat enters a tile buffer until its last beat does),
 +       [2] ``HELD`` (RO, the tile hold has taken effect),
         [8] ``LAST_ERROR`` (W1C), [9] ``USER_ERROR`` (W1C)
     * - 0x010
